@@ -84,6 +84,11 @@ load_ff = 20
 figure = "die_area_um2"
 max = 7000000
 
+# Outline fixed at RTL freeze: 56% starting utilization of the frozen netlist, 3,109.56 x 1,834.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 5710000
+
 # One response in two 8K symbols with a 1/4 guard, 2 x 10,240 samples x 11 clocks
 [[goal]]
 figure = "bench_response_cycles"
