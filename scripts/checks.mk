@@ -9,14 +9,18 @@ CHECK_DATABASE ?= $(RESULTS_DIR)/final.odb
 CHECK_NETLIST ?= $(RESULTS_DIR)/final.v
 CHECK_CHAINS ?= $(REPORT_DIR)/scan_chains.txt
 CHECK_SPEF ?=
+PORT_SPEF_SS ?= $(RESULTS_DIR)/final_ss.spef
+PORT_SPEF_FF ?= $(RESULTS_DIR)/final_ff.spef
+PORT_LATENCY_FF ?=
 FLOORPLAN_DATABASE ?= $(RESULTS_DIR)/macros.odb
 CELLS_REPORT ?= $(SYNTH_DIR)/cells.rpt
 UTILIZATION_TOLERANCE ?=
 
 SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff
+OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff \
+  check_port_timing
 
-.PHONY: signoff own_checks check_own_bad $(OWN_CHECKS)
+.PHONY: signoff own_checks check_own_bad check_port_timing_bad sram_pin_slew $(OWN_CHECKS)
 
 # Run every check, on to the end, and fail if any failed
 own_checks:
@@ -52,6 +56,25 @@ check_clock_ss check_clock_ff: check_clock_%:
 	CLOCK_CORNER=$* CLOCK_DATABASE=$(CHECK_DATABASE) CLOCK_SPEF=$(CHECK_SPEF) CHECKS_DIR=$(CHECKS_DIR) \
 	  $(ROUTER) -exit scripts/clock_report.tcl
 
+# Time the FFT and strobe ports against the neighbours' clock, at ss first, since ff scales its latency
+# by the block's own insertion at ss
+PORT_TIMING = CHECKS_DIR=$(CHECKS_DIR) PORT_DATABASE=$(CHECK_DATABASE) PORT_LATENCY_FF=$(PORT_LATENCY_FF) \
+  $(ROUTER) -exit scripts/port_timing.tcl
+
+check_port_timing:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; \
+	for corner in ss ff; do \
+	  spef=$(PORT_SPEF_SS); [ $$corner = ff ] && spef=$(PORT_SPEF_FF); \
+	  PORT_CORNER=$$corner PORT_SPEF=$$spef $(PORT_TIMING) > $(CHECKS_DIR)/port_timing_$$corner.log 2>&1 || status=1; \
+	  grep "^port_timing:" $(CHECKS_DIR)/port_timing_$$corner.log || tail -5 $(CHECKS_DIR)/port_timing_$$corner.log; \
+	done; \
+	exit $$status
+
+# Print the best slew that a kit cell gives the SRAM address and mask pins at each corner
+sram_pin_slew:
+	$(PYTHON) scripts/sram_pin_slew.py --pdk-root $(PDK_ROOT)
+
 # Hold each check to a bad input, which it must fail
 BAD_DIR = $(CHECKS_DIR)/bad
 
@@ -85,7 +108,22 @@ check_own_bad:
 	@CLOCK_CORNER=ss CLOCK_DATABASE=$(RESULTS_DIR)/place_repair.odb CHECKS_DIR=$(BAD_DIR) \
 	  $(ROUTER) -exit scripts/clock_report.tcl > $(BAD_DIR)/clock.out 2>&1; test $$? -eq 1
 	@grep -q "clock_report: FAIL, clk has no tree" $(BAD_DIR)/clock.out || { echo "check: no miss for the missing tree"; exit 1; }
+	@echo "check: port timing of the placement, which has no extracted wires"
+	@CHECKS_DIR=$(BAD_DIR) PORT_CORNER=ss PORT_DATABASE=$(RESULTS_DIR)/place_repair.odb PORT_SPEF=$(BAD_DIR)/place_repair_ss.spef \
+	  $(ROUTER) -exit scripts/port_timing.tcl > $(BAD_DIR)/port_timing_unrouted.out 2>&1; test $$? -eq 2
+	@grep -q "port_timing: no file $(BAD_DIR)/place_repair_ss.spef" $(BAD_DIR)/port_timing_unrouted.out || { echo "check: no miss for the missing SPEF"; exit 1; }
 	@echo "check: every own check failed its bad input"
+
+# Hold the port timing to a routed layout whose fft_valid wire is a hundred times slower, which must miss setup at ss
+check_port_timing_bad:
+	@test -f $(PORT_SPEF_SS) || { echo "check: no extracted layout $(PORT_SPEF_SS), run make route"; exit 1; }
+	@mkdir -p $(BAD_DIR)
+	@echo "check: port timing with a slow fft_valid wire"
+	@$(PYTHON) tests/cases/spef_slow_net.py $(PORT_SPEF_SS) $(BAD_DIR)/slow_fft_valid_ss.spef --net fft_valid --factor 100
+	@CHECKS_DIR=$(BAD_DIR) PORT_CORNER=ss PORT_DATABASE=$(CHECK_DATABASE) PORT_SPEF=$(BAD_DIR)/slow_fft_valid_ss.spef \
+	  $(ROUTER) -exit scripts/port_timing.tcl > $(BAD_DIR)/port_timing_slow.out 2>&1; test $$? -eq 1
+	@grep -q "port_timing: ss fft inputs setup .* from fft_valid .* FAIL" $(BAD_DIR)/port_timing_slow.out || { echo "check: no setup miss from fft_valid"; exit 1; }
+	@echo "check: the port timing failed the slow wire"
 
 # Rebuild the level from its sources to the final layout, then run sign-off and the own checks.
 # A sign-off miss does not stop the own checks, so that one run lists every miss.
@@ -97,4 +135,5 @@ signoff:
 	@status=0; \
 	signoff run signoff/eia.toml || status=1; \
 	$(MAKE) own_checks || status=1; \
+	$(MAKE) check_port_timing_bad || status=1; \
 	exit $$status
