@@ -1155,6 +1155,32 @@ module eia_tb;
     stream_until_reports(reports_checked + 1, 400);
     note("blended averages after the channel change matched");
 
+    // Stall a short pass at its last position. With only 36 positions the window still weighs the
+    // position before the last, so a lane that adds anything while it waits changes its bin.
+    wait_driver_idle();
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.3);
+    stimulus.channel.add(17.0, 0.3, -0.1);
+    stimulus.noise = 6.0;
+    c = make_config(0, 0, 5, 1, 2, 40);
+    c.bin_shift = 1;
+    reconfigure(c, 16);
+    note("1K PP6, correlator held at a pass end behind a report");
+    stream_until_context_report(200);
+    hold_before_next = 1;
+    while (!sampled_res_valid) begin
+      if (plan.size() < 2)
+        plan.push_back(symbol_entry(-1));
+      @(posedge bench_clk);
+    end
+    held_at = cycle;
+    wait_driver_idle();
+    repeat (3000) @(posedge bench_clk);
+    hold_before_next = 0;
+    note($sformatf("released after %0d cycles", cycle - held_at));
+    stream_until_reports(reports_checked + 2, 400);
+    note("reports after the stall at a pass end matched");
+
     // 8K
     wait_driver_idle();
     c = make_config(3, 0, 6, 1, 2, 40);
