@@ -20,7 +20,7 @@ SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sra
 OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff \
   check_port_timing
 
-.PHONY: signoff own_checks check_own_bad check_port_timing_bad sram_pin_slew $(OWN_CHECKS)
+.PHONY: signoff own_checks check_own_bad check_port_timing_bad sram_pin_slew power_sources $(OWN_CHECKS)
 
 # Run every check, on to the end, and fail if any failed
 own_checks:
@@ -74,6 +74,10 @@ check_port_timing:
 # Print the best slew that a kit cell gives the SRAM address and mask pins at each corner
 sram_pin_slew:
 	$(PYTHON) scripts/sram_pin_slew.py --pdk-root $(PDK_ROOT)
+
+# Print the supply feed points of the sign-off configuration from the routed DEF
+power_sources:
+	$(PYTHON) scripts/power_sources.py $(RESULTS_DIR)/final.def
 
 # Hold each check to a bad input, which it must fail
 BAD_DIR = $(CHECKS_DIR)/bad
