@@ -56,6 +56,9 @@ proc read_stage {stage} {
   # Keep out the strongest clock buffer and the cells that the kit update removes
   set_dont_use {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
     sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+
+  # Keep tie cells a site clear of their neighbours in every legalization, for the kit's npc.2 rule
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
 # Latest arrival of the rising clock edge at every register and SRAM clock pin of a clock, by corner.

@@ -84,9 +84,11 @@ set north_bottom [expr {$north_top - $bank_height}]
 set middle_top [top_edge_nearest [expr {($north_bottom + $south_top + $bank_height) / 2}]]
 place_row {chan0 chan1 err0 err1} $middle_top R0
 
-# Reserve half of each outer strip for the port 1 capture registers and drivers
-create_blockage -region [list $core_left [expr {$north_top + $halo_y}] $core_right $rows_top] -max_density 50
-create_blockage -region [list $core_left $rows_bottom $core_right [expr {$south_top - $bank_height - $halo_y}]] -max_density 50
+# Keep the outer strips for the port 1 capture registers, which are placed before spreading, and for the
+# drivers that repair adds later. Logic spread into a strip reaches the bands only by running over the
+# macros: the register file, drawn up by the APB pins, overflowed the north strip with a blockage at 50%.
+create_blockage -region [list $core_left [expr {$north_top + $halo_y}] $core_right $rows_top]
+create_blockage -region [list $core_left $rows_bottom $core_right [expr {$south_top - $bank_height - $halo_y}]]
 
 # Keep logic out of the gaps between macros during spreading, because every cell there pulls its nets
 # through the gap's 190 vertical tracks. Repair can still put the side pins' drivers and the clock trunk there.

@@ -57,6 +57,9 @@ proc read_layout {database} {
   set_layer_rc -via via2 -resistance 3.41e-3
   set_layer_rc -via via3 -resistance 3.41e-3
   set_layer_rc -via via4 -resistance 0.38e-3
+
+  # Keep tie cells a site clear of their neighbours in every legalization, for the kit's npc.2 rule
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 }
 
 # Read the database of an earlier stage

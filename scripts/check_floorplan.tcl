@@ -413,6 +413,55 @@ foreach inst $cells {
   }
 }
 
+# Placed centre of each unit's registers against the plan's area for it. The logic between registers
+# carries no unit name after flat synthesis, so the registers stand for the unit.
+puts "check_floorplan: unit centres"
+set middle_row [lsort -integer -index 0 [lmap inst $memories {
+  set box [$inst getBBox]
+  if {[$box yMin] > [$core yMin] + [$core dy] / 3 && [$box yMax] < [$core yMax] - [$core dy] / 3} {
+    list [$box xMin] [$box xMax]
+  } else {
+    continue
+  }
+}]]
+set west_edge [lindex $middle_row 0 0]
+set east_edge [lindex $middle_row end 1]
+set plan {
+  u_input west u_pilot west u_recon west u_avg east u_report east u_regs north_west u_hist rows
+  u_seq bands g_lane bands
+}
+dict for {unit area} $plan {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach inst $cells {
+    set name [$inst getName]
+    if {[string match "$unit.*" $name] || ($unit eq "g_lane" && [string match "g_lane*" $name])} {
+      if {[$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      lassign [centre_of [$inst getBBox]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    miss "unit $unit has no registers"
+    continue
+  }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  switch $area {
+    west {set fits [expr {$x < $west_edge + ($east_edge - $west_edge) / 4}]}
+    east {set fits [expr {$x > $east_edge - ($east_edge - $west_edge) / 4}]}
+    north_west {set fits [expr {$x < [$core xMin] + [$core dx] / 2 && $y > [$core yMin] + [$core dy] / 2}]}
+    default {set fits 1}
+  }
+  puts [format "check_floorplan: unit %-8s %5d registers, centre (%7.1f, %7.1f) um, plan %-10s %s" $unit $count \
+    [microns $x] [microns $y] $area [expr {$fits ? "matches" : "differs"}]]
+}
+
 if {$misses > 0} {
   puts "check_floorplan: FAIL, $misses misses"
   exit 1
