@@ -59,6 +59,9 @@ proc read_stage {stage} {
 
   # Keep tie cells a site clear of their neighbours in every legalization, for the kit's npc.2 rule
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+  # Keep the buffer of every switching port, which repair would take out where one flop alone loads it
+  set_opt_config -keep_port_buffers 1
 }
 
 # Latest arrival of the rising clock edge at every register and SRAM clock pin of a clock, by corner.

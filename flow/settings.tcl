@@ -60,6 +60,9 @@ proc read_layout {database} {
 
   # Keep tie cells a site clear of their neighbours in every legalization, for the kit's npc.2 rule
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+  # Keep the buffer of every switching port, which repair would take out where one flop alone loads it
+  set_opt_config -keep_port_buffers 1
 }
 
 # Read the database of an earlier stage
