@@ -3,10 +3,11 @@ EIA integration notes
 =====================
 
 The EIA is handed to chip integration as a hard block with its GDS, LEF,
-Liberty, gate netlist, SPEF and SDC. It sits between the FFT block on its west
-side and the result consumer on its east side, with the APB bus arriving from
-the north. These notes cover what you must provide around it and what you can
-rely on. The ports and registers are described in the interface description.
+Liberty at ss, tt and ff, gate netlist, SPEF and SDC. It sits between the FFT
+block on its west side and the result consumer on its east side, with the APB
+bus arriving from the north. These notes cover what you must provide around it
+and what you can rely on. The ports and registers are described in the
+interface description.
 
 Clocks
 ======
@@ -95,10 +96,35 @@ no longer holds.
 The FFT and strobe ports need a second check once the block's clock tree is
 built. The block's registers may see the clock up to about 0.8 ns before a
 neighbour's registers, which sit at the 4.0 ns cap, and an input path loses
-that time. The block is therefore also timed against an external clock with
-4.0 ns of latency at ss and the neighbours' latency at ff. You must supply
-that ff latency from the chip's tree, and the two figures must stay as agreed
-for the check to hold.
+that time. The block is therefore also timed against an outside clock that
+reaches the neighbours 4.0 ns after the clock root at ss (``make
+check_port_timing``). At ff the check scales the 4.0 ns by the ratio of the
+block's own insertion at ff and at ss, because the neighbours' trees are built
+of the same cells under the same cap. If your chip's tree gives the neighbours
+another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
+figures must stay as agreed for the check to hold. On the routed layout of run
+route-4 the ratio is 1.466 ns over 3.997 ns, which gives 1.468 ns, and every
+slack is positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - ss, 4.0 ns latency
+     - ff, 1.468 ns latency
+   * - ``fft_*`` inputs
+     - Setup, hold
+     - +1.967 ns, +1.392 ns
+     - +4.461 ns, +0.402 ns
+   * - ``tu_symbol_strobe``
+     - Setup, hold
+     - +2.455 ns, +1.294 ns
+     - +3.911 ns, +0.416 ns
+   * - ``fft_ready``
+     - Setup, hold
+     - +4.343 ns, +0.708 ns
+     - +5.230 ns, +0.158 ns
 
 Pins and power
 ==============
@@ -117,7 +143,10 @@ straps on them along their length, or feed them at least at both ends. The
 grid is sized for feeds at the two ends only. With such feeds the grid
 analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
-Placement on the first netlists). Your own grid's drop adds to the block's.
+Placement on the first netlists). The sign-off drop check is fed at the same
+points, both ends of every strap. On the routed layout of run route-4, with
+the simulated workload at tt, it reads 2.24% (40.2 mV) on VPWR and 2.20%
+(39.6 mV) on VGND. Your own grid's drop adds to the block's.
 
 Memories
 ========

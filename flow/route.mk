@@ -2,7 +2,7 @@
 
 KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
-VIEWS_DIR = $(RESULTS_DIR)/views
+VIEWS_DIR ?= $(RESULTS_DIR)/views
 TRIAL_DIR = $(RESULTS_DIR)/trial_tree
 
 .PHONY: cts route_global route_detail final gds views route trial_tree
@@ -44,10 +44,10 @@ gds: $(RESULTS_DIR)/final.gds
 $(VIEWS_DIR)/eia_top_%.lib: flow/views.tcl $(RESULTS_DIR)/final.odb $(SDC_FILE)
 	@mkdir -p $(LOG_DIR) $(VIEWS_DIR)
 	@echo "layout: views at $*"
-	@VIEW_CORNER=$* $(ROUTER) -exit flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
+	@VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(ROUTER) -exit flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
 	@tail -1 $(LOG_DIR)/views_$*.log
 
-views: $(VIEWS_DIR)/eia_top_ss.lib $(VIEWS_DIR)/eia_top_ff.lib
+views: $(VIEWS_DIR)/eia_top_ss.lib $(VIEWS_DIR)/eia_top_tt.lib $(VIEWS_DIR)/eia_top_ff.lib
 
 route: final gds views
 

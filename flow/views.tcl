@@ -2,15 +2,20 @@
 
 set corner $::env(VIEW_CORNER)
 set results_dir $::env(RESULTS_DIR)
-set views_dir $results_dir/views
+set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
-set_thread_count 8
+set_thread_count 4
 
-# Read the corner's libraries alone, because a session with both corners gives the fast view the
+# Read the corner's libraries alone, because a session with several corners gives the fast view the
 # slow clock-to-output times
 set libraries [dict create \
   ss {sky130_fd_sc_hd__ss_100C_1v60 max} \
+  tt {sky130_fd_sc_hd__tt_025C_1v80 nom} \
   ff {sky130_fd_sc_hd__ff_n40C_1v95 min}]
+if {![dict exists $libraries $corner]} {
+  puts "views: no corner $corner, give ss, tt or ff"
+  exit 2
+}
 lassign [dict get $libraries $corner] library model
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$library.lib
 foreach view [lsort [glob $::env(KIT_DIR)/*.lib]] {
