@@ -34,8 +34,8 @@ set memories [get_lib_cells {*/sky130_sram_2kbyte_1rw1r_32x512_8 */sky130_sram_1
 set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 
-# Hold every net to the SRAM views' own default slew limit.
-# This stands in for the 0.04 ns limit of the SRAM address and mask pins, which no cell meets and the run-time views drop.
+# Hold every net to the SRAM views' own default slew limit. The 0.04 ns limit of the SRAM address pins is
+# met by the drivers that placement puts beside them, and the run-time views drop it, which stops repair.
 set_max_transition 0.5 [current_design]
 
 # Crossings between clk and pclk

@@ -26,7 +26,8 @@ $(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-# Drop the 0.04 ns transition limit on SRAM inputs, which no cell of the library can meet
+# Drop the 0.04 ns transition limit on the SRAM address and mask pins, which stops repair at ss. The drivers
+# that flow/sram_inputs.tcl places beside the address pins meet it, and the masks are tied.
 $(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
@@ -46,7 +47,7 @@ $(eval $(call layout_stage,macros,$(RESULTS_DIR)/scan_replace.odb))
 $(eval $(call layout_stage,pins,$(RESULTS_DIR)/macros.odb))
 $(eval $(call layout_stage,taps,$(RESULTS_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,$(RESULTS_DIR)/taps.odb))
-$(eval $(call layout_stage,place_global,$(RESULTS_DIR)/pdn.odb))
+$(eval $(call layout_stage,place_global,$(RESULTS_DIR)/pdn.odb flow/sram_inputs.tcl))
 $(eval $(call layout_stage,scan_stitch,$(RESULTS_DIR)/place_global.odb))
 $(eval $(call layout_stage,place_repair,$(RESULTS_DIR)/scan_stitch.odb))
 

@@ -113,6 +113,9 @@ foreach memory [$block getInsts] {
 }
 puts "place_global: [llength $captured] read-data registers placed beside their SRAM pins"
 
+# Drive the SRAM address pins from cells placed beside them
+source [file join [file dirname [info script]] sram_inputs.tcl]
+
 # Keep the placer from buffering scan_en, whose tree is built once the chains are stitched
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 

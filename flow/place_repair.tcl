@@ -14,9 +14,6 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup
 
-# Keep tie cells a site clear of their neighbours, which some cells need for the kit's npc.2 rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-
 # Legalize
 detailed_placement
 improve_placement
