@@ -20,8 +20,11 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 
-# Space macros 60 um apart and 8 cell rows in from the north and south core edges
+# Space the outer rows' macros 60 um apart and 8 cell rows in from the north and south core edges. The
+# middle row's gaps carry every route between the bands that does not go round the row's ends, so they are
+# twice as wide.
 set gap 60.0
+set middle_gap 120.0
 set edge_rows 8
 
 # Place a macro by the lower left corner of its outline
@@ -54,9 +57,9 @@ proc top_edge_nearest {target} {
   return [expr {round(($target - 0.8) / 6.9) * 6.9 + 0.8}]
 }
 
-# Place a row of macros centred in the core, west to east, with the gap rounded up to whole sites
-proc place_row {names top orientation} {
-  global memories core_left core_right gap site_width
+# Place a row of macros centred in the core, west to east, a gap apart, rounded up to whole sites
+proc place_row {names top orientation gap} {
+  global memories core_left core_right site_width
   set insts [lmap name $names {dict get $memories $name}]
   set total [expr {$gap * ([llength $insts] - 1)}]
   foreach inst $insts {
@@ -72,17 +75,17 @@ proc place_row {names top orientation} {
 
 # North row, eight cell rows below the core edge
 set north_top [top_edge_below [expr {$rows_top - $edge_rows * $row_height - $halo_y}]]
-place_row {bank1 bank3 bank5 bank7} $north_top R0
+place_row {bank1 bank3 bank5 bank7} $north_top R0 $gap
 
 # South row, mirrored so that port 1 faces the south strip
 set bank_height [height_of [dict get $memories bank0]]
 set south_top [top_edge_above [expr {$rows_bottom + $edge_rows * $row_height + $halo_y + $bank_height}]]
-place_row {bank0 bank2 bank4 bank6} $south_top MX
+place_row {bank0 bank2 bank4 bank6} $south_top MX $gap
 
 # Middle row, centred between the outer rows
 set north_bottom [expr {$north_top - $bank_height}]
 set middle_top [top_edge_nearest [expr {($north_bottom + $south_top + $bank_height) / 2}]]
-place_row {chan0 chan1 err0 err1} $middle_top R0
+place_row {chan0 chan1 err0 err1} $middle_top R0 $middle_gap
 
 # Keep the outer strips for the port 1 capture registers, which are placed before spreading, and for the
 # drivers that repair adds later. Logic spread into a strip reaches the bands only by running over the
