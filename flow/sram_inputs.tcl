@@ -1,13 +1,14 @@
 # SRAM address drivers
 
-# The SRAM views limit the transition at their address pins to 0.04 ns, which only the large clock
-# inverters meet at ss, and only from a sharp input (scripts/sram_pin_slew.py). Each address pin gets a
-# clkinv_8 right beside it, driven by a buf_16, whose two stages give a sharp edge from any input, behind a
-# clkinv_2 that keeps the signal's sense. From the Liberty tables at ss this gives 0.033 ns into the pin and
-# 10 um of wire, from an input slew of up to 0.6 ns. The write masks are tied and need none. The three cells
-# and their nets are dont_touch, so that no later repair moves, sizes or buffers them.
+# The SRAM views limit the transition at their address pins to 0.04 ns, measured from 10% to 90%, while
+# the cells' tables give 20% to 80%, so a driver must give 0.030 ns in the cells' terms. Only clkinv_16
+# does, from an input of 0.06 ns or less at ss (scripts/sram_pin_slew.py). Each address pin gets a
+# clkinv_16 right beside it, driven by a second clkinv_16, behind a buf_16 whose two stages give a sharp
+# edge from any input and keep the signal's sense. From the Liberty tables at ss this gives 0.039 ns at the
+# pin with 15 um of wire, from an input slew of up to 0.5 ns. The write masks are tied and need none. The
+# three cells and their nets are dont_touch, so that no later repair moves, sizes or buffers them.
 
-set sram_chain {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkinv_2}
+set sram_chain {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__buf_16}
 
 # Index the row pieces by height and the sites that placed cells take
 set block [ord::get_db_block]

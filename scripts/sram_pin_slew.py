@@ -115,6 +115,22 @@ def best_drivers(cells, load):
     return sorted(results)
 
 
+def slew_span(path):
+    """Share of the swing over which a library measures slew, from its thresholds"""
+    with open(path) as handle:
+        text = handle.read(200000)
+    spans = []
+    for edge in ("rise", "fall"):
+        lower = re.search(r'slew_lower_threshold_pct_%s\s*:\s*([\d.]+)' % edge, text)
+        upper = re.search(r'slew_upper_threshold_pct_%s\s*:\s*([\d.]+)' % edge, text)
+        if not lower or not upper:
+            raise LibertyError("%s: no slew thresholds for %s" % (path, edge))
+        spans.append((float(upper.group(1)) - float(lower.group(1))) / 100.0)
+    if spans[0] != spans[1]:
+        raise LibertyError("%s: rise and fall slews have other thresholds" % path)
+    return spans[0]
+
+
 def limited_pins(path):
     """Input buses of an SRAM view with a max_transition, and their capacitance"""
     with open(path) as handle:
@@ -151,8 +167,10 @@ def main():
 
     # Read the limited inputs of each SRAM's typical view
     loads = {}
+    sram_spans = {}
     try:
         for sram in SRAMS:
+            sram_spans[sram] = slew_span(os.path.join(sram_dir, sram + "_TT_1p8V_25C.lib"))
             for bus, limit, capacitance in limited_pins(os.path.join(sram_dir, sram + "_TT_1p8V_25C.lib")):
                 loads[(sram, bus)] = (limit, capacitance + args.wire_um * WIRE_PF_PER_UM)
                 print("sram_pin_slew: %s %s limit %.3f ns, pin %.2f fF, with %.0f um of wire %.2f fF"
@@ -169,13 +187,16 @@ def main():
         print("sram_pin_slew: reading %s" % path)
         try:
             cells = {name: data for name, data in read_cells(path).items() if "lpflow" not in name}
+            cell_span = slew_span(path)
             for (sram, bus), (limit, load) in sorted(loads.items()):
-                drivers = best_drivers(cells, load)
+                # Take the cells' slews to the SRAM view's thresholds, where the limit applies
+                scale = sram_spans[sram] / cell_span
+                drivers = [(sharp * scale, chained * scale, cell, pin) for sharp, chained, cell, pin in best_drivers(cells, load)]
                 buffers = [driver for driver in drivers if BUFFER.match(driver[2])]
                 for label, (sharp, chained, cell, pin) in (("cell", drivers[0]), ("buffer", buffers[0])):
                     verdict = "meets" if sharp <= limit else "misses"
-                    print("sram_pin_slew: %s %s %s: best %s %s/%s %.4f ns from a sharp input, %.4f ns behind its own kind, %s %.3f ns"
-                          % (corner, sram, bus, label, cell, pin, sharp, chained, verdict, limit))
+                    print("sram_pin_slew: %s %s %s: best %s %s/%s %.4f ns from a sharp input, %.4f ns behind its own kind, %s %.3f ns (slews scaled by %.3f to the view's thresholds)"
+                          % (corner, sram, bus, label, cell, pin, sharp, chained, verdict, limit, scale))
                 for sharp, chained, cell, pin in drivers[1:args.show]:
                     print("sram_pin_slew:   then %s/%s %.4f ns, %.4f ns" % (cell, pin, sharp, chained))
                 if drivers[0][0] <= limit:
