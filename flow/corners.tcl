@@ -38,6 +38,10 @@ proc read_stage {stage} {
   read_db $::results_dir/$stage.odb
   read_sdc $::env(SDC_FILE)
 
+  # Leave the scan controls free, so that repair sees their nets. Sign-off checks their slews in every mode,
+  # while its modes hold them by case analysis.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+
   set slow ss
   if {[info exists ::env(WIRE_RC)] && $::env(WIRE_RC) eq "update"} {
     set slow ss_update

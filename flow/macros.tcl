@@ -20,11 +20,7 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_right [ord::dbu_to_microns [$core xMax]]
 
-# Space the outer rows' macros 60 um apart and 8 cell rows in from the north and south core edges. The
-# middle row's gaps carry every route between the bands that does not go round the row's ends, so they are
-# twice as wide.
-set gap 60.0
-set middle_gap 120.0
+# Keep the outer rows 8 cell rows in from the north and south core edges
 set edge_rows 8
 
 # Place a macro by the lower left corner of its outline
@@ -75,17 +71,17 @@ proc place_row {names top orientation gap} {
 
 # North row, eight cell rows below the core edge
 set north_top [top_edge_below [expr {$rows_top - $edge_rows * $row_height - $halo_y}]]
-place_row {bank1 bank3 bank5 bank7} $north_top R0 $gap
+place_row {bank1 bank3 bank5 bank7} $north_top R0 $macro_gap
 
 # South row, mirrored so that port 1 faces the south strip
 set bank_height [height_of [dict get $memories bank0]]
 set south_top [top_edge_above [expr {$rows_bottom + $edge_rows * $row_height + $halo_y + $bank_height}]]
-place_row {bank0 bank2 bank4 bank6} $south_top MX $gap
+place_row {bank0 bank2 bank4 bank6} $south_top MX $macro_gap
 
 # Middle row, centred between the outer rows
 set north_bottom [expr {$north_top - $bank_height}]
 set middle_top [top_edge_nearest [expr {($north_bottom + $south_top + $bank_height) / 2}]]
-place_row {chan0 chan1 err0 err1} $middle_top R0 $middle_gap
+place_row {chan0 chan1 err0 err1} $middle_top R0 $middle_macro_gap
 
 # Keep the outer strips for the port 1 capture registers, which are placed before spreading, and for the
 # drivers that repair adds later. Logic spread into a strip reaches the bands only by running over the
@@ -94,7 +90,7 @@ create_blockage -region [list $core_left [expr {$north_top + $halo_y}] $core_rig
 create_blockage -region [list $core_left $rows_bottom $core_right [expr {$south_top - $bank_height - $halo_y}]]
 
 # Keep logic out of the gaps between macros during spreading, because every cell there pulls its nets
-# through the gap's 190 vertical tracks. Repair can still put the side pins' drivers and the clock trunk there.
+# through the gap's vertical tracks. Repair can still put the side pins' drivers and the clock trunk there.
 foreach {west east} {bank1 bank3 bank3 bank5 bank5 bank7 chan0 chan1 chan1 err0 err0 err1 bank0 bank2 bank2 bank4 bank4 bank6} {
   set west_box [[dict get $memories $west] getBBox]
   set east_box [[dict get $memories $east] getBBox]

@@ -20,6 +20,11 @@ set_dont_use [list sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__probe_* sky130_fd
 set halo_x 4.6
 set halo_y 2.0
 
+# Space the outer rows' macros 60 um apart. The middle row's gaps carry every route between the bands that
+# does not go round the row's ends, so they are twice as wide.
+set macro_gap 60.0
+set middle_macro_gap 120.0
+
 # Find the SRAMs by their place in the hierarchy, under the names of the plan (bank0 to bank7, chan0, chan1, err0, err1)
 proc plan_memories {} {
   set memories {}
@@ -47,6 +52,10 @@ proc plan_memories {} {
 proc read_layout {database} {
   read_db $database
   read_sdc $::env(SDC_FILE)
+
+  # Leave the scan controls free, so that repair sees their nets. Sign-off checks their slews in every mode,
+  # while its modes hold them by case analysis.
+  unset_case_analysis [get_ports {scan_en scan_mode}]
 
   # Take wire estimates from the kit's slow extraction rules
   set_extraction_rules_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre

@@ -92,6 +92,7 @@ proc place_near {inst x y {reach_um 40}} {
 set masters [lmap cell $sram_chain {[ord::get_db] findMaster $cell}]
 set sram_drivers 0
 set sram_crowded 0
+set chains {}
 foreach memory [$block getInsts] {
   if {![[$memory getMaster] isBlock]} {
     continue
@@ -126,18 +127,35 @@ foreach memory [$block getInsts] {
     }
     $load connect $net
 
-    # Place the last cell at the pin and each earlier one beside the next
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach cell $cells {
-      place_near $cell $x $y
-      $cell setDoNotTouch 1
-      set box [$cell getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
+    dict set chains $name [list $pin {*}$cells]
     incr sram_drivers
   }
 }
-puts "sram_inputs: $sram_drivers address pins driven by [lindex $sram_chain 0], $sram_crowded cells placed over 40 um from their load in crowded rows"
+
+# Place every last cell beside its pin first, then each earlier stage beside the one that it drives, so
+# that no chain takes the sites beside another chain's pin
+set farthest 0.0
+foreach stage {1 2 3} {
+  dict for {name chain} $chains {
+    set box [[lindex $chain $stage-1] getBBox]
+    set cell [lindex $chain $stage]
+    place_near $cell [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $cell setDoNotTouch 1
+    if {$stage == 1} {
+      set cell_box [$cell getBBox]
+      set distance [ord::dbu_to_microns [expr {abs(([$cell_box xMin] + [$cell_box xMax] - [$box xMin] - [$box xMax]) / 2) \
+        + abs(([$cell_box yMin] + [$cell_box yMax] - [$box yMin] - [$box yMax]) / 2)}]]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+}
+
+# Stop where a last cell stands so far from its pin that the wire takes the slew over the limit. Its
+# centre stands at least 10 um from a side pin, beyond the halo, and 15 um keeps the slew under 0.039 ns
+# at ss with the kit update's wires.
+if {$farthest > 15.0} {
+  puts [format "sram_inputs: a last cell stands %.1f um from its pin, over 15 um" $farthest]
+  exit 1
+}
+puts [format "sram_inputs: %d address pins driven by %s, the farthest %.1f um from its pin, %d cells placed over 40 um from their load" \
+  $sram_drivers [lindex $sram_chain 0] $farthest $sram_crowded]

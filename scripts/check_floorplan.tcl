@@ -95,8 +95,9 @@ foreach row {north middle south} {
     set west [[lindex $sorted [expr {$index - 1}]] getBBox]
     set east [[lindex $sorted $index] getBBox]
     set gap [microns [expr {[$east xMin] - [$west xMax]}]]
-    if {$gap < 60.0 || $gap > 61.0} {
-      miss "$row row has a gap of $gap um, the plan has 60 um"
+    set planned [expr {$row eq "middle" ? $middle_macro_gap : $macro_gap}]
+    if {$gap < $planned || $gap > $planned + 1.0} {
+      miss "$row row has a gap of $gap um, the plan has $planned um"
     }
   }
 }
