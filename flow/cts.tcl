@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 read_stage place_repair
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -14,7 +15,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # Find the macros and their rows. A row is a set of macros whose heights overlap.
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}]
 set macros {}
@@ -36,7 +36,8 @@ foreach box [lsort -real -index 1 $macros] {
 }
 
 # Cut the core outside the macros into rectangles: the strips and bands between rows, and the gaps and
-# openings between the macros of a row. Leaves and their groups stay inside one rectangle.
+# openings between the macros of a row. A cell of the tree drives only loads in its own rectangle up to
+# the gates, so that no local net wraps round a macro.
 set rectangles {}
 lassign $core_box core_left core_bottom core_right core_top
 set y $core_bottom
@@ -61,93 +62,41 @@ if {$y < $core_top} {
   lappend rectangles [list $core_left $y $core_right $core_top]
 }
 
-# Put hubs on the north band where the trunk comes down from the clock pin, and on both bands over and
-# under each gap of the middle row but the central one, which the data paths between the bands fill.
-# Gates and ungated buffers stand at the hubs, out of the gaps, whose mouths overflow first. The clock
-# nets that cross the middle row run through the openings at its ends and the side gaps.
-set middle_row [lindex $rows [expr {[llength $rows] / 2}]]
-set north_band_y [expr {([lindex $middle_row 1] + [lindex $rows [expr {[llength $rows] / 2 + 1}] 0]) / 2}]
-set south_band_y [expr {([lindex $rows [expr {[llength $rows] / 2 - 1}] 1] + [lindex $middle_row 0]) / 2}]
-set gap_xs {}
-set boxes [lsort -real -index 0 [lindex $middle_row 2]]
-for {set i 1} {$i < [llength $boxes]} {incr i} {
-  lappend gap_xs [expr {([lindex $boxes $i-1 2] + [lindex $boxes $i 0]) / 2}]
-}
-set core_middle [expr {($core_left + $core_right) / 2}]
-set central_gap [lindex [lsort -real -command {apply {{a b} {expr {abs($a - $::core_middle) < abs($b - $::core_middle) ? -1 : 1}}}} $gap_xs] 0]
-set gap_xs [lsearch -all -inline -not -exact $gap_xs $central_gap]
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set hubs [list [list $pin_x $north_band_y]]
-foreach band_y [list $north_band_y $south_band_y] {
-  foreach x $gap_xs {
-    lappend hubs [list $x $band_y]
-  }
-}
-
-# Let clock nets cross the middle row through the openings at its ends and through the side gaps. A gap
-# takes two crossings, one of them for the hub over it, and an opening six.
-set middle_bottom [lindex $middle_row 0]
-set middle_top [lindex $middle_row 1]
-set crossing_room {}
-dict set crossing_room [expr {($core_left + [lindex $boxes 0 0]) / 2}] 6
-foreach x $gap_xs {
-  dict set crossing_room $x 1
-}
-dict set crossing_room [expr {([lindex $boxes end 2] + $core_right) / 2}] 6
-puts [format "cts: hubs at %s, crossings at x %s, %d free rectangles" \
-  [join [lmap hub $hubs {format "(%.1f, %.1f)" {*}$hub}] " "] [join [lmap x [dict keys $crossing_room] {format %.1f $x}] ", "] [llength $rectangles]]
-
-# Find the rectangle that holds a point, or the nearest one for a pin on a macro's edge
-proc rectangle_of {x y} {
+# Find the rectangle that holds a point, or the nearest one for a pin on a macro's edge. Cells of
+# the tree go only to rectangles that are open to placement.
+proc rectangle_of {x y {open_only 0}} {
   set best 0
   set best_distance 1e9
-  set i 0
+  set i -1
   foreach box $::rectangles {
+    incr i
+    if {$open_only && $i in $::blocked_rectangles} {
+      continue
+    }
     lassign $box left bottom right top
     set distance [expr {max($left - $x, 0, $x - $right) + max($bottom - $y, 0, $y - $top)}]
     if {$distance < $best_distance} {
       set best $i
       set best_distance $distance
     }
-    incr i
   }
   return $best
 }
 
 # Move a point that lies on a macro to the nearest free rectangle
 proc free_point {x y} {
-  lassign [lindex $::rectangles [rectangle_of $x $y]] left bottom right top
+  lassign [lindex $::rectangles [rectangle_of $x $y 1]] left bottom right top
   return [list [expr {min(max($x, $left + 2), $right - 2)}] [expr {min(max($y, $bottom + 2), $top - 2)}]]
 }
 
-# Cells of each level, from the clock pin down. Every sink is six inversions from the pin, so the
-# flops see the clock's own sense. A clock gate is one level of the tree, and ungated sinks take a
-# buffer of about a gate's delay at that level instead.
-set root_cell sky130_fd_sc_hd__clkinv_16
-set hub_cell sky130_fd_sc_hd__clkinv_16
-set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set ungated_cell sky130_fd_sc_hd__clkbuf_4
-set head_cell sky130_fd_sc_hd__buf_16
-set band_cell sky130_fd_sc_hd__clkinv_16
-set across_cell sky130_fd_sc_hd__clkinv_8
-set region_cell sky130_fd_sc_hd__clkinv_16
-set group_cell sky130_fd_sc_hd__clkinv_16
-set leaf_cell sky130_fd_sc_hd__clkinv_8
-
-# Make a clock cell at a point, with an output net of its own, and return the net
-proc add_clock_cell {name cell x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [output_of $inst] connect $net
-  lassign [free_point $x $y] x y
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $net
+# Close the rectangles of the middle row's gaps to the tree's cells
+set blocked_rectangles {}
+foreach blockage $gaps {
+  set box [$blockage getBBox]
+  set i [rectangle_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  lappend blocked_rectangles $i
 }
+puts "cts: [llength $rows] macro rows, [llength $rectangles] free rectangles, [llength $blocked_rectangles] of them closed"
 
 # Output and clock input of a clock cell
 proc output_of {inst} {
@@ -167,8 +116,27 @@ proc input_of {inst} {
   }
 }
 
+# Input capacitance at ss of a pin of a master, in pF
+proc pin_load {master pin} {
+  if {![dict exists $::pin_loads $master/$pin]} {
+    dict set ::pin_loads $master/$pin [get_property [lindex [get_lib_pins */$master/$pin] 0] capacitance]
+  }
+  return [dict get $::pin_loads $master/$pin]
+}
+set pin_loads {}
+
+# Place and load of a clock pin: the pin itself on a macro, the cell's centre elsewhere
+proc pin_point {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set box [expr {[$master isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    [pin_load [$master getName] [[$iterm getMTerm] getName]]]
+}
+
 # Estimate the wire of a net from a driver to points {pin x y load}: the half perimeter for a few
-# places, more where many places spread over an area. Points that share a place count once.
+# places, more where many places spread over an area
 proc wire_length {points driver} {
   set places [lsort -unique [concat [lmap point $points {format "%.0f %.0f" [lindex $point 1] [lindex $point 2]}] [list [format "%.0f %.0f" {*}$driver]]]]
   set xs [lmap place $places {lindex $place 0}]
@@ -178,9 +146,9 @@ proc wire_length {points driver} {
   return [expr {max($width + $height, 0.8 * sqrt(([llength $places] - 1) * $width * $height) + 0.5 * ($width + $height))}]
 }
 
-# Place the driver of points: at their centre, or at an anchor
-proc driver_point {points anchor mode} {
-  if {$mode eq "anchor"} {
+# Place the driver of points at their centre, or at an anchor
+proc driver_point {points anchor} {
+  if {[llength $anchor]} {
     return $anchor
   }
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
@@ -188,12 +156,15 @@ proc driver_point {points anchor mode} {
   return [free_point $x $y]
 }
 
-# Split points into groups whose net, wire and pins, stays within a load, halving each group across
-# its longer side. Wire is priced at 0.3 fF a micron, the kit update's met3 and met4 with their vias.
-proc split_by_load {points load {anchor {}} {mode centre}} {
-  set driver [driver_point $points $anchor $mode]
-  set total [expr {0.0003 * [wire_length $points $driver] + [tcl::mathop::+ {*}[lmap point $points {lindex $point 3}]]}]
-  if {[llength $points] == 1 || $total <= $load} {
+# Load of a net from a driver to points, with wire at 0.3 fF a micron, the kit update's met3 and met4
+# with their vias
+proc net_load {points driver} {
+  return [expr {0.0003 * [wire_length $points $driver] + [tcl::mathop::+ {*}[lmap point $points {lindex $point 3}]]}]
+}
+
+# Split points into groups whose net stays within a load, halving each group across its longer side
+proc split_by_load {points load {anchor {}}} {
+  if {[llength $points] == 1 || [net_load $points [driver_point $points $anchor]] <= $load} {
     return [list $points]
   }
   set xs [lmap point $points {lindex $point 1}]
@@ -202,90 +173,62 @@ proc split_by_load {points load {anchor {}} {mode centre}} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_load [lrange $sorted 0 $half-1] $load $anchor $mode] [split_by_load [lrange $sorted $half end] $load $anchor $mode]]
+  return [concat [split_by_load [lrange $sorted 0 $half-1] $load $anchor] [split_by_load [lrange $sorted $half end] $load $anchor]]
 }
+
+# Make a clock cell at a point, or take an existing one there, give it an output net of its own and
+# connect points to it. Returns its input as a point.
+proc drive_points {name cell point_list x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $block $master $name]
+  } else {
+    $inst swapMaster $master
+  }
+  set output [output_of $inst]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block clock_net_[incr ::clock_net_count]]
+    $output connect $net
+  }
+  $net setSigType CLOCK
+  foreach point $point_list {
+    [lindex $point 0] connect $net
+  }
+  lassign [free_point $x $y] x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  lappend ::tree_cells $name
+  dict set ::tree_places $name [list $x $y]
+  return [list [input_of $inst] $x $y [pin_load $cell [[[input_of $inst] getMTerm] getName]]]
+}
+set clock_net_count 0
+set tree_cells {}
+set tree_places {}
 
 # Drive each group of points from a new cell, and return the new cells' inputs as points
-proc drive_groups {groups cell prefix {anchor {}} {mode centre}} {
+proc drive_groups {groups cell prefix {anchor {}}} {
   set inputs {}
-  set input_load [dict get $::input_loads $cell]
   foreach group $groups {
-    set name ${prefix}_[incr ::clock_cell_count]
-    lassign [driver_point $group $anchor $mode] x y
-    set net [add_clock_cell $name $cell $x $y]
-    foreach point $group {
-      [lindex $point 0] connect $net
-    }
-    lappend inputs [list [input_of [[ord::get_db_block] findInst $name]] $x $y $input_load]
+    lassign [driver_point $group $anchor] x y
+    lappend inputs [drive_points ${prefix}_[incr ::clock_cell_count] $cell $group $x $y]
   }
   return $inputs
 }
+set clock_cell_count 0
 
-# Drive points from cells of one level, grouping them within each free rectangle
-proc drive_by_rectangle {points cell load prefix} {
-  set by_rectangle {}
+# Group points within each free rectangle
+proc by_rectangle {points} {
+  set groups {}
   foreach point $points {
-    dict lappend by_rectangle [rectangle_of [lindex $point 1] [lindex $point 2]] $point
+    dict lappend groups [rectangle_of [lindex $point 1] [lindex $point 2]] $point
   }
-  set inputs {}
-  dict for {rectangle members} $by_rectangle {
-    lappend inputs {*}[drive_groups [split_by_load $members $load] $cell $prefix]
-  }
-  return $inputs
+  return [dict values $groups]
 }
 
-# Input capacitance of the tree's cells at ss, in pF
-set input_loads {}
-foreach cell [list $head_cell $band_cell $across_cell $region_cell $group_cell $leaf_cell $ungated_cell $root_cell $hub_cell] {
-  dict set input_loads $cell [get_property [lindex [get_lib_pins -of_objects [get_lib_cells */$cell] -filter {direction == input}] 0] capacitance]
-}
-
-# Place and load of a clock pin: the pin itself on a macro, the cell's centre elsewhere
-proc pin_point {iterm} {
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set load 0.0019
-  if {[[$inst getMaster] isBlock]} {
-    set load 0.0069
-  } else {
-    set box [$inst getBBox]
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $load]
-}
-
-# Length of a clock route from a hub to a place, through a crossing where the place lies on the other band
-proc route_distance {hub x y} {
-  lassign $hub hub_x hub_y
-  if {[zone_of $y] eq "middle" || [zone_of $y] eq [zone_of $hub_y]} {
-    return [expr {abs($hub_x - $x) + abs($hub_y - $y)}]
-  }
-  return [expr {abs($hub_y - $y) + [tcl::mathfunc::min {*}[lmap gap [dict keys $::crossing_room] {expr {abs($hub_x - $gap) + abs($gap - $x)}}]]}]
-}
-
-# Find the hub nearest to a set of places, by the longest route to any of them
-proc nearest_hub {places} {
-  set best {}
-  set i 0
-  foreach hub $::hubs {
-    set longest [tcl::mathfunc::max {*}[lmap place $places {route_distance $hub {*}$place}]]
-    if {$best eq {} || $longest < $best_length} {
-      set best $i
-      set best_length $longest
-    }
-    incr i
-  }
-  return $best
-}
-
-# Zone of a place: the north band and all above it, the middle row with its gaps and openings, or
-# the south band and all below it
-proc zone_of {y} {
-  return [expr {$y > $::middle_top ? "north" : ($y < $::middle_bottom ? "south" : "middle")}]
-}
-
-# Sort the sinks of clk by the clock gate above them, and take them off their nets. Ungated sinks
-# go to the nearest hub.
+# Sort the sinks of clk by the clock gate above them, and take them off their nets
 set sink_groups {}
 set gates {}
 foreach iterm [[$block findNet clk] getITerms] {
@@ -295,320 +238,326 @@ foreach iterm [[$block findNet clk] getITerms] {
   set inst [$iterm getInst]
   if {[string match *dlclkp* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]
-    set gate_name [$inst getName]
-    dict set gates $gate_name [$gated getName]
-    dict set sink_groups $gate_name {}
+    set gate [$inst getName]
+    dict set gates $gate [list [[$inst findITerm GATE] getNet] [[$inst findITerm SCE] getNet]]
+    dict set sink_groups $gate {}
     foreach load [$gated getITerms] {
       if {[$load isInputSignal]} {
         if {[string match *dlclkp* [[[$load getInst] getMaster] getName]]} {
-          error "cts: clock gate $gate_name drives another clock gate"
+          error "cts: clock gate $gate drives another clock gate"
         }
-        dict lappend sink_groups $gate_name [pin_point $load]
+        dict lappend sink_groups $gate [pin_point $load]
         $load disconnect
       }
     }
+    odb::dbNet_destroy $gated
   } else {
-    lassign [pin_point $iterm] pin x y
-    dict lappend sink_groups clock_ungated_[nearest_hub [list [list $x $y]]] [pin_point $iterm]
+    dict lappend sink_groups ungated [pin_point $iterm]
   }
   $iterm disconnect
 }
 
-# Give each gate the hub nearest to its sinks
-set group_hubs {}
-dict for {group sinks} $sink_groups {
-  if {[string match clock_ungated_* $group]} {
-    dict set group_hubs $group [string range $group [string length clock_ungated_] end]
-  } else {
-    dict set group_hubs $group [nearest_hub [lmap point $sinks {lrange $point 1 2}]]
-  }
-}
+# Cells and loads of each level, from the registers up
+set leaf_cell sky130_fd_sc_hd__clkbuf_8
+set leaf_load 0.055
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set ungated_cell sky130_fd_sc_hd__clkbuf_4
+set gate_load 0.08
+set tap_cell sky130_fd_sc_hd__clkinv_16
+set tap_load 0.2
+set upper_cell sky130_fd_sc_hd__clkinv_16
+set end_load 0.25
 
-# Build each group's tree from the leaves up, each level's net within a load that gives about the
-# same delay everywhere. Regions keep to one zone. The band nodes of one side of the hub's band stand
-# together halfway between the hub and their regions, so that one wire from a head serves them all.
-# Those of the other band stand together beyond the crossing that their route takes.
-# The heads stand beside the hub. The widest groups are built first, so that they take the crossings
-# nearest to them.
-set leaf_load 0.08
-set group_load 0.25
-set region_load 0.35
-set band_load 0.42
-set across_load 0.28
-set head_load 0.3
-set hub_inputs {}
-set group_index 0
-set spans {}
+# Drive the registers of each gate in each rectangle from leaves, and the leaves from copies of the
+# gate. Every copy is the same sdlclkp with the gate's own enable and test enable, and the first one
+# is the gate itself. Ungated registers take a buffer in the gate's place.
+set gate_inputs {}
 dict for {group sinks} $sink_groups {
-  set xs [lmap point $sinks {lindex $point 1}]
-  lappend spans [list $group [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-}
-foreach group [lmap entry [lsort -real -decreasing -index 1 $spans] {lindex $entry 0}] {
-  set sinks [dict get $sink_groups $group]
-  set hub [dict get $group_hubs $group]
-  incr group_index
-  lassign [lindex $hubs $hub] hub_x hub_y
-  set leaves [drive_by_rectangle $sinks $leaf_cell $leaf_load clock_leaf]
-  set groups [drive_by_rectangle $leaves $group_cell $group_load clock_group]
-  set by_zone {}
-  foreach point $groups {
-    dict lappend by_zone [zone_of [lindex $point 2]] $point
+  set leaves {}
+  foreach members [by_rectangle $sinks] {
+    lappend leaves {*}[drive_groups [split_by_load $members $leaf_load] $leaf_cell clock_leaf]
   }
-  set regions {}
-  dict for {zone members} $by_zone {
-    lappend regions {*}[drive_groups [split_by_load $members $region_load] $region_cell clock_region]
-  }
-  set sides {}
-  set across {}
-  foreach region $regions {
-    lassign $region pin x y
-    if {[zone_of $y] ne "middle" && [zone_of $y] ne [zone_of $hub_y]} {
-      lappend across $region
-    } else {
-      dict lappend sides [expr {$x < $hub_x - 100 ? "west" : ($x > $hub_x + 100 ? "east" : "middle")}] $region
-    }
-  }
-  set band_inputs {}
-  dict for {side members} $sides {
-    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
-    set anchor [free_point [expr {($hub_x + $mean_x) / 2}] $hub_y]
-    lappend band_inputs {*}[drive_groups [split_by_load $members $band_load $anchor anchor] $band_cell clock_band $anchor anchor]
-  }
-
-  # Take the regions on the other band, those west of the hub apart from those east of it, each through
-  # the nearest crossing that has room, on one head each. Their band nodes are of the smaller size,
-  # which lets one head drive them across.
-  set across_heads {}
-  set across_sides {}
-  foreach region $across {
-    dict lappend across_sides [expr {[lindex $region 1] < $hub_x ? "west" : "east"}] $region
-  }
-  dict for {side members} $across_sides {
-    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $members {lindex $point 1}]] / [llength $members]}]
-    set best {}
-    dict for {x room} $crossing_room {
-      set length [expr {abs($hub_x - $x) + abs($x - $mean_x) + ($room > 0 ? 0 : 10000)}]
-      if {$best eq {} || $length < $best_length} {
-        set best $x
-        set best_length $length
+  set copies 0
+  foreach members [by_rectangle $leaves] {
+    foreach leaf_group [split_by_load $members $gate_load] {
+      lassign [driver_point $leaf_group {}] x y
+      if {$group eq "ungated"} {
+        lappend gate_inputs [drive_points clock_ungated_[incr clock_cell_count] $ungated_cell $leaf_group $x $y]
+        continue
       }
+      set name [expr {$copies ? "${group}_copy$copies" : $group}]
+      set input [drive_points $name $gate_cell $leaf_group $x $y]
+      if {$copies} {
+        lassign [dict get $gates $group] enable test_enable
+        set inst [$block findInst $name]
+        [$inst findITerm GATE] connect $enable
+        [$inst findITerm SCE] connect $test_enable
+      }
+      lappend gate_inputs $input
+      incr copies
     }
-    dict incr crossing_room $best -1
-    set anchor [free_point $best [expr {$hub_y == $north_band_y ? $south_band_y : $north_band_y}]]
-    lappend across_heads [drive_groups [split_by_load $members $across_load $anchor anchor] $across_cell clock_band $anchor anchor]
   }
-
-  # Hang the group's heads beside the hub, and the gate, or the buffer of an ungated group, ahead of them
-  set stacked [expr {[dict exists $hub_inputs $hub] ? [llength [dict get $hub_inputs $hub]] : 0}]
-  set place [list [expr {$hub_x - 8}] [expr {$hub_y + 8 * ($stacked - 4)}]]
-  set anchor [list [expr {$hub_x + 8}] [lindex $place 1]]
-  set heads {}
-  if {[llength $band_inputs]} {
-    set heads [drive_groups [split_by_load $band_inputs $head_load $anchor anchor] $head_cell clock_head $anchor anchor]
-  }
-  foreach inputs $across_heads {
-    lappend heads {*}[drive_groups [list $inputs] $head_cell clock_head $anchor anchor]
-  }
-  if {[string match clock_ungated_* $group]} {
-    set feed [add_clock_cell $group $ungated_cell {*}$place]
-    set gate [$block findInst $group]
-  } else {
-    set gate [$block findInst $group]
-    $gate swapMaster [[ord::get_db] findMaster $gate_cell]
-    set feed [$block findNet [dict get $gates $group]]
-    lassign [free_point {*}$place] x y
-    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  }
-  if {[llength $heads] > 6} {
-    set fan [add_clock_cell clock_fan_$group_index $head_cell {*}$anchor]
-    [input_of [$block findInst clock_fan_$group_index]] connect $feed
-    set feed $fan
-  }
-  foreach head $heads {
-    [lindex $head 0] connect $feed
-  }
-  dict lappend hub_inputs $hub [input_of $gate]
-  puts [format "cts: group %-40s at hub %d, %5d sinks, %4d leaves, %3d groups, %2d regions, %2d band nodes, %d heads" $group \
-    $hub [llength $sinks] [llength $leaves] [llength $groups] [llength $regions] [llength $band_inputs] [llength $heads]]
+  puts [format "cts: %-40s %5d sinks, %4d leaves, %3d gates" $group [llength $sinks] [llength $leaves] [expr {max($copies, 1)}]]
 }
 
-# Run the trunk from the clock pin down the north row's gap to the north band, where one inverter for
-# each hub drives the wire to its hub
-set trunk [add_clock_cell clock_root $root_cell $pin_x $pin_y]
-[input_of [$block findInst clock_root]] connect [$block findNet clk]
-dict for {hub inputs} $hub_inputs {
-  set net [add_clock_cell clock_hub_$hub $hub_cell $pin_x [expr {$north_band_y - 8 * $hub}]]
-  [input_of [$block findInst clock_hub_$hub]] connect $trunk
-  foreach iterm $inputs {
-    $iterm connect $net
+# Bands: the free rectangles between macro rows that span the core. The trunk comes down from the
+# clock pin to the band nearest to it, and a head for each band stands there.
+set bands {}
+foreach box $rectangles {
+  lassign $box left bottom right top
+  if {$right - $left > 0.9 * ($core_right - $core_left) && $top - $bottom > 100} {
+    lappend bands $box
   }
 }
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set bands [lsort -real -command {apply {{a b} {
+  expr {abs(([lindex $a 1] + [lindex $a 3]) / 2 - $::pin_y) < abs(([lindex $b 1] + [lindex $b 3]) / 2 - $::pin_y) ? -1 : 1}
+}}} $bands]
+set head_point [list $pin_x [expr {([lindex $bands 0 1] + [lindex $bands 0 3]) / 2}]]
 
-# Legalize the tree
+# Crossings of each macro row: the x of its gaps and of the free ends beside it
+set crossings {}
+foreach row $rows {
+  lassign $row row_bottom row_top boxes
+  set x $core_left
+  set xs {}
+  foreach box [lsort -real -index 0 $boxes] {
+    if {[lindex $box 0] > $x} {
+      lappend xs [expr {($x + [lindex $box 0]) / 2}]
+    }
+    set x [lindex $box 2]
+  }
+  if {$x < $core_right} {
+    lappend xs [expr {($x + $core_right) / 2}]
+  }
+  lappend crossings [list $row_bottom $row_top $xs]
+}
+
+# Length of a route from a point on a band to a place, through a crossing of each macro row between
+proc route_length {x y place_x place_y} {
+  set at $x
+  set length [expr {abs($place_y - $y)}]
+  foreach crossing $::crossings {
+    lassign $crossing bottom top xs
+    if {$bottom >= min($y, $place_y) && $top <= max($y, $place_y)} {
+      set best [lindex $xs 0]
+      foreach gap $xs {
+        if {abs($gap - $at) + abs($gap - $place_x) < abs($best - $at) + abs($best - $place_x)} {
+          set best $gap
+        }
+      }
+      set length [expr {$length + abs($best - $at)}]
+      set at $best
+    }
+  }
+  return [expr {$length + abs($place_x - $at)}]
+}
+
+# Ends of the branches: four along each band, at the centres of its quarters
+set branch_depth 2
+set parts [expr {1 << $branch_depth}]
+set ends {}
+set band_index 0
+foreach band $bands {
+  lassign $band left bottom right top
+  for {set i 0} {$i < $parts} {incr i} {
+    dict set ends [list $band_index $i] [list [expr {$left + ($i + 0.5) * ($right - $left) / $parts}] [expr {($bottom + $top) / 2}]]
+  }
+  incr band_index
+}
+
+# Hang each gate on the nearest end by route, and drive the gates of each end from taps
+set end_loads {}
+foreach input $gate_inputs {
+  lassign $input pin x y
+  set best {}
+  dict for {end place} $ends {
+    set length [route_length {*}$place $x $y]
+    if {$best eq {} || $length < $best_length} {
+      set best $end
+      set best_length $length
+    }
+  }
+  dict lappend end_loads $best $input
+}
+set tap_count 0
+dict for {end members} $end_loads {
+  set taps {}
+  foreach group [by_rectangle $members] {
+    lappend taps {*}[drive_groups [split_by_load $group $tap_load] $tap_cell clock_tap]
+  }
+  incr tap_count [llength $taps]
+  set place [dict get $ends $end]
+  dict set end_loads $end [drive_groups [split_by_load $taps $end_load $place] $upper_cell clock_end $place]
+}
+puts "cts: [llength $gate_inputs] gates and ungated buffers, $tap_count taps on [dict size $end_loads] branch ends"
+
+# Build each band's branches from its middle: a pair of inverters at each branch point drives the two
+# halves, down to the ends
+proc build_branch {band first count} {
+  lassign [lindex $::bands $band] left bottom right top
+  set x [expr {$left + ($first + $count / 2.0) * ($right - $left) / $::parts}]
+  set inputs {}
+  set half [expr {$count / 2}]
+  foreach start [list $first [expr {$first + $half}]] {
+    if {$half == 1} {
+      set loads [expr {[dict exists $::end_loads [list $band $start]] ? [dict get $::end_loads [list $band $start]] : {}}]
+    } else {
+      set loads [build_branch $band $start $half]
+    }
+    if {[llength $loads]} {
+      lappend inputs [drive_points clock_branch_[incr ::clock_cell_count] $::upper_cell $loads $x [expr {($bottom + $top) / 2}]]
+    }
+  }
+  return $inputs
+}
+set heads {}
+for {set band 0} {$band < [llength $bands]} {incr band} {
+  lappend heads [drive_points clock_head_[incr clock_cell_count] $upper_cell [build_branch $band 0 $parts] {*}$head_point]
+}
+
+# Drive the heads from the root at the clock pin
+set root [drive_points clock_root $upper_cell $heads $pin_x $pin_y]
+[lindex $root 0] connect [$block findNet clk]
+
+# Legalize the tree. Where the rows at a cell's place are full, the legalizer can take it across a
+# macro, so such a cell goes back to its place, moved 30 um into its rectangle, and is legalized again.
+proc far_moves {} {
+  set moves {}
+  dict for {name place} $::tree_places {
+    lassign [[[ord::get_db_block] findInst $name] getLocation] x y
+    set distance [expr {abs($x / double($::dbu) - [lindex $place 0]) + abs($y / double($::dbu) - [lindex $place 1])}]
+    if {$distance > 40} {
+      lappend moves [list $name $distance]
+    }
+  }
+  return $moves
+}
 detailed_placement
+foreach move [far_moves] {
+  lassign $move name distance
+  lassign [dict get $tree_places $name] x y
+  lassign [lindex $rectangles [rectangle_of $x $y]] left bottom right top
+  set x [expr {$x + ($x < ($left + $right) / 2 ? 30 : -30)}]
+  set y [expr {$y + ($y < ($bottom + $top) / 2 ? 30 : -30)}]
+  lassign [free_point $x $y] x y
+  [$block findInst $name] setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  puts [format "cts: %s went %.0f um in legalization, placed again at (%.1f, %.1f)" $name $distance $x $y]
+}
+detailed_placement
+puts "cts: [llength [far_moves]] tree cells more than 40 um from their places"
 
 # Build the tree of pclk, which serves the register file alone
 clock_tree_synthesis -clk_nets pclk -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
   -root_buf sky130_fd_sc_hd__clkbuf_8 -max_slew 0.2 -max_skew 0.1 -no_timing
-
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $report_dir/cts_tree_built.rpt
 
-# Clock pins below each cell of the tree, and the cells of each level
-set tree_levels {gate head band region group leaf}
-set level_of {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^clock_(head|fan|band|region|group|leaf)_} $name -> level]} {
-    dict set level_of $name [expr {$level eq "fan" ? "head" : $level}]
-  } elseif {[string match clock_ungated_* $name] || [dict exists $gates $name]} {
-    dict set level_of $name gate
-  }
-}
-proc pins_below {inst} {
-  set name [$inst getName]
+# Clock pins below each cell of the tree, and the level of each cell
+proc pins_below {name} {
   if {[dict exists $::pins_below $name]} {
     return [dict get $::pins_below $name]
   }
   set pins {}
-  foreach iterm [[[output_of $inst] getNet] getITerms] {
+  foreach iterm [[[output_of [[ord::get_db_block] findInst $name]] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set load [$iterm getInst]
-    if {[dict exists $::level_of [$load getName]]} {
+    set load [[$iterm getInst] getName]
+    if {[dict exists $::level_of $load]} {
       lappend pins {*}[pins_below $load]
     } else {
-      lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+      lappend pins [get_pins $load/[[$iterm getMTerm] getName]]
     }
   }
   dict set ::pins_below $name $pins
   return $pins
 }
+set level_of {}
+foreach name $tree_cells {
+  if {![regexp {^clock_([a-z]+)_} $name -> level]} {
+    set level gate
+  }
+  dict set level_of $name $level
+}
 set pins_below {}
-dict for {name level} $level_of {
-  pins_below [$block findInst $name]
+foreach name $tree_cells {
+  pins_below $name
 }
 
-# Latest arrival at ss below a cell of the tree
-proc latest_below {name} {
-  return [tcl::mathfunc::max {*}[lmap pin [dict get $::pins_below $name] {get_property $pin arrival_max_rise}]]
+# Late arrival at ss below a cell of the tree, and the slew at its output. The late arrival is the one
+# that 98% of the cell's clock pins meet, so that a few far pins do not hold a whole branch.
+proc late_below {name} {
+  set arrivals [lsort -real [lmap pin [dict get $::pins_below $name] {get_property $pin arrival_max_rise}]]
+  return [lindex $arrivals [expr {int(0.98 * ([llength $arrivals] - 1))}]]
 }
 
-# Balance the tree by making early branches slower, level by level from the gates down to the leaves:
-# a cell whose latest clock pin is early takes the next smaller size of its kind, and keeps it only
-# while that pin stays within the target and its output slew within 0.45 ns. The target is the arrival
-# that 99.5% of the clock pins meet, so that a few far pins do not set it, but no later than 3.9 ns,
-# which keeps the padded branches under the insertion cap. Arrivals come from placement estimates,
-# which came nearer to the extracted wires than global routes that price detours in the crowded gaps.
-set weaker {
-  sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
-  sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_4
+proc output_slew {name} {
+  set pin [get_pins $name/[[[output_of [[ord::get_db_block] findInst $name]] getMTerm] getName]]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# Trim early branches from the top down: a cell whose late clock pins are early takes the next size
+# down of its kind, as long as they stay within the target and its output slew within a limit. The
+# target is the arrival that 99.5% of the clock pins meet. A leaf keeps at most 0.19 ns of slew at ss,
+# which holds its clock pins within 150 ps at tt, so a leaf of a few pins goes on to the two-stage
+# delay cells rather than to a weaker buffer.
+set smaller {
   sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
-  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1
-  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
-  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
   sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-estimate_parasitics -placement
-set all_pins [concat {*}[lmap name [dict keys $level_of] {expr {[dict get $level_of $name] eq "gate" ? [dict get $pins_below $name] : [continue]}}]]
+set slew_limits {head 0.35 branch 0.35 end 0.35 tap 0.35 gate 0.35 ungated 0.35 leaf 0.19}
+set all_pins [concat {*}[lmap name $tree_cells {expr {[dict get $level_of $name] eq "leaf" ? [dict get $pins_below $name] : [continue]}}]]
 set sorted [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
-set target [expr {min([lindex $sorted [expr {int(0.995 * ([llength $sorted] - 1))}]], 3.9)}]
-puts [format "cts: before balancing, clock pins from %.3f to %.3f ns at ss, target %.3f ns" [lindex $sorted 0] [lindex $sorted end] $target]
-foreach level $tree_levels {
-  set names [lmap {name cell_level} $level_of {expr {$cell_level eq $level ? $name : [continue]}}]
-  for {set pass 1} {$pass <= 4} {incr pass} {
+set target [lindex $sorted [expr {int(0.995 * ([llength $sorted] - 1))}]]
+puts [format "cts: before trimming, clock pins from %.3f to %.3f ns at ss, target %.3f ns" [lindex $sorted 0] [lindex $sorted end] $target]
+foreach level {head branch end tap gate ungated leaf} {
+  set names [lmap name $tree_cells {expr {[dict get $level_of $name] eq $level ? $name : [continue]}}]
+  for {set pass 1} {$pass <= 3} {incr pass} {
     set tried {}
     foreach name $names {
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
-      if {[dict exists $weaker $master] && [latest_below $name] < $target - 0.05} {
-        $inst swapMaster [[ord::get_db] findMaster [dict get $weaker $master]]
+      if {[dict exists $smaller $master] && [late_below $name] < $target - 0.05} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
         lappend tried [list $name $master]
       }
     }
     set kept 0
     foreach entry $tried {
       lassign $entry name master
-      set inst [$block findInst $name]
-      set output [get_pins $name/[[[output_of $inst] getMTerm] getName]]
-      if {[latest_below $name] > $target || max([get_property $output slew_max_rise], [get_property $output slew_max_fall]) > 0.45} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
+      if {[late_below $name] > $target || [output_slew $name] > [dict get $slew_limits $level]} {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
       } else {
         incr kept
       }
     }
-    puts "cts: balance $level pass $pass, [llength $tried] cells tried, $kept made smaller"
+    puts "cts: trim $level pass $pass, [llength $tried] cells tried, $kept made smaller"
     if {!$kept} {
       break
     }
   }
 }
-
-# Pad the branches that are still early, where the smallest sizes left them: a buffer in front of the
-# highest cell whose clock pins are all early by more than a small buffer's delay, grown along the
-# delay cells while its pins stay within the target
-set pad_ladder {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
-  sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-proc padded_above {name} {
-  set block [ord::get_db_block]
-  while {1} {
-    set driver [[[[input_of [$block findInst $name]] getNet] getFirstOutput] getInst]
-    set name [$driver getName]
-    if {[string match clock_pad* $name]} {
-      return 1
-    }
-    if {![dict exists $::level_of $name]} {
-      return 0
-    }
-  }
-}
-set pads {}
-foreach level {band region group leaf} {
-  foreach {name cell_level} $level_of {
-    if {$cell_level ne $level || [latest_below $name] > $target - 0.45} {
-      continue
-    }
-    if {[padded_above $name]} {
-      continue
-    }
-    set location [lmap value [[$block findInst $name] getLocation] {expr {$value / double($dbu)}}]
-    insert_buffer -buffer_cell [lindex $pad_ladder 0] -load_pins [get_pins $name/A] -location $location \
-      -buffer_name clock_pad -net_name clock_pad
-    set pad [[[[[input_of [$block findInst $name]] getNet] getFirstOutput] getInst] getName]
-    dict set pins_below $pad [dict get $pins_below $name]
-    lappend pads $pad
-  }
-}
-estimate_parasitics -placement
-foreach pad $pads {
-  set inst [$block findInst $pad]
-  set step [lsearch -exact $pad_ladder [[$inst getMaster] getName]]
-  while {$step < [llength $pad_ladder] - 1} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $pad_ladder [expr {$step + 1}]]]
-    if {[latest_below $pad] > $target} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $pad_ladder $step]]
-      break
-    }
-    incr step
-  }
-}
-puts "cts: [llength $pads] early branches padded"
 set sorted [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
-puts [format "cts: after balancing, clock pins from %.3f to %.3f ns at ss" [lindex $sorted 0] [lindex $sorted end]]
+puts [format "cts: after trimming, clock pins from %.3f to %.3f ns at ss" [lindex $sorted 0] [lindex $sorted end]]
 detailed_placement
+estimate_parasitics -placement
+report_clock_tree $report_dir/cts_tree_placement.rpt
 
 # Keep later steps from sizing, moving or buffering the tree: its cells, the gates and every net from
 # the clock pin to the registers
 set tree_nets [list clk]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match clock_* $name] || [dict exists $gates $name]} {
-    lappend tree_nets [[[output_of $inst] getNet] getName]
-  }
+foreach name $tree_cells {
+  lappend tree_nets [[[output_of [$block findInst $name]] getNet] getName]
 }
-set_dont_touch [get_cells clock_*]
-set_dont_touch [get_cells [dict keys $gates]]
+set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets $tree_nets]
 global_route -allow_congestion
 estimate_parasitics -global_routing
