@@ -283,6 +283,7 @@ dict for {group sinks} $sink_groups {
       lassign [driver_point $leaf_group {}] x y
       if {$group eq "ungated"} {
         lappend gate_inputs [drive_points clock_ungated_[incr clock_cell_count] $ungated_cell $leaf_group $x $y]
+        incr copies
         continue
       }
       set name [expr {$copies ? "${group}_copy$copies" : $group}]
@@ -297,7 +298,7 @@ dict for {group sinks} $sink_groups {
       incr copies
     }
   }
-  puts [format "cts: %-40s %5d sinks, %4d leaves, %3d gates" $group [llength $sinks] [llength $leaves] [expr {max($copies, 1)}]]
+  puts [format "cts: %-40s %5d sinks, %4d leaves, %3d gates or buffers" $group [llength $sinks] [llength $leaves] $copies]
 }
 
 # Bands: the free rectangles between macro rows that span the core. The trunk comes down from the
