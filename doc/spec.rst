@@ -1037,7 +1037,7 @@ Outline and utilization
 -----------------------
 
 The first outline is the 3,200 x 2,000 um die of the floorplan below, and the
-current layout runs still use it. Its core holds 5,982,375 um2 of rows. The
+layout uses it. Its core holds 5,982,375 um2 of rows. The
 macros with their halos (4.6 um in x and 2.0 um in y) take 3,304,049 um2 of
 that, which leaves 2,678,326 um2 for standard cells. The latest synthesis's
 1,121,706 um2 of cells fill 41.9% of it.
@@ -1086,15 +1086,17 @@ For the synthesis of commit 8b53a18 the script gives these figures.
      - 55.8%
 
 The width is set by the macro rows, because sqrt(1.6 x 5,307,095 um2) is only
-2,914 um, so the ratio rises to 1.73. The die stays under the 7 mm2 cap. The
-layout moves to this outline in its next pass.
+2,914 um, so the ratio rises to 1.73. The die stays under the 7 mm2 cap.
 
-Note the risk in this outline. From synthesis to placement, scan flops and
-repair buffers grew the cell area by about 35% in the placement runs, which
-started at 43.6% on the first outline and placed at 58% to 60%. A 56% start
-then gives about 75% placed utilization, well above anything this block has
-been routed at on met1 to met4. The 56% starting utilization is a target of
-the specification and is kept.
+This outline does not route with the frozen netlist. From synthesis to
+placement the scan flops and the sizing that the long paths need grow the cell
+area to about 1.50 mm2, 76% to 78% of the freeze outline's free area, and the
+middle row's gaps and the outer strips hold no logic. The first global route
+after the clock tree then overflowed on 11,221 to 20,000 gcell edges in three
+attempts, and no placement or repair setting cut the growth by more than 1%
+without leaving setup missed (run record Freeze outline and cell area growth).
+The layout therefore stays on the first outline, and the die area and the 56%
+starting utilization stand as open targets.
 
 Floorplan
 =========
@@ -1119,8 +1121,9 @@ area, so signals route around them. Every macro has a halo of 4.6 um in x and
      - 479.78 x 397.5 um
      - 2
 
-The macros stand in three rows, 60 um apart within a row (rounded up to whole
-sites). A macro's port 0 data pins are on its bottom edge and its address and
+The macros stand in three rows (rounded up to whole sites). The outer rows'
+macros stand 60 um apart and the middle row's 120 um apart, because the middle
+row's gaps carry the routes between the two bands. A macro's port 0 data pins are on its bottom edge and its address and
 controls mostly on its left edge. Port 1 data and ``clk1`` are on the top
 edge, and its address and chip select mostly on the right edge. Every macro
 therefore needs cell rows on all four sides.
@@ -1151,10 +1154,17 @@ therefore needs cell rows on all four sides.
      - Port 0 north to the south band, port 1 south to the strip
 
 Each row is centred in the core. The outer rows' macros start at x = 143.98,
-887.34, 1630.70 and 2374.06 um, and the middle row's at x = 347.30, 1090.66,
-1834.02 and 2374.06 um. The central gap of the outer rows (x = 1570.44 to
+887.34, 1630.70 and 2374.06 um, and the middle row's at x = 257.14, 1060.30,
+1863.46 and 2463.30 um. The central gap of the outer rows (x = 1570.44 to
 1630.70 um) lies on the die's vertical centre line. The middle row's central
-gap (x = 1773.76 to 1834.02 um) lies east of it.
+gap (x = 1743.40 to 1863.46 um) lies east of it.
+
+With 60 um gaps in the middle row, 1,773 nets crossed it, about 200 in each gap
+and the rest round its ends. Nets between the bands near the die's centre were
+then routed several times their length (3.8 mm for 470 um), with slews up to
+4.6 ns, and the worst setup path on global routes with ideal clocks read
+-10.68 ns. With 120 um gaps the same figure reads -1.69 ns before the repairs
+on the global routes.
 
 Every macro's upper edge lies 0.8 um above a multiple of 6.9 um, the global
 router's gcell pitch. The north row takes the highest such position that
@@ -1165,16 +1175,29 @@ rows, which makes the two bands equal.
 
 The strips hold the port 1 capture registers right over (or under) ``dout1``,
 and the drivers of ``clk1`` and the port 1 address. A ``dout1`` pin may load
-only 27.6 fF, so each capture register must lie within 30 um of its pin. Half
-of each strip's area is kept free for them during placement. In the placed
+only 27.6 fF, so each capture register must lie within 30 um of its pin. The
+capture registers are placed beside their pins before global placement, and
+the strips are closed to all other cells while it spreads them. A strip at
+half density drew the register file into the north strip after the APB pins,
+and its nets could reach the band only over the north banks. In the placed
 layout of the placement record the farthest capture register is 13.9 um from
 its pin, and the largest load on a read-data pin is 4.4 fF (run record
 Placement on the first netlists, called the placement record below).
 
-The 60 um gaps hold the drivers of the side pins and the clock tree. Global
+The gaps hold the drivers of the side pins and the clock tree. Global
 placement keeps every other cell out of them, because each cell placed in a
 gap pulls its nets through the gap's vertical tracks. The blockages are
 removed before legalization.
+
+The SRAM views limit the slew at the address pins to 0.04 ns, measured from
+10% to 90% of the swing, while the cells' tables measure from 20% to 80%. A
+driver must therefore give 0.030 ns in the cells' terms, which only
+``clkinv_16`` does at ss, from an input of 0.06 ns or less. Each of the 212
+address pins gets a ``clkinv_16`` on the free sites nearest to it, driven by a
+second ``clkinv_16``, behind a ``buf_16`` that gives a sharp edge from any
+input and keeps the signal's sense. The three cells are placed before global
+placement, kept fixed, and left alone by later repairs. The write masks are
+tied and need no driver.
 
 .. list-table:: Logic areas
    :header-rows: 1
@@ -1190,13 +1213,13 @@ removed before legalization.
      - y = 485.8 to 789.76 um (304 um), full width
      - Six lanes
    * - West opening
-     - x = 40 to 342.7 um, beside the middle row
+     - x = 40 to 252.5 um, beside the middle row
      - Input stage, pilot unit, broadcast mux, reconstruction
    * - East opening
-     - x = 2858.44 to 3160 um, beside the middle row
+     - x = 2947.7 to 3160 um, beside the middle row
      - Averaging and report
-   * - North row's westmost gap
-     - x = 827.08 to 887.34 um, under the APB pins
+   * - North band under the north row's westmost gap
+     - x = 827.08 to 887.34 um and either side, below the APB pins
      - Register file
    * - Strips
      - North y = 1935.84 to 1957.6 um, south y = 40 to 64.48 um
@@ -1206,9 +1229,14 @@ The plan's unit areas are not enforced. Unit placement is timing-driven, and
 the placer keeps each unit where its paths put it. A placement region holds
 only the named registers of a flat netlist, and when the history's shared
 registers were held in the west opening, the placer left their logic outside
-and the worst slack fell to -2.29 ns (placement record). In the placed layout
-the averaging and report units sit in the north band, not in the east
-opening.
+and the worst slack fell to -2.29 ns (placement record). A region also closes
+its area to every cell outside it, so it cannot hold a unit whose logic is
+unnamed. The floorplan check reports the placed centre of each unit's
+registers against the plan. The averaging unit sits in the north band over
+its channel-history memories, which stand in the west half of the middle row,
+and the report unit beside it, west of the middle, while the lanes take the
+east half of both bands. Their outputs still meet the 4.5 ns budget at the
+east pins.
 
 The broadcast leaves the eight history banks through their capture registers,
 meets in a central mux stage, and reaches the twelve lanes through a register

@@ -28,7 +28,7 @@ set east_span "[lindex $east_opening 1]-[lindex $east_opening 3]"
 set_io_pin_constraint -region left:$west_span -pin_names [get_ports {fft_* tu_*}]
 set_io_pin_constraint -region right:$east_span -pin_names [get_ports {res_*}]
 
-# Bring the APB over the north row's westmost gap, where the register file sits
+# Bring the APB over the north row's westmost gap, above the register file in the north band
 set first_bank [outline bank1]
 set second_bank [outline bank3]
 set apb_left [expr {[lindex $first_bank 2] - 40}]

@@ -68,7 +68,8 @@ Routing on the freeze outline
 
 At 1.50 to 1.52 mm2 the cells fill 76 to 78% of the freeze outline's 2.00 mm2 outside macros and
 halos. The middle row's gaps and the outer strips hold no logic, so the bands and openings are fuller
-still (90.5% in the tree stage's legalization, with the gaps closed). Three attempts were made.
+still (90.5% in the tree stage's legalization, with the gaps closed). Four attempts were made, the first
+three with the middle row's macros 60 um apart.
 
 1. Flow as committed, with the outer strips at half density during spreading. Placed at 77.5%, the
    global route of the placement overflowed 1 gcell edge, and the first global route after the tree
@@ -81,7 +82,12 @@ still (90.5% in the tree stage's legalization, with the gaps closed). Three atte
    tracks, 32% of the die over capacity and up to 516% at (96.6, 1352.4) um, west of bank 1, with
    6.9 ns of insertion.
 3. The nine placement and repair settings above, to cut the growth at its largest share. None cut the
-   placed area by more than 1% without leaving setup missed by 0.3 to 4.6 ns.
+   placed area by more than 1% without leaving setup missed by 0.3 to 4.6 ns. These runs were judged at
+   placement and were not routed.
+4. The flow of commit ebac122, with the middle row's gaps at 120 um, the strips closed during spreading
+   and the SRAM address drivers. Placed at 77.5%
+   with WNS -1.78 ns and 7 overflowing edges at placement, and the first global route after the tree
+   stage overflowed on 20,000 edges (the report's cap).
 
 The same flow on the first outline places at 58.1% with WNS +0.211 ns and no overflowing edge in the
 placement's global route.
@@ -90,8 +96,9 @@ Result
 ------
 
 The freeze outline does not route with the frozen netlist, because its cells need about 1.50 mm2 after
-placement and 1.55 to 1.80 mm2 after the tree and its repairs, against about 1.30 mm2 that routes on
-met1 to met4 there (65% of 2.00 mm2). Closure goes on on the first outline, 3,200 x 2,000 um
+placement, and on the first outline, which routes, the tree and its repairs add 2 to 3% more. On the
+freeze outline that is 78% of the free area, against the 58 to 61% at which the first outline routes.
+Closure goes on on the first outline, 3,200 x 2,000 um
 (6.40 mm2, within the 7 mm2 cap of the die plan). The die area goal of 5,710,000 um2 and the 56%
 starting utilization stay listed in ``signoff/pending`` with these figures. Meeting them needs a netlist
 whose paths meet the clock with less sizing, such as deeper pipelining of the reconstruction kernel,
