@@ -144,3 +144,11 @@ smallest sizes, and the latest are registers of the far lanes. The clock-pin sle
 SRAM clock pin and 154 ps at five history registers, over the 150 ps limit, and inputs inside the tree
 (the branch ends) reach 272 ps at tt. Setup misses by 0.655 ns on data paths. Neither layout was run
 through sign-off, and the equivalence checker was not run on the netlist with the gate copies.
+
+Two more runs tried a leaf limit of 0.17 ns, once at the leaf's output and once at its clock pins.
+Both kept the insertion (3.365 and 3.386 ns) and the skew (0.804 and 0.836 ns). The first held every
+register within 150 ps at tt but left 247 ps at one SRAM clock pin behind a long leaf wire, and the
+second held the SRAM pins but read 162 ps at six registers of the input stage under untrimmed
+``clkbuf_8`` leaves. Their setup ended at -0.356 and -1.733 ns on data paths. Neither is committed. The
+leaf load of 0.055 pF leaves too little margin for the routed wires, and the leaf load and limit need
+another round together.
