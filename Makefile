@@ -75,3 +75,5 @@ ci: check_scripts
 	$(MAKE) route
 	$(PYTHON) scripts/route_gate.py --report $(REPORT_DIR)/final.rpt
 	$(MAKE) equivalence NETLIST=$(LAST_NETLIST)
+
+include eco/eco.mk

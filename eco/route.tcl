@@ -1,0 +1,101 @@
+# Route the changed nets and write the ECO layout
+
+source [file join [file dirname [info script]] settings.tcl]
+read_eco $eco_dir/eco_edit.odb
+set block [ord::get_db_block]
+set report_file $report_dir/eco_final.rpt
+file delete $report_file
+
+# Nets named at the markers of a rule report
+proc marker_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+
+# Route what the edits left open, on met1 to met4. The sound wires of the base stay loaded. Where markers
+# are left, the wires of their nets are taken off and routed again, up to twice.
+proc route_open {name} {
+  set block [ord::get_db_block]
+  set report $::report_dir/eco_${name}_drc.rpt
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report -verbose 1
+  set violations [detailed_route_num_drvs]
+  for {set retry 1} {$retry <= 2 && $violations > 0} {incr retry} {
+    set nets [marker_nets $report]
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $violations router violations, routing [llength $nets] of their nets again"
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $report -verbose 1
+    set violations [detailed_route_num_drvs]
+  }
+  puts "eco: $violations router violations after $name"
+  return $violations
+}
+set violations [route_open route]
+
+# Check the antenna rules, and mend what is left with diodes and a second route
+set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+puts "eco: $antennas antenna violations after detailed routing"
+if {$antennas > 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+  detailed_placement
+  set violations [route_open route_antenna]
+  set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+}
+
+# Fill the rows again
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# Count signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+# Check the rules on the whole layout
+drt::check_drc -output_file $report_dir/eco_final_drc.rpt
+set markers 0
+set file [open $report_dir/eco_final_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[string match violation* [string trim $line]]} {
+    incr markers
+  }
+}
+close $file
+set report [open $report_file w]
+foreach line [list \
+  "eco: $violations router violations" \
+  "eco: $antennas antenna violations" \
+  "eco: $unrouted unrouted nets" \
+  "eco: $markers design rule markers"] {
+  puts $report $line
+  puts $line
+}
+close $report
+
+# Save the layout before extraction, which drops the router's patches
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog -remove_cells {sky130_fd_sc_hd__fill_*} $eco_dir/final.v
+
+# Time on the derived wires, extracted with the derived rules
+extract_update $eco_dir/final
+report_eco final $report_file
+report_clock_tree $report_dir/eco_final_clock.rpt
