@@ -548,6 +548,53 @@ foreach level {head branch end tap gate ungated leaf} {
 }
 set sorted [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
 puts [format "cts: after trimming, clock pins from %.3f to %.3f ns at ss" [lindex $sorted 0] [lindex $sorted end]]
+
+# Pad the branches that trimming left early, mostly the SRAM clock pins and the small groups of capture
+# registers beside them, whose cells are at their smallest: a delay cell goes in front of each leaf or
+# ungated buffer whose clock pins are all early, the shortest one that brings them within reach of the
+# target without passing it
+set pads {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set pad_count 0
+foreach name $tree_cells {
+  if {[dict get $level_of $name] ni {leaf ungated}} {
+    continue
+  }
+  set early [lindex [lsort -real [lmap pin [dict get $pins_below $name] {get_property $pin arrival_max_rise}]] end]
+  if {$early > $target - 0.25} {
+    continue
+  }
+  set inst [$block findInst $name]
+  set input [input_of $inst]
+  set input_net [$input getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $pads 0]] clock_pad_[incr pad_count]]
+  set pad_net [odb::dbNet_create $block clock_pad_net_$pad_count]
+  $input disconnect
+  [$pad findITerm A] connect $input_net
+  [output_of $pad] connect $pad_net
+  $input connect $pad_net
+  lassign [$inst getLocation] x y
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+  estimate_parasitics -placement
+  foreach master $pads {
+    $pad swapMaster [[ord::get_db] findMaster $master]
+    if {[late_below $name] > $target - 0.1 || [output_slew [$pad getName]] > 0.35} {
+      break
+    }
+  }
+  if {[late_below $name] > $target} {
+    set index [expr {max(0, [lsearch $pads [[$pad getMaster] getName]] - 1)}]
+    $pad swapMaster [[ord::get_db] findMaster [lindex $pads $index]]
+  }
+  lappend tree_cells [$pad getName]
+  dict set level_of [$pad getName] pad
+}
+estimate_parasitics -placement
+set sorted [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
+puts [format "cts: %d delay cells in front of early branches, clock pins from %.3f to %.3f ns at ss" $pad_count [lindex $sorted 0] [lindex $sorted end]]
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $report_dir/cts_tree_placement.rpt
