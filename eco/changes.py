@@ -8,6 +8,7 @@ import sys
 
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(?:.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+))?")
 FILL = re.compile(r"^sky130_fd_sc_hd__fill_\d+$")
+STANDARD_CELL = re.compile(r"^sky130_fd_sc_hd__")
 WIRING = re.compile(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\b")
 
 
@@ -84,6 +85,7 @@ def main():
     resized = sorted(name for name in set(base_cells) & set(eco_cells) if base_cells[name][0] != eco_cells[name][0])
     moved = sorted(name for name in set(base_cells) & set(eco_cells)
                    if base_cells[name][0] == eco_cells[name][0] and base_cells[name][1:] != eco_cells[name][1:])
+    macros = sorted(name for name, cell in base_cells.items() if not STANDARD_CELL.match(cell[0]) and eco_cells.get(name) != cell)
     rerouted = sorted(name for name, digest in eco_wiring.items() if digest and base_wiring.get(name) != digest)
     unwired = sorted(name for name, digest in base_wiring.items() if digest and name not in eco_wiring)
 
@@ -95,13 +97,18 @@ def main():
         f"cells_changed {len(added) + len(removed) + len(resized) + len(moved)}",
         f"nets_rerouted {len(rerouted)}",
         f"nets_removed {len(unwired)}",
+        f"macros_changed {len(macros)}",
     ]
+    lines += [f"macro_changed {name}" for name in macros]
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if arguments.report:
         with open(arguments.report, "w", encoding="utf-8") as handle:
             handle.write(text)
         print(f"changes: wrote {arguments.report}", file=sys.stderr)
+    if macros:
+        print(f"changes: FAIL, {len(macros)} macros moved, turned or removed", file=sys.stderr)
+        return 1
     return 0
 
 

@@ -6,9 +6,9 @@ ECO_LOG_DIR = $(ECO_DIR)/logs
 ECO_REPORT_DIR = $(ECO_DIR)/reports
 ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) UPDATE_DIR=$(UPDATE_DIR) TECH_LEF=$(TECH_LEF)
 
-.PHONY: eco eco_layout eco_check_banned eco_checks eco_equivalence
+.PHONY: eco eco_layout eco_check_banned eco_check_bad eco_checks eco_equivalence
 
-eco: eco_layout $(ECO_DIR)/final.gds $(ECO_DIR)/eco.rpt eco_check_banned
+eco: eco_check_bad eco_layout $(ECO_DIR)/final.gds $(ECO_DIR)/eco.rpt eco_check_banned
 
 eco_layout: $(ECO_DIR)/final.odb
 
@@ -33,7 +33,8 @@ $(ECO_DIR)/final.gds: flow/merge_gds.py $(ECO_DIR)/final.odb
 	  -rd cell_gds_files="$(GDS_CELLS)" > $(ECO_LOG_DIR)/gds.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/gds.log; exit 1)
 	@tail -1 $(ECO_LOG_DIR)/gds.log
 
-# Count the changed cells and rerouted nets against the base, after the stages' own figures
+# Count the changed cells and rerouted nets against the base, after the stages' own figures. A macro
+# that moved, turned or went fails it.
 $(ECO_DIR)/eco.rpt: eco/changes.py $(ECO_DIR)/final.odb
 	$(PYTHON) eco/changes.py --base $(ECO_DIR)/base.def --eco $(ECO_DIR)/final.def --report $@ \
 	  --include $(ECO_REPORT_DIR)/eco_base.rpt $(ECO_REPORT_DIR)/eco_edit.rpt $(ECO_REPORT_DIR)/eco_final.rpt
@@ -55,3 +56,12 @@ eco_checks: eco_equivalence
 
 eco_equivalence: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
+
+# Hold the ECO's own checks to bad inputs, which they must fail
+eco_check_bad:
+	@echo "check: ECO count of changes on a layout with a moved SRAM"
+	@$(PYTHON) eco/changes.py --base tests/cases/eco_base.def --eco tests/cases/eco_macro_moved.def > /dev/null 2> $(BUILD)/eco_check_bad.out; \
+	  test $$? -eq 1 && grep -q "changes: FAIL, 1 macros moved" $(BUILD)/eco_check_bad.out
+	@echo "check: banned-cell count of a netlist with banned cells"
+	@$(PYTHON) scripts/count_cells.py tests/cases/netlist_banned.v --max-banned 0 > /dev/null 2>&1; test $$? -eq 1
+	@echo "check: every bad input of the ECO failed"
