@@ -17,10 +17,10 @@ CELLS_REPORT ?= $(SYNTH_DIR)/cells.rpt
 UTILIZATION_TOLERANCE ?=
 
 SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
-OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff \
+OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff check_clock_tt \
   check_port_timing
 
-.PHONY: signoff own_checks check_own_bad check_port_timing_bad sram_pin_slew power_sources $(OWN_CHECKS)
+.PHONY: signoff own_checks check_own_bad check_port_timing_bad check_clock_slew_bad sram_pin_slew power_sources $(OWN_CHECKS)
 
 # Run every check, on to the end, and fail if any failed
 own_checks:
@@ -51,7 +51,7 @@ check_start_utilization:
 	CELLS_REPORT=$(CELLS_REPORT) FLOORPLAN_DATABASE=$(FLOORPLAN_DATABASE) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
 	  $(ROUTER) -exit scripts/start_utilization.tcl
 
-check_clock_ss check_clock_ff: check_clock_%:
+check_clock_ss check_clock_ff check_clock_tt: check_clock_%:
 	@mkdir -p $(CHECKS_DIR)
 	CLOCK_CORNER=$* CLOCK_DATABASE=$(CHECK_DATABASE) CLOCK_SPEF=$(CHECK_SPEF) CHECKS_DIR=$(CHECKS_DIR) \
 	  $(ROUTER) -exit scripts/clock_report.tcl
@@ -129,6 +129,18 @@ check_port_timing_bad:
 	@grep -q "port_timing: ss fft inputs setup .* from fft_valid .* FAIL" $(BAD_DIR)/port_timing_slow.out || { echo "check: no setup miss from fft_valid"; exit 1; }
 	@echo "check: the port timing failed the slow wire"
 
+# Hold the clock report to the routed layout with the first leaf net of the tree thirty times heavier in
+# the tt extraction, whose clock pins must go over 150 ps at tt
+check_clock_slew_bad:
+	@test -f $(CHECKS_DIR)/clock_tt.spef || { echo "check: no tt extraction $(CHECKS_DIR)/clock_tt.spef, run make check_clock_tt"; exit 1; }
+	@mkdir -p $(BAD_DIR)
+	@echo "check: clock-pin slew at tt with a heavy leaf net"
+	@$(PYTHON) tests/cases/spef_slow_net.py $(CHECKS_DIR)/clock_tt.spef $(BAD_DIR)/clock_tt_heavy.spef --net clock_net_1 --factor 30
+	@CLOCK_CORNER=tt CLOCK_DATABASE=$(CHECK_DATABASE) CLOCK_SPEF=$(BAD_DIR)/clock_tt_heavy.spef CHECKS_DIR=$(BAD_DIR) \
+	  $(ROUTER) -exit scripts/clock_report.tcl > $(BAD_DIR)/clock_slew_bad.out 2>&1; test $$? -eq 1
+	@grep -q "clock_report: FAIL, clk has .* clock pins over 150 ps at tt" $(BAD_DIR)/clock_slew_bad.out || { echo "check: no slew miss"; exit 1; }
+	@echo "check: the clock report failed the heavy leaf net"
+
 # Rebuild the level from its sources to the final layout, then run sign-off and the own checks.
 # A sign-off miss does not stop the own checks, so that one run lists every miss.
 signoff:
@@ -140,4 +152,5 @@ signoff:
 	signoff run signoff/eia.toml || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) check_port_timing_bad || status=1; \
+	$(MAKE) check_clock_slew_bad || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# Clock insertion and skew at one corner
+# Clock insertion, skew and clock-pin slew at one corner
 
 set_thread_count 4
 set corner $::env(CLOCK_CORNER)
@@ -7,6 +7,7 @@ set insertion_limit 4.0
 set skew_limit 0.6
 set insertion_aim 3.4
 set skew_aim 0.45
+set tt_slew_limit 0.150
 set clocks {clk pclk}
 
 # Pick the corner's cell view and extraction rules
@@ -20,8 +21,12 @@ switch $corner {
     set cell_view $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
     set rules $kit/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
   }
+  tt {
+    set cell_view $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+    set rules $kit/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+  }
   default {
-    puts "clock_report: no corner $corner, give ss or ff"
+    puts "clock_report: no corner $corner, give ss, tt or ff"
     exit 2
   }
 }
@@ -181,12 +186,39 @@ foreach clock $clocks {
     puts "clock_report: FAIL, $clock has no tree, $bare sinks hang on it without a buffer"
     incr failed
   }
-  if {$latest > $insertion_limit} {
+
+  # Insertion and skew are limited at ss and ff, where the specification signs them
+  if {$corner ne "tt" && $latest > $insertion_limit} {
     puts [format "clock_report: FAIL, %s insertion %.3f ns over %.2f ns" $clock $latest $insertion_limit]
     incr failed
   }
-  if {$skew > $skew_limit} {
+  if {$corner ne "tt" && $skew > $skew_limit} {
     puts [format "clock_report: FAIL, %s skew %.3f ns over %.2f ns" $clock $skew $skew_limit]
+    incr failed
+  }
+
+  # Read the slew at every flop and SRAM clock pin, which sign-off holds to 150 ps at tt
+  set worst_slew 0.0
+  set worst_slew_pin {}
+  set over 0
+  dict for {name owner} $sink_clock {
+    if {$owner ne $clock} {
+      continue
+    }
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $name
+    }
+    if {$slew > $tt_slew_limit} {
+      incr over
+    }
+  }
+  puts [format "clock_report: %s at %s, clock-pin slew %.1f ps worst at %s, %d pins over %.0f ps" \
+    $clock $corner [expr {$worst_slew * 1000}] $worst_slew_pin $over [expr {$tt_slew_limit * 1000}]]
+  if {$corner eq "tt" && $over} {
+    puts [format "clock_report: FAIL, %s has %d clock pins over %.0f ps at tt" $clock $over [expr {$tt_slew_limit * 1000}]]
     incr failed
   }
 }
