@@ -518,7 +518,15 @@ set slew_limits {head 0.35 branch 0.35 end 0.35 tap 0.35 gate 0.35 ungated 0.35 
 
 # The SRAM views measure slew from 10% to 90%, so a cell that drives an SRAM clock pin keeps three
 # quarters of the leaf limit
-set memory_slew_limit 0.14
+set memory_slew_limit 0.12
+proc drives_memory {name} {
+  foreach iterm [[[output_of [[ord::get_db_block] findInst $name]] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set all_pins [concat {*}[lmap name $tree_cells {expr {[dict get $level_of $name] eq "leaf" ? [dict get $pins_below $name] : [continue]}}]]
 set sorted [lsort -real [lmap pin $all_pins {get_property $pin arrival_max_rise}]]
 set target [lindex $sorted [expr {int(0.995 * ([llength $sorted] - 1))}]]
@@ -539,7 +547,7 @@ foreach level {head branch end tap gate ungated leaf} {
     foreach entry $tried {
       lassign $entry name master
       set slew_limit [dict get $slew_limits $level]
-      if {[lsearch -glob [lmap pin [dict get $pins_below $name] {get_full_name $pin}] *u_macro/clk*] >= 0} {
+      if {[drives_memory $name]} {
         set slew_limit [expr {min($slew_limit, $memory_slew_limit)}]
       }
       if {[late_below $name] > $target || [output_slew $name] > $slew_limit} {

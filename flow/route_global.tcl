@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 
 # Repair with the middle row's gaps closed to new cells
 set gaps [block_gaps]
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.08
 detailed_placement
