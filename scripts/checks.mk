@@ -20,7 +20,7 @@ SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sra
 OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff check_clock_tt \
   check_port_timing
 
-.PHONY: signoff own_checks check_own_bad check_port_timing_bad check_clock_slew_bad sram_pin_slew power_sources $(OWN_CHECKS)
+.PHONY: signoff own_checks check_own_bad check_port_timing_bad check_clock_slew_bad report_utilization sram_pin_slew power_sources $(OWN_CHECKS)
 
 # Run every check, on to the end, and fail if any failed
 own_checks:
@@ -141,6 +141,14 @@ check_clock_slew_bad:
 	@grep -q "clock_report: FAIL, clk has .* clock pins over 150 ps at tt" $(BAD_DIR)/clock_slew_bad.out || { echo "check: no slew miss"; exit 1; }
 	@echo "check: the clock report failed the heavy leaf net"
 
+# Report the standard-cell utilization of the placed and the routed layout
+report_utilization:
+	@for stage in place_repair final; do \
+	  UTILIZATION_DATABASE=$(RESULTS_DIR)/$$stage.odb $(ROUTER) -exit scripts/utilization.tcl > $(LOG_DIR)/utilization_$$stage.log 2>&1 \
+	    || { tail -5 $(LOG_DIR)/utilization_$$stage.log; exit 1; }; \
+	  grep "^utilization:" $(LOG_DIR)/utilization_$$stage.log | tee -a $(REPORT_DIR)/utilization.rpt; \
+	done
+
 # Rebuild the level from its sources to the final layout, then run sign-off and the own checks.
 # A sign-off miss does not stop the own checks, so that one run lists every miss.
 signoff:
@@ -153,4 +161,5 @@ signoff:
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) check_port_timing_bad || status=1; \
 	$(MAKE) check_clock_slew_bad || status=1; \
+	$(MAKE) report_utilization || status=1; \
 	exit $$status
