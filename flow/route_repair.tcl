@@ -1,0 +1,29 @@
+# Repair on routed wires
+
+source [file join [file dirname [info script]] corners.tcl]
+set ::clock_tree_built 1
+read_stage route_detail
+
+set report_dir $::env(REPORT_DIR)
+set report_file $report_dir/route_repair.rpt
+file delete $report_file
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# Mend the slews and setup that only extraction shows, and route each round's changes. Hold is left to
+# the repairs on the global routes, which keep a margin for it.
+repair_routed_timing -rounds 3 -skip_hold -extract_args [list -ext_model_file $rules] \
+  -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+
+# Count what the router's checker leaves, and time the result on the slow rules
+set violations [detailed_route_num_drvs]
+extract_parasitics -ext_model_file $rules
+write_spef $report_dir/route_repair_ss.spef
+read_spef -corner ss $report_dir/route_repair_ss.spef
+set file [open $report_file w]
+puts $file "route_repair: $violations router violations"
+close $file
+report_slacks route_repair $report_file
+file delete $report_dir/route_repair_ss.spef
+
+write_db $results_dir/route_repair.odb
+puts "route_repair: $violations router violations"
