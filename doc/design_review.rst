@@ -3,7 +3,8 @@ EIA design review
 =================
 
 The plan was reviewed twice by reviewers who had no part in it and worked
-concrete cases through it. Each row below is a fault that a review showed with
+concrete cases through it, and the floorplan changes of the closure (rows 17
+to 22) once more in the same way. Each row below is a fault that a review showed with
 a failing case, the fix that the specification now carries, the test or run
 that covers it, and what that run gave. Tests are the testbench runs, named by
 their arguments. A row whose run has not been made says so, and every row is
@@ -186,3 +187,59 @@ judged again by the whole sign-off run.
        strobe inputs against a clock with 4.0 ns latency outside the block:
        +1.967 ns and +2.455 ns of setup at ss (layout scripts of d381c6e).
        The ff counterpart and the hold side are not built yet.
+   * - 17
+     - With the middle row's gaps widened to 120 um, the floorplan check still
+       wants 60 um gaps in every row and fails the layout, so CI stops at
+       ``make layout``.
+     - high
+     - The gap widths are set once in the layout settings, and both the macro
+       placement and the check read them. The check's bad layout narrows a
+       middle gap to 60 um.
+     - Floorplan check and its bad layout in CI
+     - The check passes the placement with 120 um gaps and reports "middle row
+       has a gap of 60.06 um, the plan has 120.0 um" on the bad layout.
+   * - 18
+     - The SRAM address drivers were placed chain by chain, so in the crowded
+       60 um gaps of the outer rows a last inverter landed 22.9 um from its pin.
+       The worst pin read 0.0397 ns at ss against the 0.04 ns limit, and 0.0404 ns
+       with the kit update's wire capacitance.
+     - high
+     - Every last inverter is placed first, then the middle stages, then the
+       buffers, and the stage stops if a last inverter stands over 15 um from
+       its pin.
+     - Sign-off electrical check on routed trials, ``sram_inputs`` log
+     - Farthest last inverter 14.0 um. Sign-off's electrical check found no
+       SRAM address pin over its limit on the routed trial r8 (at ss, tt and
+       ff). The kit update is not yet read on a routed layout.
+   * - 19
+     - The evidence against the freeze outline came from runs with 60 um middle
+       gaps, whose detours the specification itself blames for the growth.
+     - medium
+     - The present flow was run on the freeze outline through the first global
+       route after the tree.
+     - Run record Freeze outline and cell area growth, attempt 4
+     - Placed at 77.5%, WNS -1.78 ns, and 20,000 overflowing gcell edges at the
+       first global route after the tree. The layout stays on the first outline.
+   * - 20
+     - The specification put the register file in the north row's westmost gap,
+       which is closed to logic during spreading; the placed registers sit in
+       the north band below it.
+     - low
+     - The floorplan table and the pin script say so.
+     - Floorplan check's unit centres
+     - Register file centre (772.3, 1456.1) um on the placement with 120 um gaps.
+   * - 21
+     - The pending row for slews still gave the SRAM drivers' 0.025 ns, a figure
+       from before the views' 10% to 90% thresholds were taken into account.
+     - low
+     - The row is gone with the electrical fixes; the slew script scales by the
+       views' thresholds (0.033 ns for ``clkinv_16`` at ss).
+     - ``make sram_pin_slew``
+     - Script output scaled by 1.333 at every corner.
+   * - 22
+     - The gap widths, the crossing counts and the address-pin slews named no run
+       record.
+     - low
+     - Run record Closure of the first outline.
+     - That record
+     - Written with the figures of the trials.

@@ -823,6 +823,11 @@ and holds it while work is still in its pipeline. The few registers that wake
 a unit also run on the free clock, and so do the SRAM clock pins. The input
 stage and the register file are not gated.
 
+The clock tree copies each gate once for every group of nearby registers that
+it clocks (see Clock tree). The copies take the gate's own enable and test
+enable nets and are named after it (``u_gate_hist.u_cell_copy3``, say), so a
+gate keeps its function and the netlist stays provably equal to the RTL.
+
 Sizes and margins
 =================
 
@@ -1350,25 +1355,32 @@ south-west and south-east corners of the south strip, lie about 3.4 mm of
 Manhattan wire from the clock pin. A stock tree reaches about 4 ns over that
 distance, so the tree is designed.
 
-- The clock enters at the centre of the north edge (x = 1600 um).
-- A trunk runs from the pin down the north row's central gap to the bands,
-  and feeds the bands from their middle so that neither waits for the other.
-- Branches reach the strips, the openings and the lanes through the gaps
-  between macros, and early branches are padded to match the late ones.
-- Leaf clusters serve the lanes, the units and the capture registers beside
-  each macro. Macro clock pins are balanced with the flops, not clocked early.
-- The unit and lane clock gates (see Clock gating) are one level of the tree
-  and are counted in the balance.
+- The clock enters at the centre of the north edge (x = 1600 um). An inverter
+  at the pin drives a head for each band, and the far band's head reaches it
+  through the middle row.
+- Each band splits symmetrically into four branch ends, and each end drives
+  taps.
+- Each tap drives copies of the unit and lane clock gates (see Clock gating).
+  A copy is the same ``sdlclkp`` on the original gate's enable and test
+  enable, placed among the registers it drives, which the original drove too.
+  A gate's enable then meets a clock only a leaf earlier than its registers.
+- Each copy drives leaves of ``clkbuf_8`` near their registers. Ungated
+  registers and the SRAM clock pins take a ``clkbuf_4`` in the gate's place.
+  Every sink sits under the same six inversions, the gate and the leaf.
+- Each level is sized by its load. Early branches are trimmed to smaller
+  cells while their slew stays within limits (0.19 ns at ss for a leaf, 0.12 ns
+  for a cell that drives an SRAM clock pin, whose view measures slew from 10%
+  to 90%), and a delay cell goes in front of each leaf that is still early.
+  Macro clock pins are balanced with the flops, not clocked early.
 
 The tree uses no ``clkbuf_16``, because the kit update removes it and an ECO
 cannot rebuild a tree under a hard insertion cap. The design aims at 3.4 ns
 insertion and 0.45 ns skew, which leaves room for the update's extra wire
-capacitance. A trial tree at ss, with the stock and the updated wire
-capacitance, checks this before RTL freeze. The first trial reached 4.707 ns
-of insertion and 1.176 ns of skew at ss with the stock wires, and 0.241 ns more
-insertion with the updated ones (run record Trial tree with the kit update's
-wire capacitance), so the tree does not meet the cap yet. Hold buffers must
-stay under 2% of the standard-cell area.
+capacitance. A trial of the tree alone with the update's wire capacitance adds
+0.16 to 0.17 ns of insertion (run record Clock tree with copied gates at the
+leaves). The routed tree reads 3.41 ns of insertion and 0.55 ns of skew at ss
+in the trials of that record, so the skew aim is not met, while the 4.0 ns and
+0.6 ns limits are. Hold buffers must stay under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.

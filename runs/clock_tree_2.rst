@@ -152,3 +152,46 @@ second held the SRAM pins but read 162 ps at six registers of the input stage un
 ``clkbuf_8`` leaves. Their setup ended at -0.356 and -1.733 ns on data paths. Neither is committed. The
 leaf load of 0.055 pF leaves too little margin for the routed wires, and the leaf load and limit need
 another round together.
+
+Padding early branches, on the placement with 120 um middle gaps
+----------------------------------------------------------------
+
+The runs below took the same script on the placement of commit ebac122, where the middle row's gaps are
+120 um wide, the SRAM address pins have their drivers and the scan controls are free in the flow. With
+the tree as committed above (run r7), the routed skew was 0.647 ns at ss. The earliest pins were the SRAM
+clock pins (2.664 ns) and small groups of capture registers beside the SRAMs, whose cells trimming had
+already taken to their smallest sizes.
+
+The tree now puts a delay cell in front of each leaf or ungated buffer whose clock pins all arrive more
+than 0.25 ns before the target, the shortest of ``clkbuf_2`` and the ``clkdlybuf4s*_2`` cells that brings
+them within 0.1 ns of it. Cells that drive an SRAM clock pin keep 0.12 ns of slew at ss in trimming, since
+the SRAM views measure slew from 10% to 90% and scale the cells' slews by 4/3. The tree and the data paths
+were routed and extracted in each run, and the clock-pin slew at tt was read with ``make check_clock_tt``.
+
+=====================================  ========  ========  ========  ========  ========
+Figure                                 r7        r8        r10       r11       r13
+=====================================  ========  ========  ========  ========  ========
+Delay cells in front of early leaves   0         747       1,391     747       747
+SRAM drivers' slew limit in trimming   none      none      0.14 (a)  0.14      0.12
+Tree stage, ss skew (estimates)        0.626     0.293     0.326     0.293     0.293
+Routed, ss insertion                   3.311     3.381     3.487     3.408     3.410
+Routed, ss skew                        0.647     0.543     0.647     0.566     0.551
+Routed, ff skew                        0.218     0.165     0.194     0.173     0.162
+Clock-pin slew at tt (ps)              n/a       150.8     137.0     149.6     n/a
+Setup at ss, worst                     +0.317    +0.339    +0.296    +0.283    +0.153
+Hold at ff, worst                      +0.085    +0.097    +0.086    +0.089    +0.096
+=====================================  ========  ========  ========  ========  ========
+
+(a) In r10 the limit applied to every cell with an SRAM clock pin anywhere below it, which kept whole
+branches from trimming and doubled the padding. From r11 on it applies only to a cell that drives an SRAM
+clock pin itself. Run r13 also has the 20% slew margin of the repairs on global routes. Its clock-pin slew
+at tt was not read on the run itself. On r12, the same tree with that margin and the 0.14 ns limit, it
+read 134.8 ps, and on r8 it was 150.8 ps at the clock pin of ``u_avg.chan[1]``, the one pin over 150 ps.
+
+Padding takes the estimated skew from about 0.63 to 0.29 ns. Routing then adds about 0.25 ns, and that
+part varies by 0.1 ns between runs of nearly the same tree. On r10 the spread came from 16 pins more than
+0.6 ns before the latest, all in small groups of history capture registers beside the SRAMs, and from one
+late group of four (``u_hist.port0_capture[5]``, 0.08 ns after the next latest pin). The router's own
+tree repair (``repair_clock_tree -max_skew 0.45``) was tried on the routed r10 and changed nothing on
+``clk``, whose cells and nets the flow keeps from repair. The hold-buffer check counts the delay cells
+with the hold buffers: 0.463% of the cell area on r13.
