@@ -1,6 +1,7 @@
 # Corners of the stages after placement
 
 set_thread_count 8
+source [file join [file dirname [info script]] .. tools router_steps.tcl]
 
 set cell_libraries $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set results_dir $::env(RESULTS_DIR)
@@ -65,7 +66,7 @@ proc read_stage {stage} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
   # Keep the buffer of every switching port, which repair would take out where one flop alone loads it
-  set_opt_config -keep_port_buffers 1
+  keep_port_buffers
 }
 
 # Latest arrival of the rising clock edge at every register and SRAM clock pin of a clock, by corner.

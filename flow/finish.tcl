@@ -25,7 +25,7 @@ global_connect
 check_placement
 
 # Check the wiring and the rules once more
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 
 # Count signal nets with two or more pins and no wire
 set unrouted 0

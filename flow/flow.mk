@@ -34,7 +34,7 @@ $(KIT_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 
 # Run one stage on the previous stage's database
 define layout_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(1).tcl flow/settings.tcl $(2)
+$(RESULTS_DIR)/$(1).odb: flow/$(1).tcl flow/settings.tcl tools/router_steps.tcl $(2)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "layout: $(1)"
 	@/usr/bin/time -f "layout: $(1) took %e s" $(ROUTER) -exit flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)

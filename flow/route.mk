@@ -9,7 +9,7 @@ TRIAL_DIR = $(RESULTS_DIR)/trial_tree
 
 # Run one stage after placement on the previous stage's database
 define route_stage
-$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl flow/corners.tcl $(3)
+$(RESULTS_DIR)/$(1).odb: flow/$(2).tcl flow/corners.tcl tools/router_steps.tcl $(3)
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	@echo "layout: $(1)"
 	@/usr/bin/time -f "layout: $(1) took %e s" $(ROUTER) -exit flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -20 $(LOG_DIR)/$(1).log; exit 1)

@@ -11,8 +11,7 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 
 # Mend the slews and setup that only extraction shows, and route each round's changes. Hold is left to
 # the repairs on the global routes, which keep a margin for it.
-repair_routed_timing -rounds 3 -skip_hold -extract_args [list -ext_model_file $rules] \
-  -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
+repair_on_routed_wires $rules
 
 # Count what the router's checker leaves, and time the result on the slow rules
 set violations [detailed_route_num_drvs]

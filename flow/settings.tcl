@@ -1,6 +1,7 @@
 # Libraries and settings of every stage
 
 set_thread_count 8
+source [file join [file dirname [info script]] .. tools router_steps.tcl]
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set cell_libraries $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -71,7 +72,7 @@ proc read_layout {database} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
   # Keep the buffer of every switching port, which repair would take out where one flop alone loads it
-  set_opt_config -keep_port_buffers 1
+  keep_port_buffers
 }
 
 # Read the database of an earlier stage
