@@ -115,7 +115,7 @@ foreach memory [$block getInsts] {
     $pin disconnect
     set load $pin
     foreach cell $cells suffix {pin last middle} {
-      set cell_net [odb::dbNet_create $block ${name}_$suffix]
+      set cell_net [odb::dbNet_create $block ${name}_net_$suffix]
       $load connect $cell_net
       foreach iterm [$cell getITerms] {
         if {[$iterm isOutputSignal]} {
