@@ -98,3 +98,53 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 45 DRC
      - 1,799,303
      - `second_pass.rst <second_pass.rst>`_
+   * - place-4
+     - 9f64bd4, ebac122 (RTL 7233c31)
+     - freeze outline, first global route after the tree: 11,221 to 20,000 overflowing gcell edges (four attempts)
+     - -1.78 to +0.16
+     - 
+     - 
+     - 11,221 to 20,000
+     - 
+     - 1,511,414 to 1,517,565 placed
+     - `freeze_outline.rst <freeze_outline.rst>`_
+   * - route-5
+     - 1ccad87, old tree (RTL 7233c31)
+     - routed, 120 um middle gaps (trial old4); sign-off --only: slack pass, electrical 2,784 pins
+     - +0.415
+     - 0
+     - +0.075
+     - 0
+     - 0 router
+     - 1,743,403
+     - `closure.rst <closure.rst>`_
+   * - route-6
+     - ebac122, old tree (RTL 7233c31)
+     - routed, scan controls free (trial old6); sign-off --only: electrical 79 pins, drc 18 npc.2
+     - -0.715
+     - -14.790
+     - +0.078
+     - 0
+     - 0 router, 18 DRC
+     - 1,798,587
+     - `closure.rst <closure.rst>`_
+   * - route-7
+     - d49c5d1 (RTL 7233c31)
+     - routed, tree with gate copies and padding (trial r8); sign-off --only: slack and clocks pass, electrical 2 pins
+     - +0.339
+     - 0
+     - +0.097
+     - 0
+     - 0 router
+     - 1,799,615
+     - `clock_tree_2.rst <clock_tree_2.rst>`_
+   * - route-8
+     - f10110e (RTL 7233c31)
+     - routed, then repair on extracted wires (trials r13 and r13b)
+     - +0.153
+     - 0
+     - +0.082
+     - 0
+     - 0 router
+     - 1,806,166
+     - `clock_tree_2.rst <clock_tree_2.rst>`_
