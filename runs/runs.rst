@@ -106,7 +106,7 @@ means the run did not reach the stage that gives the figure.
      - 
      - 11,221 to 20,000
      - 
-     - 1,511,414 to 1,517,565 placed
+     - 1,500,647 to 1,518,189 placed
      - `freeze_outline.rst <freeze_outline.rst>`_
    * - route-5
      - 1ccad87, old tree (RTL 7233c31)
