@@ -36,12 +36,18 @@ proc latest_arrival {inst pin} {
   return [expr {max([string is double -strict $rise] ? $rise : -1e9, [string is double -strict $fall] ? $fall : -1e9)}]
 }
 
-# Make a cell beside a place, joined to nets by pin, and return it
+# Make a cell beside a place, in the orientation of its row, joined to nets by pin, and return it
 set eco_count 0
 proc add_cell {master_name x y pins} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set inst [odb::dbInst_create $block $master eco_cell_[incr ::eco_count]]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   dict for {pin net} $pins {
@@ -65,6 +71,7 @@ proc drive_of {master_name} {
 # The two small delay gates become the delay cell nearest above them in delay at ss (dlymetal6s6s_1,
 # 0.39 ns against 0.32 and 0.35 ns), and clkbuf_16 two clkbuf_8 that share its loads.
 set replaced {}
+set replaced_nets {}
 foreach inst [banned_instances] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -74,6 +81,9 @@ foreach inst [banned_instances] {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      if {[$iterm getNet] ne "NULL"} {
+        dict set replaced_nets [[$iterm getNet] getName] 1
+      }
     }
   }
   set drive [drive_of $master_name]
@@ -87,8 +97,19 @@ foreach inst [banned_instances] {
       set output_pin [expr {$second_cell eq "xnor2" ? "Y" : "X"}]
       set inner [add_net]
       odb::dbInst_destroy $inst
-      add_cell sky130_fd_sc_hd__xor2_1 $x $y [dict create A [dict get $nets $first] B [dict get $nets $second] X $inner]
-      add_cell sky130_fd_sc_hd__${second_cell}_$drive [expr {$x + $width / 2}] $y \
+      set first_cell [add_cell sky130_fd_sc_hd__xor2_1 $x $y [dict create A [dict get $nets $first] B [dict get $nets $second] X $inner]]
+
+      # Keep the second stage inside the banned cell's place, with the largest drive up to its own that
+      # fits. A larger one overhangs, and the dense rows around sent it up to 97 um away in a trial.
+      set room [expr {$x + $width - [[$first_cell getBBox] xMax]}]
+      set second_drive 1
+      foreach size {4 2} {
+        if {$size <= $drive && [[$db findMaster sky130_fd_sc_hd__${second_cell}_$size] getWidth] <= $room} {
+          set second_drive $size
+          break
+        }
+      }
+      add_cell sky130_fd_sc_hd__${second_cell}_$second_drive [[$first_cell getBBox] xMax] $y \
         [dict create A $inner B [dict get $nets $last] $output_pin [dict get $nets X]]
     }
     *__mux4_* {
@@ -140,10 +161,68 @@ set report [open $report_file a]
 puts $report $line
 close $report
 
-# Estimate the wires of the new nets from the placement, and keep the extracted base wires for the rest.
-# Without it the new nets carry no wire, and setup repair places buffers far from their loads.
+# Legalize the replacements before they are timed, with every base cell locked. Repair legalizes them
+# only after timing their nets, and it moved second stages that overhung their place by 27 to 46 um in a
+# trial.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Copy an extraction without the nets of a list, compressed
+proc copy_spef_without {source target names} {
+  set input [open $source]
+  set output [open $target w]
+  zlib push gzip $output
+  set skipped {}
+  set in_map 0
+  set dropping 0
+  while {[gets $input line] >= 0} {
+    if {$dropping} {
+      if {$line eq "*END"} {
+        set dropping 0
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      if {[dict exists $skipped [lindex [split $line] 1]]} {
+        set dropping 1
+        continue
+      }
+    } elseif {$line eq "*NAME_MAP"} {
+      set in_map 1
+    } elseif {$in_map && [regexp {^(\*\d+) (.*)$} $line -> index name]} {
+      if {[dict exists $names [string map {\\ {}} $name]]} {
+        dict set skipped $index 1
+      }
+    } else {
+      set in_map 0
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return [dict size $skipped]
+}
+
+# Estimate the wires of the new nets and of the replaced cells' nets from the placement, and keep the
+# extracted base wires for the rest. Without it the new nets carry no wire, and setup repair places
+# buffers far from their loads. The base's extraction joins the replaced cells' nets at the pins of the
+# cells that are gone, so the timer would see no wire behind the new drivers.
 estimate_parasitics -placement
-read_update_spef $eco_dir/base
+foreach corner {ss ff} {
+  set dropped [copy_spef_without $eco_dir/base_$corner.spef $eco_dir/edit_$corner.spef.gz $replaced_nets]
+  read_spef -corner $corner $eco_dir/edit_$corner.spef.gz
+  file delete $eco_dir/edit_$corner.spef.gz
+}
+puts "eco: $dropped nets of the replaced cells estimated from the placement"
 
 # Cells of the clock tree below a clock port: buffers, inverters and gates, with the clock pins below each
 proc tree_cells {clock} {
@@ -331,6 +410,26 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $crossing] signal nets cross the middle row and are kept from repair"
 
+# Lock the base cells that stand in the gaps, which the base's repairs after routing put there. Repair
+# legalizes around the blockages and would move them out to the bands, up to 200 um, which stretched the
+# crossing routes that they buffer by 0.08 pF and cost 0.4 ns of setup in a trial.
+set held_in_gaps {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach blockage $gaps {
+    set gap [$blockage getBBox]
+    if {[$box xMax] > [$gap xMin] && [$box xMin] < [$gap xMax] && [$box yMax] > [$gap yMin] && [$box yMin] < [$gap yMax]} {
+      $inst setPlacementStatus LOCKED
+      lappend held_in_gaps $inst
+      break
+    }
+  }
+}
+puts "eco: [llength $held_in_gaps] base cells in the middle row's gaps are held in place"
+
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_cell_moves -skip_remap}
 repair_design
 repair_timing -setup -setup_margin 0 {*}$repair_options
@@ -354,7 +453,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-foreach inst $locked {
+foreach inst [concat $locked $held_in_gaps] {
   $inst setPlacementStatus PLACED
 }
 open_gaps $gaps

@@ -93,6 +93,11 @@ proc take_update_lef {} {
     set_layer_rc -corner $corner -via via2 -resistance 3.41e-3
     set_layer_rc -corner $corner -via via3 -resistance 3.41e-3
     set_layer_rc -corner $corner -via via4 -resistance 0.38e-3
+
+    # Give placement estimates the wires of the middle layers. Without them the router skips the
+    # estimates, and repair timed the new nets with no wire at all.
+    set_wire_rc -signal -layers {met2 met3} -corner $corner
+    set_wire_rc -clock -layers {met3 met4} -corner $corner
   }
   puts "eco: wire capacitance of the kit update, [join [lmap {name factor} $factors {format "%s x%.3f" $name $factor}] {, }]"
 }
