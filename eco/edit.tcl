@@ -162,8 +162,8 @@ puts $report $line
 close $report
 
 # Legalize the replacements before they are timed, with every base cell locked. Repair legalizes them
-# only after timing their nets, and it moved second stages that overhung their place by 27 to 46 um in a
-# trial.
+# only after timing their nets, and it moved second stages that overhung their place by tens of microns in
+# a trial.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $base_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

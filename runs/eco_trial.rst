@@ -99,6 +99,9 @@ within 15 um, macros inside the die, on grid and without overlap).
 What failed or was not checked
 ------------------------------
 
+- The run record *Kit-update ECO on the closure layout* found later that the placement estimates of the
+  new nets were skipped in this run, since no wire values were set for them, so repair timed the new nets
+  with no wire. The second of the three mends above did not take effect in this run.
 - Setup misses by 0.579 ns at ss, at the enables of the clock gates ``u_gate_hist`` and ``u_gate_report``,
   the miss of the base, whose gates sit high in the tree. The base tree is being rebuilt, and the ECO
   repairs no further.
