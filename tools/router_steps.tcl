@@ -10,7 +10,7 @@ proc keep_port_buffers {} {
 
 # Repair slews and setup on extracted wires, and route each round's changes
 proc repair_on_routed_wires {rules} {
-  repair_routed_timing -rounds 3 -skip_hold -extract_args [list -ext_model_file $rules] \
+  repair_routed_timing -rounds 3 -skip_hold -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 }
 

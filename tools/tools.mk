@@ -15,7 +15,8 @@ UNITS_DIR = $(BUILD)/synth_units
 UNITS = eia_apb_regs eia_input eia_pilot eia_pilot_hist eia_corr_seq eia_corr_lane eia_recon eia_avg eia_report
 
 EQCHECK_DIR = $(BUILD)/eqcheck
-EQCHECK_BUDGET_S ?= 3600
+EQCHECK_BUDGET_S ?= 7200
+EQCHECK_THREADS ?= 12
 EQCHECK_LIBS = [$(subst $(SPACE),$(COMMA)$(SPACE),$(foreach lib,$(SYNTH_LIBS),'$(realpath $(lib))'))]
 
 .PHONY: synth synth_units eqcheck equivalence
@@ -64,7 +65,7 @@ eqcheck: $(SRAM_LIBS) | $(SYNTH_NETLIST)
 	$(PYTHON) tools/eqcheck/prepare_netlist.py --remove-port scan_out $(NETLIST) $$job/in/net.v && \
 	cp -r $(SYNTH_DIR)/stages $$job/in/stages && \
 	sed -e "s|@LIBERTY@|$(EQCHECK_LIBS)|" -e "s|@TOP@|$(TOP)|g" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
-	  -e "s|@THREADS@|$(SYNTH_THREADS)|" tools/eqcheck/eia.yaml.in > $$job/job.yaml && \
+	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/eia.yaml.in > $$job/job.yaml && \
 	cd $$job && $(EQCHECK) --config job.yaml
 
 # Scan shift through a netlist with the kit's cell models, and the RTL in four states. Each takes the file
