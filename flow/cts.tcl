@@ -640,7 +640,7 @@ estimate_parasitics -placement
 
 # Mend slew and capacitance, then setup at ss
 repair_design
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 detailed_placement
 
 # Mend hold at ff with a margin, and count the area of the cells that it adds

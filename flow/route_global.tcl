@@ -39,7 +39,7 @@ estimate_parasitics -global_routing
 # Repair with the middle row's gaps closed to new cells
 set gaps [block_gaps]
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.03
+repair_timing -setup -setup_margin 0.03 -skip_pin_swap
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 open_gaps $gaps

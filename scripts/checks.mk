@@ -118,12 +118,13 @@ check_own_bad:
 	@grep -q "port_timing: no file $(BAD_DIR)/place_repair_ss.spef" $(BAD_DIR)/port_timing_unrouted.out || { echo "check: no miss for the missing SPEF"; exit 1; }
 	@echo "check: every own check failed its bad input"
 
-# Hold the port timing to a routed layout whose fft_valid wire is a hundred times slower, which must miss setup at ss
+# Hold the port timing to a routed layout whose fft_valid wire is three thousand times slower, which must miss
+# setup at ss. The port buffer stands a few microns from the pin, so a smaller factor leaves the slack positive.
 check_port_timing_bad:
 	@test -f $(PORT_SPEF_SS) || { echo "check: no extracted layout $(PORT_SPEF_SS), run make route"; exit 1; }
 	@mkdir -p $(BAD_DIR)
 	@echo "check: port timing with a slow fft_valid wire"
-	@$(PYTHON) tests/cases/spef_slow_net.py $(PORT_SPEF_SS) $(BAD_DIR)/slow_fft_valid_ss.spef --net fft_valid --factor 100
+	@$(PYTHON) tests/cases/spef_slow_net.py $(PORT_SPEF_SS) $(BAD_DIR)/slow_fft_valid_ss.spef --net fft_valid --factor 3000
 	@CHECKS_DIR=$(BAD_DIR) PORT_CORNER=ss PORT_DATABASE=$(CHECK_DATABASE) PORT_SPEF=$(BAD_DIR)/slow_fft_valid_ss.spef \
 	  $(ROUTER) -exit scripts/port_timing.tcl > $(BAD_DIR)/port_timing_slow.out 2>&1; test $$? -eq 1
 	@grep -q "port_timing: ss fft inputs setup .* from fft_valid .* FAIL" $(BAD_DIR)/port_timing_slow.out || { echo "check: no setup miss from fft_valid"; exit 1; }
