@@ -121,9 +121,8 @@ judged again by the whole sign-off run.
        about 21 mV by estimate.
      - Grid analysis with edge sources
      - Grid analysis with edge feeds at placement: 1.76% on VPWR, 1.60%
-       on VGND. The sign-off ``ir`` check, fed over the met5 pins, reads
-       0.25% in both whole runs. It has not been given the edge feeds as
-       sources yet.
+       on VGND. The sign-off ``ir`` check, fed at both ends of every met5
+       strap, reads 2.11% on VPWR and 2.08% on VGND in the third whole run.
    * - 11
      - A combinational APB read mux between a 9 ns input and a 9 ns output of
        a 20 ns period, over about 450 um, has about -1 ns of slack.

@@ -1344,7 +1344,9 @@ the west and east edges only, gave a static drop of 1.76% on VPWR and 1.60% on
 VGND (placement record). It is an estimate. It assumed 264 mW at the typical
 corner, with every net toggling once in five cycles and the SRAMs at the
 figures above, because the workload's activity was not yet available. The
-sign-off IR check on the routed database has not run yet.
+sign-off IR check, fed at both ends of every met5 strap, reads 2.11% on VPWR
+and 2.08% on VGND on the routed layout of the third whole sign-off run, with
+418 mW from the workload at the typical corner.
 
 Clock tree
 ==========

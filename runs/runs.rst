@@ -148,3 +148,23 @@ means the run did not reach the stage that gives the figure.
      - 0 router
      - 1,806,166
      - `clock_tree_2.rst <clock_tree_2.rst>`_
+   * - route-9
+     - b5b23d9 (RTL 7233c31)
+     - GDS, make signoff on a clean clone, whole sign-off run: OPEN, 26 checks pass, rtl, drc, goals and record open; own checks pass
+     - +0.253
+     - 0
+     - +0.096
+     - 0
+     - 0 router, 24 DRC
+     - 1,806,469
+     - `third_pass.rst <third_pass.rst>`_
+   * - route-10
+     - 51f36cf (RTL 7233c31)
+     - routed from the placement of route-9, setup repairs after placement keeping logic and pin order
+     - +0.023
+     - 0
+     - +0.099
+     - 0
+     - 0 router
+     - not read
+     - `third_pass.rst <third_pass.rst>`_
