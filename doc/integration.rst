@@ -32,8 +32,11 @@ Clocks
      - Asynchronous to ``clk``
 
 The block's own clock tree reaches every flop and macro clock pin within
-4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. The FFT and
-timing blocks hang off the same root and must be balanced to the same 4.0 ns.
+4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
+layout of run route-9 the latest pin sees the clock 3.410 ns after the pin and
+the spread is 0.551 ns at ss (1.243 ns and 0.162 ns at ff), and sign-off reads
+a mean arrival of 2.98 ns at ss. The FFT and timing blocks hang off the same
+root and must be balanced to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
 
@@ -103,8 +106,8 @@ block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
 figures must stay as agreed for the check to hold. On the routed layout of run
-route-4 the ratio is 1.466 ns over 3.997 ns, which gives 1.468 ns, and every
-slack is positive.
+route-9 (the third whole sign-off run) the ratio is 1.243 ns over 3.410 ns,
+which gives 1.458 ns, and every slack is positive.
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +115,19 @@ slack is positive.
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.468 ns latency
+     - ff, 1.458 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +1.967 ns, +1.392 ns
-     - +4.461 ns, +0.402 ns
+     - +1.869 ns, +1.980 ns
+     - +4.433 ns, +0.588 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +2.455 ns, +1.294 ns
-     - +3.911 ns, +0.416 ns
+     - +1.499 ns, +2.163 ns
+     - +3.645 ns, +0.653 ns
    * - ``fft_ready``
      - Setup, hold
-     - +4.343 ns, +0.708 ns
-     - +5.230 ns, +0.158 ns
+     - +4.877 ns, +0.243 ns
+     - +5.388 ns, +0.036 ns
 
 Pins and power
 ==============
