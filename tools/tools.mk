@@ -68,6 +68,29 @@ eqcheck: $(SRAM_LIBS) | $(SYNTH_NETLIST)
 	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/eia.yaml.in > $$job/job.yaml && \
 	cd $$job && $(EQCHECK) --config job.yaml
 
+# Prove the routed netlist equal to the RTL in two steps: the placed netlist against the RTL, then the
+# routed netlist against the placed one, register by register. The layout after placement keeps every
+# register's name and rebuilds no logic, and the clock tree's copies of a clock gate are taken as copies,
+# which the first step alone could not decide in time.
+EQCHECK_ROUTED_DIR = $(BUILD)/eqcheck_routed
+PLACED_NETLIST ?= $(RESULTS_DIR)/place_repair.v
+
+.PHONY: equivalence_routed
+
+equivalence_routed:
+	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST)
+	@test -f "$(LAST_NETLIST)" || { echo "eqcheck: no netlist $(LAST_NETLIST)"; exit 1; }
+	@echo "eqcheck: $(LAST_NETLIST) against $(PLACED_NETLIST)"
+	rm -rf $(EQCHECK_ROUTED_DIR)
+	mkdir -p $(EQCHECK_ROUTED_DIR)/in
+	job=$$(cd $(EQCHECK_ROUTED_DIR) && pwd -P) && \
+	$(PYTHON) tools/eqcheck/prepare_netlist.py --remove-port scan_out $(PLACED_NETLIST) $$job/in/placed.v && \
+	$(PYTHON) tools/eqcheck/prepare_netlist.py --remove-port scan_out $(LAST_NETLIST) $$job/in/routed.v && \
+	cp $(EQCHECK_DIR)/in/ref.v.boxes $$job/in/ref.v.boxes && \
+	sed -e "s|@LIBERTY@|$(EQCHECK_LIBS)|" -e "s|@TOP@|$(TOP)|g" -e "s|@BUDGET@|$(EQCHECK_BUDGET_S)|" \
+	  -e "s|@THREADS@|$(EQCHECK_THREADS)|" tools/eqcheck/netlists.yaml.in > $$job/job.yaml && \
+	cd $$job && $(EQCHECK) --config job.yaml
+
 # Scan shift through a netlist with the kit's cell models, and the RTL in four states. Each takes the file
 # list that its script writes.
 SIMULATOR ?= poppy
