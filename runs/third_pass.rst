@@ -72,3 +72,10 @@ the placement of this run, that flow routes with setup +0.023 ns, hold +0.099 ns
 violation and no router, antenna or wiring fault, and its clock reads 3.438 ns of insertion and 0.582 ns
 of skew at ss and 0.176 ns at ff (run route-10 of the runs table). The whole sign-off run was not made
 on that layout.
+
+On that layout the equivalence checker alone still had not decided after 17 minutes, because the clock
+tree's 143 copies of the clock gates have no partner in the RTL. The proof therefore goes through the
+placed netlist: the placed netlist against the RTL, then the routed netlist against the placed one,
+register by register, with the copies taken as copies. Both steps ended ``EQUIVALENT (exit 0)`` in about a
+minute each on the netlists of route-10, and continuous integration runs them (``make
+equivalence_routed``).
