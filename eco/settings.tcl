@@ -110,7 +110,7 @@ proc read_eco {database} {
   take_update_lef
   set_dont_use $::eco_dont_use
   set_routing_layers -signal met1-met4 -clock met3-met4
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 }
 
 # Extract the routed wires with the derived rules, max at ss and min at ff, and hand them to the timer

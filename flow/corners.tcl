@@ -62,8 +62,9 @@ proc read_stage {stage} {
   set_dont_use {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
     sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
 
-  # Keep tie cells a site clear of their neighbours in every legalization, for the kit's npc.2 rule
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  # Keep tie cells and and2_0 cells a site clear of their neighbours in every legalization, for the
+  # kit's npc.2 rule, which both broke where they abutted some cells
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
   # Keep the buffer of every switching port, which repair would take out where one flop alone loads it
   keep_port_buffers

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # Clear the middle row's gaps, where placement repair left some cells, and keep them clear until the end
 set gaps [block_gaps]

@@ -7,7 +7,7 @@ read_stage cts
 set report_dir $::env(REPORT_DIR)
 set report_file $report_dir/route_global.rpt
 file delete $report_file
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
 # Route signals on met1 to met4 and leave met5 to the grid, at full capacity. Capacity cuts of
 # 0.45, 0.35, 0.15 and 0.1 on met1 to met4 left 7,559 gcell edges over capacity at the mouths of

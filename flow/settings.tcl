@@ -68,8 +68,9 @@ proc read_layout {database} {
   set_layer_rc -via via3 -resistance 3.41e-3
   set_layer_rc -via via4 -resistance 0.38e-3
 
-  # Keep tie cells a site clear of their neighbours in every legalization, for the kit's npc.2 rule
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  # Keep tie cells and and2_0 cells a site clear of their neighbours in every legalization, for the
+  # kit's npc.2 rule, which both broke where they abutted some cells
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
   # Keep the buffer of every switching port, which repair would take out where one flop alone loads it
   keep_port_buffers

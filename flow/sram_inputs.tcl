@@ -20,7 +20,7 @@ foreach row [$block getRows] {
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set padding [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? [ord::microns_to_dbu 0.46] : 0}]
+    set padding [expr {[[$inst getMaster] getName] in {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} ? [ord::microns_to_dbu 0.46] : 0}]
     dict lappend taken [$box yMin] [list [expr {[$box xMin] - $padding}] [expr {[$box xMax] + $padding}]]
   }
 }
