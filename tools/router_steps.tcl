@@ -8,9 +8,10 @@ proc keep_port_buffers {} {
   set_opt_config -keep_port_buffers 1
 }
 
-# Repair slews and setup on extracted wires, and route each round's changes
-proc repair_on_routed_wires {rules} {
-  repair_routed_timing -rounds 3 -skip_hold -repair_args {-skip_pin_swap} -extract_args [list -ext_model_file $rules] \
+# Repair slews and setup on extracted wires, and route each round's changes. The ECO gives its own
+# setup repair options, which keep cells where they are.
+proc repair_on_routed_wires {rules {repair_args {-skip_pin_swap}}} {
+  repair_routed_timing -rounds 3 -skip_hold -repair_args $repair_args -extract_args [list -ext_model_file $rules] \
     -route_args {-bottom_routing_layer met1 -top_routing_layer met4}
 }
 
