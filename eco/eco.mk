@@ -6,7 +6,7 @@ ECO_LOG_DIR = $(ECO_DIR)/logs
 ECO_REPORT_DIR = $(ECO_DIR)/reports
 ECO_ENV = ECO_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) UPDATE_DIR=$(UPDATE_DIR) TECH_LEF=$(TECH_LEF)
 
-.PHONY: eco eco_layout eco_check_banned eco_check_bad eco_checks eco_equivalence
+.PHONY: eco eco_layout eco_check_banned eco_check_bad eco_checks eco_equivalence eco_views views
 
 eco: eco_check_bad eco_layout $(ECO_DIR)/final.gds $(ECO_DIR)/eco.rpt eco_check_banned
 
@@ -45,17 +45,33 @@ eco_check_banned: $(ECO_DIR)/final.odb
 	@echo "check: banned cells in $(ECO_DIR)/final.v"
 	$(PYTHON) scripts/count_cells.py $(ECO_DIR)/final.v --top $(TOP) --report $(ECO_DIR)/cells.rpt --max-banned 0 > /dev/null
 
-# Prove the ECO's netlist equal to the RTL, in the equivalence check's own folder, and measure the hold
-# share and the clock on the derived wires
-eco_checks: eco_equivalence
-	HOLD_DATABASE=$(ECO_DIR)/final.odb $(ROUTER) -exit scripts/hold_share.tcl
-	@for corner in ss ff; do \
-	  CLOCK_CORNER=$$corner CLOCK_DATABASE=$(ECO_DIR)/final.odb CLOCK_SPEF=$(ECO_DIR)/final_$$corner.spef CHECKS_DIR=$(ECO_DIR)/checks \
-	    $(ROUTER) -exit scripts/clock_report.tcl | grep "^clock_report" || status=1; \
-	done; exit $${status:-0}
-
+# Prove the ECO's netlist equal to the RTL in the two steps of the base: the placed netlist against the
+# RTL, then the ECO's netlist against the placed one, register by register
 eco_equivalence: $(ECO_DIR)/final.odb
-	$(MAKE) --no-print-directory equivalence NETLIST=$(ECO_DIR)/final.v
+	$(MAKE) --no-print-directory equivalence_routed LAST_NETLIST=$(ECO_DIR)/final.v EQCHECK_ROUTED_DIR=$(ECO_DIR)/eqcheck_routed
+
+# Run the own checks of the base on the ECO's layout: its netlist for the scan shift, its database for the
+# hold share, and the derived extraction rules for the clock report and the port timing
+ECO_CHECK_VARS = CHECK_DATABASE=$(ECO_DIR)/final.odb CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks \
+  PORT_SPEF_SS=$(ECO_DIR)/final_ss.spef PORT_SPEF_FF=$(ECO_DIR)/final_ff.spef CLOCK_RULES_DIR=$(abspath $(UPDATE_DIR))
+
+eco_checks: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory own_checks $(ECO_CHECK_VARS)
+
+# Hand-off views of the ECO's layout, one corner a session, extracted with the derived rules
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+
+# The hand-off views of both layouts
+views: base_views eco_views
+
+eco_views: $(ECO_VIEWS_DIR)/eia_top_ss.lib $(ECO_VIEWS_DIR)/eia_top_tt.lib $(ECO_VIEWS_DIR)/eia_top_ff.lib $(ECO_DIR)/final.gds
+
+$(ECO_VIEWS_DIR)/eia_top_%.lib: flow/views.tcl $(ECO_DIR)/final.odb $(SDC_FILE)
+	@mkdir -p $(ECO_LOG_DIR) $(ECO_VIEWS_DIR)
+	@echo "eco: views at $*"
+	@VIEW_CORNER=$* VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_DATABASE=$(ECO_DIR)/final.odb VIEWS_RULES_DIR=$(abspath $(UPDATE_DIR)) \
+	  $(ROUTER) -exit flow/views.tcl > $(ECO_LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(ECO_LOG_DIR)/views_$*.log; exit 1)
+	@tail -1 $(ECO_LOG_DIR)/views_$*.log
 
 # Hold the ECO's own checks to bad inputs, which they must fail
 eco_check_bad:

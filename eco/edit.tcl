@@ -430,7 +430,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $held_in_gaps] base cells in the middle row's gaps are held in place"
 
-set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_cell_moves -skip_remap}
+set repair_options $::eco_repair_args
 repair_design
 repair_timing -setup -setup_margin 0 {*}$repair_options
 repair_timing -hold -hold_margin -0.001 {*}$repair_options

@@ -53,6 +53,14 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 }
 
+# Mend on the extracted derived wires what the estimates of the edit hid: the slews behind the
+# replacements' drive-1 output stages read up to 0.54 ns at ss after the first route in a trial, against
+# the 0.5 ns limit. Each round routes only its changes, and cells keep their places.
+repair_on_routed_wires $::update_rules.max.calibre $::eco_repair_args
+set violations [detailed_route_num_drvs]
+set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+puts "eco: $violations router violations and $antennas antenna violations after the repair on routed wires"
+
 # Fill the rows again
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

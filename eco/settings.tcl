@@ -102,6 +102,10 @@ proc take_update_lef {} {
   puts "eco: wire capacitance of the kit update, [join [lmap {name factor} $factors {format "%s x%.3f" $name $factor}] {, }]"
 }
 
+# Options of every setup and hold repair of the ECO: pins, logic and the places of cells stay as they are,
+# no buffer is taken out and no cell is made smaller
+set eco_repair_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_cell_moves -skip_remap}
+
 # Read a routed database with the constraints of mode func behind the built tree and the derived wires
 proc read_eco {database} {
   read_db $database
