@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 VIEWS_DIR ?= $(RESULTS_DIR)/views
 TRIAL_DIR = $(RESULTS_DIR)/trial_tree
 
-.PHONY: cts route_global route_detail final gds views route trial_tree
+.PHONY: cts route_global route_detail final gds base_views route trial_tree
 
 # Run one stage after placement on the previous stage's database
 define route_stage
@@ -48,9 +48,9 @@ $(VIEWS_DIR)/eia_top_%.lib: flow/views.tcl $(RESULTS_DIR)/final.odb $(SDC_FILE)
 	@VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(ROUTER) -exit flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || (tail -20 $(LOG_DIR)/views_$*.log; exit 1)
 	@tail -1 $(LOG_DIR)/views_$*.log
 
-views: $(VIEWS_DIR)/eia_top_ss.lib $(VIEWS_DIR)/eia_top_tt.lib $(VIEWS_DIR)/eia_top_ff.lib
+base_views: $(VIEWS_DIR)/eia_top_ss.lib $(VIEWS_DIR)/eia_top_tt.lib $(VIEWS_DIR)/eia_top_ff.lib
 
-route: final gds views
+route: final gds base_views
 
 # Build the tree alone at ss with the kit's wire values and with those of the kit update
 trial_tree: $(RESULTS_DIR)/place_repair.odb

@@ -4,6 +4,17 @@ set corner $::env(VIEW_CORNER)
 set results_dir $::env(RESULTS_DIR)
 set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
+
+# The routed database and the folder of extraction rules: the base layout with the kit's rules, unless
+# the kit-update ECO gives its own database and the derived rules
+set database $results_dir/final.odb
+if {[info exists ::env(VIEWS_DATABASE)] && $::env(VIEWS_DATABASE) ne ""} {
+  set database $::env(VIEWS_DATABASE)
+}
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+if {[info exists ::env(VIEWS_RULES_DIR)] && $::env(VIEWS_RULES_DIR) ne ""} {
+  set rules_dir $::env(VIEWS_RULES_DIR)
+}
 set_thread_count 4
 
 # Read the corner's libraries alone, because a session with several corners gives the fast view the
@@ -21,7 +32,7 @@ read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/$library.lib
 foreach view [lsort [glob $::env(KIT_DIR)/*.lib]] {
   read_liberty $view
 }
-read_db $results_dir/final.odb
+read_db $database
 
 # Leave out the driving cells of the ports, which the top's own drivers replace, and time the built tree
 set source [open $::env(SDC_FILE)]
@@ -37,13 +48,13 @@ set ::clock_tree_built 1
 read_sdc $views_dir/eia_func_no_drivers.sdc
 
 # Extract the corner's parasitics
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$model.calibre
+extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model.calibre
 write_spef $views_dir/eia_top_$corner.spef
 read_spef $views_dir/eia_top_$corner.spef
 
 # Write the timing model
 write_timing_model -library_name eia_top_$corner $views_dir/eia_top_$corner.lib
-puts "views: $views_dir/eia_top_$corner.lib"
+puts "views: $views_dir/eia_top_$corner.lib from $database with the rules of $rules_dir"
 
 # Write the abstract, netlist and constraints once, with the slow corner
 if {$corner eq "ss"} {

@@ -150,8 +150,9 @@ report_utilization:
 	  grep "^utilization:" $(LOG_DIR)/utilization_$$stage.log | tee -a $(REPORT_DIR)/utilization.rpt; \
 	done
 
-# Rebuild the level from its sources to the final layout, then run sign-off and the own checks.
-# A sign-off miss does not stop the own checks, so that one run lists every miss.
+# Rebuild the level from its sources to the final layout, then run sign-off and the own checks, then take
+# the kit-update ECO to that layout and run its sign-off, the own checks on its layout and its equivalence
+# proof. A miss does not stop the later steps, so that one run lists every miss.
 signoff:
 	@echo "signoff: removing $(RESULTS_DIR) to rebuild the level"
 	rm -rf $(RESULTS_DIR)
@@ -163,4 +164,8 @@ signoff:
 	$(MAKE) check_port_timing_bad || status=1; \
 	$(MAKE) check_clock_slew_bad || status=1; \
 	$(MAKE) report_utilization || status=1; \
+	$(MAKE) eco eco_views || status=1; \
+	signoff run signoff/eia_eco.toml || status=1; \
+	$(MAKE) eco_checks || status=1; \
+	$(MAKE) eco_equivalence || status=1; \
 	exit $$status

@@ -30,6 +30,12 @@ switch $corner {
     exit 2
   }
 }
+
+# The kit-update ECO gives the folder of its derived extraction rules
+if {[info exists ::env(CLOCK_RULES_DIR)] && $::env(CLOCK_RULES_DIR) ne ""} {
+  set rules [file join $::env(CLOCK_RULES_DIR) [file tail $rules]]
+}
+puts "clock_report: extraction rules $rules"
 foreach path [list $database $cell_view $rules] {
   if {![file isfile $path]} {
     puts "clock_report: no file $path"

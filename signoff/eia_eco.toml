@@ -65,11 +65,43 @@ sdc = ["constraints/eia_func.sdc"]
 name = "shift"
 sdc = ["constraints/eia_shift.sdc"]
 
+# SRAM abstracts as the flow copies them, with an antenna gate area on every input, which the kit's LEF leaves out
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# The ECO keeps the grid and the outline, so it takes the base's feed points.
+# Feed the grid where the chip's straps land, at both ends of each met5 strap that crosses the die.
+# scripts/power_sources.py writes these points from the routed DEF, and they must be written again
+# whenever the outline or the grid moves.
+[power]
+sources.VPWR = [
+  ["met5", 2.50, 200.80], ["met5", 3197.50, 200.80],
+  ["met5", 2.50, 400.80], ["met5", 3197.50, 400.80],
+  ["met5", 2.50, 600.80], ["met5", 3197.50, 600.80],
+  ["met5", 2.50, 800.80], ["met5", 3197.50, 800.80],
+  ["met5", 2.50, 1000.80], ["met5", 3197.50, 1000.80],
+  ["met5", 2.50, 1200.80], ["met5", 3197.50, 1200.80],
+  ["met5", 2.50, 1400.80], ["met5", 3197.50, 1400.80],
+  ["met5", 2.50, 1600.80], ["met5", 3197.50, 1600.80],
+  ["met5", 2.50, 1800.80], ["met5", 3197.50, 1800.80],
+]
+sources.VGND = [
+  ["met5", 2.50, 100.80], ["met5", 3197.50, 100.80],
+  ["met5", 2.50, 300.80], ["met5", 3197.50, 300.80],
+  ["met5", 2.50, 500.80], ["met5", 3197.50, 500.80],
+  ["met5", 2.50, 700.80], ["met5", 3197.50, 700.80],
+  ["met5", 2.50, 900.80], ["met5", 3197.50, 900.80],
+  ["met5", 2.50, 1100.80], ["met5", 3197.50, 1100.80],
+  ["met5", 2.50, 1300.80], ["met5", 3197.50, 1300.80],
+  ["met5", 2.50, 1500.80], ["met5", 3197.50, 1500.80],
+  ["met5", 2.50, 1700.80], ["met5", 3197.50, 1700.80],
+  ["met5", 2.50, 1900.80], ["met5", 3197.50, 1900.80],
+]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
