@@ -40,6 +40,12 @@ estimate_parasitics -global_routing
 set gaps [block_gaps]
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.03 -skip_pin_swap
+# fft_ready is caught by the neighbours' tree, which the chip gives 4.0 ns at ss and, scaled like this
+# block's own tree, about 1.49 ns at ff, where this block's own insertion is 1.24 ns. Its path must then
+# hold 0.25 ns more than the constraint against clk asks, and the own port timing check read -0.004 ns
+# at ff without it. Ask hold repair here for 0.3 ns more on that port alone, against the same mean clock
+# arrival as the constraints; later stages read the constraints afresh.
+set_output_delay {*}[at_mean_arrival clk] -min -0.3 [get_ports fft_ready]
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 open_gaps $gaps
