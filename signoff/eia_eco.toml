@@ -13,9 +13,11 @@ synth = "$build/synth/eia_top.v"
 def = "$build/eco/final.def"
 gds = "$build/eco/final.gds"
 
-# Technology LEF of the kit update, with the kit's cells, from make kit_update
+# Technology LEF of the kit update, from make kit_update, with the cell abstracts that the layout flow
+# and the base's sign-off read. With the kit's own cell LEF, whose pin shapes come in another order, the
+# extraction could not order the wires of net _005472_, which begin at a patch, and wrote it without pins.
 [platform]
-lef = ["$build/kit_update/sky130_fd_sc_hd__nom.tlef", "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"]
+lef = ["$build/kit_update/sky130_fd_sc_hd__nom.tlef", "$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"]
 
 # Extraction rules of the kit update at each corner
 [[corner]]
