@@ -102,8 +102,12 @@ judged again by the whole sign-off run.
      - A designed tree without ``clkbuf_16``, aiming at 3.4 ns and 0.45 ns.
      - Trial clock tree at ss with the updated wire capacitance
      - Trial tree run (run record Trial tree with the kit update's wire
-       capacitance): the tree misses the 4.0 ns cap at 4.7 ns, and the
-       updated wires add 0.24 ns. Open.
+       capacitance): the first tree missed the 4.0 ns cap at 4.7 ns, and the
+       updated wires added 0.24 ns. The designed tree of the closing layout
+       reads 3.338 ns and 0.490 ns at ss, and 3.455 ns and 0.481 ns on the
+       ECO database with the updated wires (run record Kit-update ECO on the
+       closing layout). The cap and the 0.6 ns limit hold, and the 0.45 ns
+       skew aim is missed.
    * - 9
      - 92,000 cells of 11 um2 at 56% give a core 2,895 um wide at 1.6:1,
        narrower than the 2,932 um of the outer macro rows with halos.
@@ -122,7 +126,8 @@ judged again by the whole sign-off run.
      - Grid analysis with edge sources
      - Grid analysis with edge feeds at placement: 1.76% on VPWR, 1.60%
        on VGND. The sign-off ``ir`` check, fed at both ends of every met5
-       strap, reads 2.11% on VPWR and 2.08% on VGND in the third whole run.
+       strap, reads 2.19% on VPWR and 2.12% on VGND on run route-12 and
+       2.25% and 2.18% on the ECO database (run eco-1).
    * - 11
      - A combinational APB read mux between a 9 ns input and a 9 ns output of
        a 20 ns period, over about 450 um, has about -1 ns of slack.

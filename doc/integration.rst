@@ -33,9 +33,11 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-layout of run route-9 the latest pin sees the clock 3.410 ns after the pin and
-the spread is 0.551 ns at ss (1.243 ns and 0.162 ns at ff), and sign-off reads
-a mean arrival of 2.98 ns at ss. The FFT and timing blocks hang off the same
+layout of run route-12 the latest pin sees the clock 3.338 ns after the pin
+and the spread is 0.490 ns at ss (1.239 ns and 0.169 ns at ff), and the SRAM
+clock pins see it from 2.881 to 3.280 ns at ss. On the ECO database, with the
+kit update's wires, the figures are 3.455 ns and 0.481 ns at ss and 1.281 ns
+and 0.166 ns at ff. The FFT and timing blocks hang off the same
 root and must be balanced to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
@@ -106,8 +108,9 @@ block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
 figures must stay as agreed for the check to hold. On the routed layout of run
-route-9 (the third whole sign-off run) the ratio is 1.243 ns over 3.410 ns,
-which gives 1.458 ns, and every slack is positive.
+route-12 the ratio is 1.239 ns over 3.338 ns, which gives 1.485 ns, and every
+slack is positive. On the ECO database it gives 1.483 ns, and the smallest
+slack is the hold of ``fft_ready`` at ff, +0.203 ns (+0.153 ns on the base).
 
 .. list-table::
    :header-rows: 1
@@ -115,19 +118,19 @@ which gives 1.458 ns, and every slack is positive.
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.458 ns latency
+     - ff, 1.485 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +1.869 ns, +1.980 ns
-     - +4.433 ns, +0.588 ns
+     - +1.461 ns, +1.891 ns
+     - +4.303 ns, +0.565 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +1.499 ns, +2.163 ns
-     - +3.645 ns, +0.653 ns
+     - +1.644 ns, +2.113 ns
+     - +3.667 ns, +0.672 ns
    * - ``fft_ready``
      - Setup, hold
-     - +4.877 ns, +0.243 ns
-     - +5.388 ns, +0.036 ns
+     - +4.258 ns, +0.609 ns
+     - +5.216 ns, +0.153 ns
 
 Pins and power
 ==============
@@ -147,9 +150,10 @@ grid is sized for feeds at the two ends only. With such feeds the grid
 analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
 Placement on the first netlists). The sign-off drop check is fed at the same
-points, both ends of every strap. On the routed layout of run route-4, with
-the simulated workload at tt, it reads 2.24% (40.2 mV) on VPWR and 2.20%
-(39.6 mV) on VGND. Your own grid's drop adds to the block's.
+points, both ends of every strap. On the routed layout of run route-12, with
+the simulated workload at tt, it reads 2.19% (39.5 mV) on VPWR and 2.12%
+(38.2 mV) on VGND, and on the ECO database 2.25% (40.5 mV) and 2.18%
+(39.2 mV). Your own grid's drop adds to the block's.
 
 Memories
 ========
@@ -186,3 +190,14 @@ changes cells and wires on the signed-off database and leaves the RTL, ports
 and pin places as they are. It is signed off against the same limits, holds
 no banned cell and reports the number of changed instances. Use the ECO views
 once the chip moves to the updated kit.
+
+The ECO database keeps the base's ports, pin places, outline, macro places,
+met5 grid and clock tree. It replaces the base's 302 ``xnor3`` and 43
+``xor3`` cells by two-input cells beside them and repairs slew, setup and hold
+on the updated wires without moving base cells: 925 cells are added, 345
+removed and 5 resized, and 2,073 nets are routed again (run record Kit-update
+ECO on the closing layout). The netlist, and with it the scan chains, keeps
+every register, so the chain lengths and order are the base's. ``make
+eco_views`` writes the same set of views as the base's into
+``build/eia/eco/views``, extracted with the updated rules, and the
+constraints are the base's.

@@ -1344,9 +1344,9 @@ the west and east edges only, gave a static drop of 1.76% on VPWR and 1.60% on
 VGND (placement record). It is an estimate. It assumed 264 mW at the typical
 corner, with every net toggling once in five cycles and the SRAMs at the
 figures above, because the workload's activity was not yet available. The
-sign-off IR check, fed at both ends of every met5 strap, reads 2.11% on VPWR
-and 2.08% on VGND on the routed layout of the third whole sign-off run, with
-418 mW from the workload at the typical corner.
+sign-off IR check, fed at both ends of every met5 strap, reads 2.19% on VPWR
+and 2.12% on VGND on the routed layout of run route-12, with 416 mW from the
+workload at the typical corner, and 2.25% and 2.18% on the ECO database.
 
 Clock tree
 ==========
@@ -1380,9 +1380,10 @@ cannot rebuild a tree under a hard insertion cap. The design aims at 3.4 ns
 insertion and 0.45 ns skew, which leaves room for the update's extra wire
 capacitance. A trial of the tree alone with the update's wire capacitance adds
 0.16 to 0.17 ns of insertion (run record Clock tree with copied gates at the
-leaves). The routed tree reads 3.41 ns of insertion and 0.55 ns of skew at ss
-in the trials of that record, so the skew aim is not met, while the 4.0 ns and
-0.6 ns limits are. Hold buffers must stay under 2% of the standard-cell area.
+leaves). On the closing layout (run route-12) the routed tree reads 3.338 ns of
+insertion and 0.490 ns of skew at ss, and the ECO database reads 3.455 ns and
+0.481 ns with the update's wires. The skew aim is missed by about 0.04 ns in
+both, while the 4.0 ns and 0.6 ns limits are met. Hold buffers must stay under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.
