@@ -168,3 +168,33 @@ means the run did not reach the stage that gives the figure.
      - 0 router
      - not read
      - `third_pass.rst <third_pass.rst>`_
+   * - route-11
+     - 079aca9 (RTL 7233c31)
+     - GDS, ``and2_0`` padded like ``conb_1``; no whole sign-off run
+     - +0.179
+     - 0
+     - +0.098
+     - 0
+     - 0 router
+     - not read
+     - `fourth_pass.rst <fourth_pass.rst>`_
+   * - route-12
+     - 5fa771b, rebuilt at 29d9ebc (RTL 7233c31)
+     - GDS, whole sign-off run: OPEN, 27 checks pass, rtl and goals open; own checks pass
+     - +0.310
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 DRC
+     - 1,787,536
+     - `fourth_pass.rst <fourth_pass.rst>`_
+   * - eco-1
+     - 55366a9 (ECO on route-12)
+     - ECO to GDS on the derived wires, whole sign-off run: OPEN, 28 checks pass, rtl and goals open; own checks pass
+     - +0.163
+     - 0
+     - +0.086
+     - not read
+     - 0 router, 0 DRC
+     - 1,786,805
+     - `eco_signoff.rst <eco_signoff.rst>`_
