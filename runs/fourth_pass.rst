@@ -143,6 +143,23 @@ Wire length                            7.60e6 um                 7.30e6 um
 Checks passed                          26                        27
 =====================================  ========================  ========================
 
-What was not run: the ``--release`` bars, which fail on any open item, and ``make signoff`` as one
-command. The steps of ``make signoff`` were run one by one on the same commit and build folder instead,
-with ``--record`` added to the sign-off run.
+Release bars
+------------
+
+``signoff run signoff/eia.toml --release -j 8`` on the same layout, with its own output folder, took 65
+minutes:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 6.4e+06 (at most 5.71e+06) [open: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL eia (not signed off): 28 passed; failed: rtl, goals; not applicable: frozen, rebuilt,
+   levels, faults
+
+Every check that passed in the whole run passed again, and the record check found the run's figures within
+2% of ``runs/signoff.csv``. The two open items fail, as the release bars require of any item on the
+pending list.
+
+What was not run: ``make signoff`` as one command. Its steps were run one by one on the same commit and
+build folder instead, with ``--record`` added to the sign-off run.
