@@ -152,20 +152,23 @@ report_utilization:
 
 # Rebuild the level from its sources to the final layout, then run sign-off and the own checks, then take
 # the kit-update ECO to that layout and run its sign-off, the own checks on its layout and its equivalence
-# proof. A miss does not stop the later steps, so that one run lists every miss.
+# proof. A miss does not stop the later steps, so that one run lists every miss. SIGNOFF_ARGS passes
+# options to both sign-off runs, such as --release for the release bars.
+SIGNOFF_ARGS ?=
+
 signoff:
 	@echo "signoff: removing $(RESULTS_DIR) to rebuild the level"
 	rm -rf $(RESULTS_DIR)
 	$(MAKE) synth
 	$(MAKE) $(FINAL_TARGET)
 	@status=0; \
-	signoff run signoff/eia.toml || status=1; \
+	signoff run signoff/eia.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) check_port_timing_bad || status=1; \
 	$(MAKE) check_clock_slew_bad || status=1; \
 	$(MAKE) report_utilization || status=1; \
 	$(MAKE) eco eco_views || status=1; \
-	signoff run signoff/eia_eco.toml || status=1; \
+	signoff run signoff/eia_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco_checks || status=1; \
 	$(MAKE) eco_equivalence || status=1; \
 	exit $$status
