@@ -185,4 +185,5 @@ What was not run
 ----------------
 
 The ``--release`` bars were not run in this record. ``make signoff`` was not run as one command: its steps
-were run one by one on the same build folder.
+were run one by one on the same build folder. Run release-1 made both later (run record *Release run from
+a clean checkout*).

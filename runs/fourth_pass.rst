@@ -162,4 +162,5 @@ Every check that passed in the whole run passed again, and the record check foun
 pending list.
 
 What was not run: ``make signoff`` as one command. Its steps were run one by one on the same commit and
-build folder instead, with ``--record`` added to the sign-off run.
+build folder instead, with ``--record`` added to the sign-off run. Run release-1 ran it later as one
+command (run record *Release run from a clean checkout*).

@@ -198,3 +198,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,786,805
      - `eco_signoff.rst <eco_signoff.rst>`_
+   * - release-1
+     - c4d0516 (RTL 7233c31)
+     - ``make signoff`` with ``--release`` from a clean checkout: base and ECO to GDS and views, layouts equal to route-12 and eco-1; base FAIL (28 pass), ECO FAIL (29 pass), rtl and goals only; own checks pass
+     - +0.310 (ECO +0.163)
+     - 0
+     - +0.090 (ECO +0.086)
+     - 0
+     - 0 router, 0 DRC
+     - 1,787,536 (ECO 1,786,805)
+     - `release.rst <release.rst>`_

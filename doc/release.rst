@@ -1,0 +1,58 @@
+===============
+EIA release 1.0
+===============
+
+Release 1.0 of the EIA hands off two databases of the RTL frozen at commit 7233c31. The base is built on
+the kit as installed. The ECO takes the late kit update on the base's routed layout. Both stand on the
+first outline, 3,200 x 2,000 um (6.40 mm2).
+
+The release commit is c4d0516. You rebuild every result of the release from a clean checkout of it
+with one command::
+
+   make signoff SIGNOFF_ARGS="--release -j 8"
+
+This rebuilds the base from synthesis to GDS and views, runs its whole sign-off run under the release
+bars and its own checks, takes the ECO to GDS and views, and runs the ECO's whole sign-off run and own
+checks and its equivalence proof. Run release-1 of the runs table is that command, from a fresh clone of
+the release commit. It took 2 hours 19 minutes on 8 cores.
+
+Neither database is signed off. Both fail the release bars on the same two items, and on nothing else.
+Each item stands in ``signoff/pending`` with its best figure and cause:
+
+- rtl, a suspected fault of the sign-off command's check with the clock gates that the RTL instantiates. Its clocks
+  item proves every register's clock. In its place, the equivalence checker proves each routed netlist
+  equal to the RTL, through the placed netlist.
+- The die area of the freeze outline, 5.71 mm2. That outline did not route in four attempts, so the
+  layout keeps 6.40 mm2, under the die plan's cap of 7 mm2, and the 56% starting utilization is missed
+  (41.9%).
+
+Verdicts
+--------
+
+Both sign-off runs of run release-1 were made with ``--release``.
+
+===========  ===================================================  ==================================
+Database     Verdict                                              Record check
+===========  ===================================================  ==================================
+Base         SIGNOFF FAIL eia, 28 passed, failed rtl and goals    19 of 19 figures within its bars
+ECO          SIGNOFF FAIL eia-eco, 29 passed, failed rtl and      19 of 19 figures within its bars
+             goals
+===========  ===================================================  ==================================
+
+The ECO has one more passing check than the base, frozen, which the base does not configure. Setup slack
+is +0.310 ns on the base and +0.163 ns on the ECO at ss, and hold slack +0.090 ns and +0.086 ns at ff.
+The README's targets table gives the other figures.
+
+The own checks pass on both databases: scan shift through all 16 chains, the four-state reset run, clock
+insertion and skew at ss and ff, clock-pin slew at tt, the hold-buffer share, the port timing against the
+neighbours' clock and the utilization report. The ECO's netlist holds no banned cell, and it changes
+1,275 instances (925 added, 345 removed, 5 resized, none moved) and reroutes 2,073 nets. Run record
+*Release run from a clean checkout* gives the report lines.
+
+Deliverables
+------------
+
+Each database has its GDS beside it, ``build/eia/final.gds`` and ``build/eia/eco/final.gds``. ``make
+views`` writes the hand-off views of each into ``build/eia/views`` and ``build/eia/eco/views``: the LEF
+abstract, Liberty at ss, tt and ff, the netlist, the SPEF of each extraction corner and the SDC of both
+modes. *EIA integration notes* tells you how to use them.
