@@ -21,8 +21,14 @@ read_lef [dict get $settings lefs]
 set_dont_use [dict get $settings dont_use]
 set_thread_count [dict get $settings threads]
 
-# Buffer nets that feed four or more register pins, and keep those buffers, since the layout flow repairs them in place
-set_layout_estimate -figures {pin_trees 4 hand_over 0}
+# Buffer nets that feed four or more register pins, and keep those buffers, since the layout flow repairs them in place.
+# Aim at a share of the period, so that layout finds that much of it to spare.
+set aim 1.0
+if {[dict exists $settings aim]} {
+  set aim [dict get $settings aim]
+}
+puts "synthesis: aiming at $aim of the period"
+set_layout_estimate -figures [list pin_trees 4 hand_over 0 aim $aim]
 
 # Keep every register of the RTL under its own name and polarity
 set_register_policy keep
@@ -69,6 +75,7 @@ report_cell_usage > $out/cell_usage.rpt
 report_design_area > $out/area.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_checks -path_count 20 -digits 3 > $out/timing.rpt
+report_checks -path_count 2000 -format end -digits 3 > $out/endpoints.rpt
 report_check_types -violators > $out/design_rules.rpt
 write_register_record $out/registers.tsv
 report_self_check > $out/self_check.rpt

@@ -4,6 +4,7 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 ROUTER = laypnr
 SYNTH_THREADS ?= 8
+SYNTH_AIM ?= 1.0
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
@@ -33,7 +34,8 @@ define run_synthesis
 	  libs "$(SYNTH_LIBS)" \
 	  lefs "$(TECH_LEF) $(CELL_LEF)" \
 	  dont_use "$(SYNTH_DONT_USE)" \
-	  threads $(SYNTH_THREADS) $(2) \
+	  threads $(SYNTH_THREADS) \
+	  aim $(SYNTH_AIM) $(2) \
 	  out $(1) 2>&1 | tee $(1)/synth.log
 	$(PYTHON) scripts/count_cells.py $(1)/$(TOP).v --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --report $(1)/cells.rpt
 endef
