@@ -72,6 +72,7 @@ proc drive_of {master_name} {
 # 0.39 ns against 0.32 and 0.35 ns), and clkbuf_16 two clkbuf_8 that share its loads.
 set replaced {}
 set replaced_nets {}
+set delay_replacements {}
 foreach inst [banned_instances] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -123,7 +124,7 @@ foreach inst [banned_instances] {
     *__dlygate4sd1_* -
     *__dlygate4sd2_* {
       odb::dbInst_destroy $inst
-      add_cell sky130_fd_sc_hd__dlymetal6s6s_1 $x $y [dict create A [dict get $nets A] X [dict get $nets X]]
+      lappend delay_replacements [add_cell sky130_fd_sc_hd__dlymetal6s6s_1 $x $y [dict create A [dict get $nets A] X [dict get $nets X]]]
     }
     *__clkbuf_16 {
       # Split the loads by place, along the longer side of their box
@@ -433,7 +434,17 @@ puts "eco: [llength $held_in_gaps] base cells in the middle row's gaps are held 
 set repair_options $::eco_repair_args
 repair_design
 repair_timing -setup -setup_margin 0 {*}$repair_options
+set before [cell_masters]
 repair_timing -hold -hold_margin -0.001 {*}$repair_options
+write_hold_cells eco $before $report_dir/hold_cells_eco.txt
+
+# Add the delay cells that took the place of banned ones to the hold list, since they serve as hold buffers
+set report [open $report_dir/hold_cells_eco.txt a]
+foreach inst $delay_replacements {
+  set master [$inst getMaster]
+  puts $report [format "%s %s %.3f" [$inst getName] [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]]
+}
+close $report
 foreach net $crossing {
   $net setDoNotTouch 0
 }

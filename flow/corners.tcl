@@ -150,3 +150,36 @@ proc open_gaps {blockages} {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Names of the cells in the design, to find the cells that a repair adds
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# List every cell that hold repair added since the snapshot, with its master and area, for the hold share
+# check. The list is the repair's own count, whatever the cells are named or whichever cell it chose.
+proc write_hold_cells {stage before report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set report [open $report_file w]
+  puts $report "# cells that hold repair inserted at $stage: name, master, area (um2)"
+  set count 0
+  set total 0.0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    puts $report [format "%s %s %.3f" [$inst getName] [$master getName] $area]
+    incr count
+    set total [expr {$total + $area}]
+  }
+  close $report
+  puts [format "%s: hold repair inserted %d cells of %.1f um2, listed in %s" $stage $count $total $report_file]
+  return $total
+}

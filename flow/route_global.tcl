@@ -46,7 +46,9 @@ repair_timing -setup -setup_margin 0.03 -skip_pin_swap
 # at ff without it. Ask hold repair here for 0.3 ns more on that port alone, against the same mean clock
 # arrival as the constraints; later stages read the constraints afresh.
 set_output_delay {*}[at_mean_arrival clk] -min -0.3 [get_ports fft_ready]
+set before [cell_masters]
 repair_timing -hold -hold_margin 0.08
+write_hold_cells route_global $before $report_dir/hold_cells_route_global.txt
 detailed_placement
 open_gaps $gaps
 check_placement

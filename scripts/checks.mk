@@ -14,6 +14,7 @@ PORT_SPEF_FF ?= $(RESULTS_DIR)/final_ff.spef
 PORT_LATENCY_FF ?=
 FLOORPLAN_DATABASE ?= $(RESULTS_DIR)/macros.odb
 CELLS_REPORT ?= $(SYNTH_DIR)/cells.rpt
+HOLD_REPORTS ?= $(REPORT_DIR)/hold_cells_cts.txt $(REPORT_DIR)/hold_cells_route_global.txt
 UTILIZATION_TOLERANCE ?=
 
 SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
@@ -45,7 +46,7 @@ check_xcheck:
 	  $(KIT_VERILOG) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv
 
 check_hold_share:
-	HOLD_DATABASE=$(CHECK_DATABASE) $(ROUTER) -exit scripts/hold_share.tcl
+	HOLD_DATABASE=$(CHECK_DATABASE) HOLD_REPORTS="$(HOLD_REPORTS)" $(ROUTER) -exit scripts/hold_share.tcl
 
 check_start_utilization:
 	CELLS_REPORT=$(CELLS_REPORT) FLOORPLAN_DATABASE=$(FLOORPLAN_DATABASE) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
@@ -98,10 +99,14 @@ check_own_bad:
 	  $(KIT_VERILOG) tests/xcheck/xcheck_tb.sv > $(BAD_DIR)/xcheck.out; test $$? -eq 1
 	@grep -q "apb_pslverr is" $(BAD_DIR)/xcheck.out || { echo "check: no unknown apb_pslverr"; exit 1; }
 	@echo "check: hold share of a shift register padded by hold repair"
-	@HOLD_DATABASE=$(BAD_DIR)/hold_share_bad.odb $(ROUTER) -exit tests/cases/hold_share_bad.tcl > $(BAD_DIR)/hold_share_bad.log 2>&1 \
-	  || { tail -20 $(BAD_DIR)/hold_share_bad.log; exit 1; }
-	@HOLD_DATABASE=$(BAD_DIR)/hold_share_bad.odb $(ROUTER) -exit scripts/hold_share.tcl > $(BAD_DIR)/hold_share.out 2>&1; test $$? -eq 1
+	@HOLD_DATABASE=$(BAD_DIR)/hold_share_bad.odb HOLD_REPORTS=$(BAD_DIR)/hold_cells_bad.txt $(ROUTER) -exit tests/cases/hold_share_bad.tcl \
+	  > $(BAD_DIR)/hold_share_bad.log 2>&1 || { tail -20 $(BAD_DIR)/hold_share_bad.log; exit 1; }
+	@HOLD_DATABASE=$(BAD_DIR)/hold_share_bad.odb HOLD_REPORTS=$(BAD_DIR)/hold_cells_bad.txt $(ROUTER) -exit scripts/hold_share.tcl \
+	  > $(BAD_DIR)/hold_share.out 2>&1; test $$? -eq 1
 	@grep -q "hold_share: FAIL" $(BAD_DIR)/hold_share.out || { echo "check: no hold share miss"; exit 1; }
+	@echo "check: hold share without the hold repair's list"
+	@HOLD_DATABASE=$(BAD_DIR)/hold_share_bad.odb HOLD_REPORTS=$(BAD_DIR)/no_such_list.txt $(ROUTER) -exit scripts/hold_share.tcl \
+	  > $(BAD_DIR)/hold_share_nolist.out 2>&1; test $$? -eq 2
 	@echo "check: starting utilization of a small cell report with a tolerance, and of a report cut short"
 	@CELLS_REPORT=tests/cases/cells_small.rpt FLOORPLAN_DATABASE=$(FLOORPLAN_DATABASE) UTILIZATION_TOLERANCE=5 \
 	  $(ROUTER) -exit scripts/start_utilization.tcl > $(BAD_DIR)/utilization.out 2>&1; test $$? -eq 1

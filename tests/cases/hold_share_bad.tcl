@@ -22,6 +22,19 @@ detailed_placement
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 estimate_parasitics -placement
+set before [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+
 repair_timing -hold
+
+# List the cells that the repair added, as the flow's stages do
+set report [open $::env(HOLD_REPORTS) w]
+puts $report "# cells that hold repair inserted: name, master, area (um2)"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getName] ni $before} {
+    set master [$inst getMaster]
+    puts $report [format "%s %s %.3f" [$inst getName] [$master getName] [expr {double([$master getWidth]) * [$master getHeight] / 1e6}]]
+  }
+}
+close $report
 
 write_db $::env(HOLD_DATABASE)
