@@ -143,8 +143,11 @@ def unit_lines(instances, top, library):
     lines = []
     for module in sorted(places):
         leaves = flatten(instances, module)
-        cells = sum(number for cell, number in leaves.items() if classify(cell, library) not in ("macro", "physical"))
-        lines.append(f"unit {module} places {places[module]} cells {cells}")
+        standard = {cell: number for cell, number in leaves.items() if classify(cell, library) not in ("macro", "physical")}
+        line = f"unit {module} places {places[module]} cells {sum(standard.values())}"
+        if library:
+            line += f" area_um2 {sum(number * library[cell][0] for cell, number in standard.items()):.1f}"
+        lines.append(line)
     return lines
 
 
