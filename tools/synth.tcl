@@ -55,6 +55,10 @@ foreach cell [get_cells -hierarchical *.u_cell] {
 puts "synthesis: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
 
+# Leave scan_en unbuffered, because layout builds its tree after stitching the chains and expects the port
+# to reach the clock gates' test enables directly
+set_dont_touch [get_nets scan_en]
+
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
