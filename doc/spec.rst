@@ -117,6 +117,92 @@ Units and pipeline
 range is 12 to 16. An elaboration assertion rejects other values, because 11
 lanes miss the report rate (see Sizes and margins).
 
+Reconstruction pipeline
+-----------------------
+
+The reconstruction takes one data cell per cycle and never stalls. Stage s
+registers its results on the s-th rising edge after the cycle in which
+``data_valid`` is high, so the cell's error is in its group sum after edge 22.
+No stage holds more than one wide carry-propagate add behind its products.
+A register whose bits drive the partial products of several multipliers is
+copied, one copy for each group of products (the kernel weights for the I and
+for the Q products, for example), because a single register bit would drive
+tens of gate inputs there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Capture the cell and its configuration. Shift k right by log2(Dx/3),
+       with the shift decoded from Dx in the same stage.
+   * - 2
+     - j0 = ((k >> shift) x 2,731) >> 13, which is the exact quotient by 3
+       for every 13-bit value. Issue the tap read with j0. Form f x (24/Dx)
+       and theta = (k x h0) mod 1024.
+   * - 3
+     - The remainder of the division by 3 and the kernel row u.
+   * - 4, 5
+     - Carry u while the history banks are read.
+   * - 6
+     - Look up the kernel row, one copy for the I products and one for the
+       Q products. The taps are in the history's capture registers.
+   * - 7
+     - Multiply each tap by the magnitude of its kernel weight, one product
+       per tap and axis, with no add.
+   * - 8
+     - Per axis, sum the products of the taps whose weights are never
+       negative (1, 3, 4, 6) and of those that are never positive (0, 2, 5,
+       7).
+   * - 9
+     - Subtract the two sums, round and saturate to H'. Look up C(theta) and
+       S(theta).
+   * - 10
+     - Re-rotation products, split at bit 8 of the twiddle and added in
+       pairs.
+   * - 11
+     - Round and saturate to H. Decode c_q from the constellation.
+   * - 12
+     - Equalizer, energy and H x c_q products, split at bit 8 of H or c_q.
+   * - 13
+     - Combine them to Z, E and H x c_q. Decode c_q again.
+   * - 14
+     - E x c_q, split at bit 8 of c_q, and \|Z_I\| and \|Z_Q\|.
+   * - 15
+     - Slicing step U.
+   * - 16
+     - The multiples 3U, 5U and 7U. 2U, 4U and 6U are shifts.
+   * - 17
+     - Compare \|Z\| with each multiple, count and apply the sign of Z: the
+       levels L_I and L_Q.
+   * - 18
+     - Rebuild products (H x c_q) x L, with the rounding constant 2^18 added
+       in the same sum.
+   * - 19
+     - Error y - yhat, saturated to 16 bits.
+   * - 20
+     - Squares of the errors, split at bit 8.
+   * - 21
+     - Cell error eI^2 + eQ^2.
+   * - 22
+     - Add the cell error into the open group sum, saturating, or open the
+       next group.
+
+The kernel weights of each tap have a fixed sign over all 24 rows. Taps 0, 2,
+5 and 7 are never positive and taps 1, 3, 4 and 6 never negative, with
+magnitudes of at most 552, 1,327, 3,037 and 16,384 for taps 0 to 3 (the table
+is mirrored, KER[u][t] = KER[24 - u][7 - t]). Stage 6 therefore holds
+unsigned magnitudes of 10, 11, 12 and 15 bits, and stage 9 subtracts the
+negative taps' sum. The result is the same integer as the signed sum of the
+processing definition.
+
+The tap read must stay in stage 2, because a pilot write and the
+reconstruction read of a cell are issued in the same pipeline stage. Symbol
+starts and ends travel through the same 22 stages as the cells, so the
+accumulator sees them in cell order.
+
 Processing definition
 =====================
 
@@ -887,6 +973,85 @@ The latest synthesis, after the reconstruction's added pipeline stages and the
 per-unit reset copies, gave 122,475 cells with a cell area of 1,121,706 um2
 (``cells.rpt`` of commit 8b53a18). The outline below is derived from it.
 
+Size of the reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reconstruction holds more than half of the cells outside the lanes,
+because every data cell passes through 35 multiplications of 5 to 32 bits in
+its own cycle, and at one cell per cycle none of them can be shared. They are
+the 16 kernel products (8 taps, two axes), 4 re-rotation, 4 equalizer, 2
+energy, 2 H x c_q, 1 E x c_q, 4 rebuild and 2 square products. The kernel
+products alone take a third of the unit's area.
+
+The unit synthesis (``make synth_units``) of commit 6e7a2a8 gives the
+reconstruction 34,714 cells and 294,614 um2 of cell area, of which 2,920
+registers take 62,018 um2. The table gives the cells and area by stage. Each
+logic cell is counted with the stage of the register that it feeds, and the
+carried fields and the emitter are listed apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Stages
+     - Work
+     - Cells
+     - Area (um2)
+   * - 1 to 6
+     - Tap position, kernel row, kernel lookup, theta
+     - 1,264
+     - 11,690
+   * - 7
+     - Kernel products, 16 x 16 bits split at bit 8, in pairs
+     - 13,338
+     - 103,317
+   * - 8, 9
+     - Pair sums, rounding, twiddle lookup
+     - 2,567
+     - 19,720
+   * - 10, 11
+     - Re-rotation
+     - 3,706
+     - 28,619
+   * - 12, 13
+     - Equalizer, energy and H x c_q
+     - 5,704
+     - 51,177
+   * - 14, 15
+     - E x c_q, U and \|Z\|
+     - 1,540
+     - 14,361
+   * - 16
+     - Levels
+     - 1,630
+     - 9,689
+   * - 17, 18
+     - Rebuild and error
+     - 2,067
+     - 16,545
+   * - 19, 20
+     - Squares and group sum
+     - 1,519
+     - 14,170
+   * -
+     - Carried fields (y, group, constellation, slot)
+     - 657
+     - 12,551
+   * -
+     - Symbol slots, emitter, valid bits
+     - 722
+     - 12,776
+   * -
+     - Total
+     - 34,714
+     - 294,614
+
+The stage numbers in this table are those of commit 6e7a2a8, which had 20
+stages. The pipeline of this specification takes the kernel products at the
+width of each tap's weight magnitude (10, 11, 12 and 15 bits for taps 0 and
+7, 1 and 6, 2 and 5, 3 and 4), which is 96 multiplier bits per axis in place
+of 128, and drops the pair adds from stage 7.
+
 Response time and pass overhead
 -------------------------------
 
@@ -955,36 +1120,80 @@ Error latency
 
 A data cell's error must reach its group sum within 24 clk cycles of the
 cell's acceptance, because the timing unit tags each report with the symbol
-strobe. The path takes 20 cycles from ``data_valid`` at the reconstruction's
-input and 22 from the cell's acceptance at the port, which leaves 2 cycles of
-margin. Assertions
-in ``eia_recon`` check that a cell reaches the accumulator in its stage, and
-the testbench's latency run measures the bound.
+strobe. Count the rising edge on which ``fft_valid`` and ``fft_ready`` are
+both high as edge 0. The input stage loads the cell into its input register
+on edge 0 and into its output register on edge 2, so ``data_valid`` is high
+in the cycle after edge 2. Reconstruction stage s then loads on edge 2 + s (see Reconstruction
+pipeline), and the group sum holds the cell's error after edge 24. That is
+exactly the limit, with no margin left.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 15
+   :widths: 52 12 12 12
 
-   * - Stage
+   * - Stages
+     - Edges
+     - Cycles, earlier design
      - Cycles
    * - Input register and classification
+     - 1, 2
      - 2
-   * - Cell capture, tap position and read request
      - 2
-   * - History read to taps at the capture registers
+   * - Cell capture with the shift, tap position and read request (1, 2)
+     - 3, 4
+     - 2
+     - 2
+   * - Kernel row and history read to the capture registers (3 to 6)
+     - 5 to 8
      - 4
-   * - Eight-tap interpolation (pair products, pair sum, rounding)
-     - 3
-   * - Re-rotation
-     - 2
-   * - Equalization, energy and slicing step U
      - 4
-   * - Slicing and rebuild products
-     - 2
-   * - Error, square and group accumulate
+   * - Interpolation: tap products, partial sums, rounding (7 to 9)
+     - 9 to 11
      - 3
-   * - Total
+     - 3
+   * - Re-rotation (10, 11)
+     - 12, 13
+     - 2
+     - 2
+   * - Equalization, energy and slicing step U (12 to 15)
+     - 14 to 17
+     - 4
+     - 4
+   * - Multiples of U and levels (16, 17)
+     - 18, 19
+     - 1
+     - 2
+   * - Rebuild and error (18, 19)
+     - 20, 21
+     - 2
+     - 2
+   * - Squares, cell error and group sum (20 to 22)
+     - 22 to 24
+     - 2
+     - 3
+   * - Total from acceptance
+     -
      - 22
+     - 24
+   * - Margin to the limit of 24
+     -
+     - 2
+     - 0
+
+The earlier design compared \|Z\| with sums of two multiples of U in the
+stage that formed the levels, formed the error from the unrounded rebuild,
+and added the two halves of the squares in the accumulating stage. Each of
+those three stages carried two carry-propagate adds, or a three-input add
+behind a compare, and they are now split, so the two stages added are the
+multiples of U (16) and the cell error (21). The rounding constant of the
+rebuild moved into the rebuild products, which leaves the error stage a
+single subtract.
+
+The symbol start and end flags travel through the same 22 stages, so the
+error sums close with the last cell. The earliest report that can carry a
+symbol's error set therefore starts 2 cycles later than before. Assertions in
+``eia_recon`` check that a cell reaches stage 11 and the accumulator on its
+edges, and the testbench's latency run measures the bound.
 
 Port budgets
 ------------
