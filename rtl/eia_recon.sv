@@ -39,11 +39,10 @@ module eia_recon
   output logic         group_load
 );
 
-  // A cell in cycle 0 with data_valid is in the group sum register after edge 20
-  // The input stage adds 2 cycles before data_valid, which leaves 2 of the specification's 24.
-  localparam int LATENCY = 20;
+  // A cell in cycle 0 with data_valid is in the group sum register after edge 22
+  // The input stage adds 2 cycles before data_valid, which uses all of the specification's 24.
+  localparam int LATENCY = 22;
   localparam int TAPS    = 8;
-  localparam int PAIRS   = TAPS / 2;
 
   // Clock enable
   logic               event_seen;
@@ -52,48 +51,44 @@ module eia_recon
   // Stage valid bits and carried fields
   logic               valid [1:LATENCY-1];
   logic [7:0]         group_pipe [1:LATENCY-1];
-  logic signed [11:0] y_i_pipe [1:17];
-  logic signed [11:0] y_q_pipe [1:17];
+  logic signed [11:0] y_i_pipe [1:18];
+  logic signed [11:0] y_q_pipe [1:18];
   logic [1:0]         qam_pipe [1:15];
-  logic [4:0]         kernel_row_pipe [2:5];
+  logic [4:0]         kernel_row_pipe [3:5];
   logic [9:0]         theta_pipe [2:8];
   logic               start_pipe [1:LATENCY-1];
   logic               end_pipe [1:LATENCY-1];
   logic               slot_pipe [1:LATENCY-1];
 
   // Stage 1
-  logic [12:0]        cell_k;
-  logic [1:0]         cell_shift;
+  logic [1:0]         dx_shift;
+  logic [12:0]        shifted_k;
+  logic [12:0]        position_scaled;
+  logic [15:0]        scaled_fivefold;
+  logic [2:0]         carrier_low;
+  logic [9:0]         cell_k;
   logic [3:0]         cell_frac_step;
   logic [7:0]         cell_h0;
 
-  // Stage 2
-  logic [12:0]        position_scaled;
-  logic [29:0]        position_product;
-  logic [11:0]        position;
-  logic [1:0]         position_remainder;
-  logic [2:0]         carrier_low;
+  // Stage 2 and 3
+  logic [24:0]        position_product;
+  logic [1:0]         scaled_low;
   logic [4:0]         fraction_step;
-  logic [9:0]         phase_product;
+  logic [1:0]         position_remainder;
 
-  // Stage 6 and 9 table lookups
-  logic signed [15:0] kernel [TAPS];
-  logic signed [15:0] rotate_cos;
-  logic signed [15:0] rotate_sin;
-
-  // Stage 7 to 9 interpolation
+  // Stage 6 to 9 interpolation
   logic signed [15:0] tap_i [TAPS];
   logic signed [15:0] tap_q [TAPS];
-  logic signed [24:0] pair_i_high [PAIRS];
-  logic signed [24:0] pair_i_low [PAIRS];
-  logic signed [24:0] pair_q_high [PAIRS];
-  logic signed [24:0] pair_q_low [PAIRS];
-  logic signed [28:0] interp_i_high;
-  logic signed [28:0] interp_i_low;
-  logic signed [28:0] interp_q_high;
-  logic signed [28:0] interp_q_low;
-  logic signed [37:0] interp_i_sum;
-  logic signed [37:0] interp_q_sum;
+  logic signed [31:0] tap_product_i [TAPS];
+  logic signed [31:0] tap_product_q [TAPS];
+  logic signed [30:0] sum_positive_i;
+  logic signed [30:0] sum_positive_q;
+  logic signed [28:0] sum_negative_i;
+  logic signed [28:0] sum_negative_q;
+  logic signed [31:0] interp_i_sum;
+  logic signed [31:0] interp_q_sum;
+  logic signed [15:0] rotate_cos;
+  logic signed [15:0] rotate_sin;
 
   // Stage 10 and 11 re-rotation
   logic signed [15:0] channel_i_interp;
@@ -106,14 +101,13 @@ module eia_recon
   logic signed [34:0] rotate_q_sum;
   logic signed [15:0] channel_i;
   logic signed [15:0] channel_q;
+  logic [14:0]        scale_channel;
 
   // Stage 12 and 13 equalizer products
   logic signed [7:0]  channel_i_high;
   logic signed [8:0]  channel_i_low;
   logic signed [7:0]  channel_q_high;
   logic signed [8:0]  channel_q_low;
-  logic [14:0]        scale_cq;
-  logic [14:0]        stage12_cq;
   logic signed [21:0] equal_i_high;
   logic signed [21:0] equal_i_low;
   logic signed [21:0] equal_q_high;
@@ -127,18 +121,23 @@ module eia_recon
   logic signed [29:0] equal_i;
   logic signed [29:0] equal_q;
   logic [31:0]        energy;
-  logic signed [31:0] scaled_i [13:16];
-  logic signed [31:0] scaled_q [13:16];
+  logic [14:0]        scale_energy;
+  logic signed [31:0] scaled_i [13:17];
+  logic signed [31:0] scaled_q [13:17];
 
-  // Stage 14 to 16 slicing
+  // Stage 14 to 17 slicing
   logic [38:0]        step_high;
   logic [39:0]        step_low;
-  logic [28:0]        equal_i_magnitude [14:15];
-  logic [28:0]        equal_q_magnitude [14:15];
-  logic               equal_i_negative [14:15];
-  logic               equal_q_negative [14:15];
+  logic [28:0]        equal_i_magnitude [14:16];
+  logic [28:0]        equal_q_magnitude [14:16];
+  logic               equal_i_negative [14:16];
+  logic               equal_q_negative [14:16];
   logic [46:0]        step_product;
   logic [28:0]        slice_step;
+  logic [28:0]        step_single;
+  logic [30:0]        step_triple;
+  logic [31:0]        step_fivefold;
+  logic [31:0]        step_sevenfold;
   logic [6:0]         level_enable;
   logic [6:0]         level_i_above;
   logic [6:0]         level_q_above;
@@ -147,11 +146,9 @@ module eia_recon
   logic signed [4:0]  level_i;
   logic signed [4:0]  level_q;
 
-  // Stage 17 to 20 rebuild, error and its square
+  // Stage 18 to 22 rebuild, error and its square
   logic signed [37:0] rebuild_i;
   logic signed [37:0] rebuild_q;
-  logic signed [41:0] error_i_wide;
-  logic signed [41:0] error_q_wide;
   logic signed [22:0] error_i_raw;
   logic signed [22:0] error_q_raw;
   logic signed [15:0] error_i;
@@ -283,13 +280,13 @@ module eia_recon
       group_pipe[s] <= group_pipe[s-1];
       slot_pipe[s] <= slot_pipe[s-1];
     end
-    for (int s = 2; s <= 17; s++) begin
+    for (int s = 2; s <= 18; s++) begin
       y_i_pipe[s] <= y_i_pipe[s-1];
       y_q_pipe[s] <= y_q_pipe[s-1];
     end
     for (int s = 2; s <= 15; s++)
       qam_pipe[s] <= qam_pipe[s-1];
-    for (int s = 3; s <= 5; s++)
+    for (int s = 4; s <= 5; s++)
       kernel_row_pipe[s] <= kernel_row_pipe[s-1];
     for (int s = 3; s <= 8; s++)
       theta_pipe[s] <= theta_pipe[s-1];
@@ -319,28 +316,31 @@ module eia_recon
     end
   end
 
-  // Stage 1: capture the cell and its configuration
-  always_ff @(posedge clk) begin
-    cell_k <= data_k;
-    cell_h0 <= app_h0;
-    cell_frac_step <= app_frac_step;
+  // Stage 1: capture the cell and its configuration, and shift k by log2(Dx / 3)
+  always_comb begin
     case (app_dx)
-      5'd6:    cell_shift <= 2'd1;
-      5'd12:   cell_shift <= 2'd2;
-      5'd24:   cell_shift <= 2'd3;
-      default: cell_shift <= 2'd0;
+      5'd6:    dx_shift = 2'd1;
+      5'd12:   dx_shift = 2'd2;
+      5'd24:   dx_shift = 2'd3;
+      default: dx_shift = 2'd0;
     endcase
   end
 
-  // Stage 2: divide by Dx = 3 * 2^shift and request the taps
-  // Multiplying by 43691 / 2^17 gives the exact quotient by 3 for every 13-bit value.
-  assign position_scaled = cell_k >> cell_shift;
-  assign position_product = position_scaled * 17'd43691;
-  assign position = 12'(position_product >> 17);
-  assign position_remainder = position_scaled[1:0] - position[1:0] - {position[0], 1'b0};
-  assign carrier_low = cell_k[2:0] & ((3'd1 << cell_shift) - 3'd1);
-  assign fraction_step = 5'(carrier_low * cell_frac_step);
-  assign phase_product = 10'(cell_k[9:0] * cell_h0);
+  assign shifted_k = data_k >> dx_shift;
+
+  always_ff @(posedge clk) begin
+    position_scaled <= shifted_k;
+    scaled_fivefold <= 16'(shifted_k) + {shifted_k, 2'b0};
+    carrier_low <= data_k[2:0] & ((3'd1 << dx_shift) - 3'd1);
+    cell_k <= data_k[9:0];
+    cell_h0 <= app_h0;
+    cell_frac_step <= app_frac_step;
+  end
+
+  // Stage 2: divide by 3 and request the taps
+  // Multiplying by 2731 / 2^13 gives the exact quotient by 3 for every 13-bit value, and 2731 = 5 * 546 + 1.
+  assign position_product = {scaled_fivefold, 9'd0} + 25'({scaled_fivefold, 5'd0}) + 25'({scaled_fivefold, 1'b0})
+                            + 25'(position_scaled);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -350,18 +350,21 @@ module eia_recon
   end
 
   always_ff @(posedge clk) begin
-    recon_center <= position;
-    kernel_row_pipe[2] <= {position_remainder, 3'd0} + fraction_step;
-    theta_pipe[2] <= phase_product;
+    recon_center <= position_product[24:13];
+    scaled_low <= position_scaled[1:0];
+    fraction_step <= 5'(carrier_low * cell_frac_step);
+    theta_pipe[2] <= 10'(cell_k * cell_h0);
   end
 
-  // Stage 6: look up the kernel row while the taps are read
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAPS; t++)
-      kernel[t] <= kernel_value(kernel_row_pipe[5], 3'(t));
-  end
+  // Stage 3: remainder and kernel row
+  assign position_remainder = scaled_low - recon_center[1:0] - {recon_center[0], 1'b0};
 
-  // Stage 7: kernel products in pairs of taps, split at bit 8 of the kernel
+  always_ff @(posedge clk)
+    kernel_row_pipe[3] <= {position_remainder, 3'd0} + fraction_step;
+
+  // Stage 6 and 7: kernel weight magnitudes, one copy per axis, then one product per tap and axis
+  // Every tap's weight keeps one sign over all rows, so the magnitude is unsigned and the
+  // negative taps are subtracted in stage 9.
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
       tap_i[t] = recon_taps[32*t +: 16];
@@ -369,46 +372,54 @@ module eia_recon
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < PAIRS; p++) begin
-      pair_i_high[p] <= tap_i[2*p] * signed'(kernel[2*p][15:8]) + tap_i[2*p+1] * signed'(kernel[2*p+1][15:8]);
-      pair_i_low[p] <= tap_i[2*p] * signed'({1'b0, kernel[2*p][7:0]})
-                       + tap_i[2*p+1] * signed'({1'b0, kernel[2*p+1][7:0]});
-      pair_q_high[p] <= tap_q[2*p] * signed'(kernel[2*p][15:8]) + tap_q[2*p+1] * signed'(kernel[2*p+1][15:8]);
-      pair_q_low[p] <= tap_q[2*p] * signed'({1'b0, kernel[2*p][7:0]})
-                       + tap_q[2*p+1] * signed'({1'b0, kernel[2*p+1][7:0]});
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    localparam int WIDTH    = (t == 0 || t == 7) ? 10 : (t == 1 || t == 6) ? 11 : (t == 2 || t == 5) ? 12 : 15;
+    localparam bit NEGATIVE = t == 0 || t == 2 || t == 5 || t == 7;
+
+    logic signed [15:0]       weight;
+    logic signed [15:0]       magnitude;
+    logic [WIDTH-1:0]         weight_i;
+    logic [WIDTH-1:0]         weight_q;
+    logic signed [WIDTH+16:0] product_i;
+    logic signed [WIDTH+16:0] product_q;
+
+    assign weight = kernel_value(kernel_row_pipe[5], 3'(t));
+
+    if (NEGATIVE) begin : g_negative
+      assign magnitude = -weight;
+    end else begin : g_positive
+      assign magnitude = weight;
     end
+
+    always_ff @(posedge clk) begin
+      weight_i <= WIDTH'(magnitude);
+      weight_q <= WIDTH'(magnitude);
+    end
+
+    always_ff @(posedge clk) begin
+      product_i <= tap_i[t] * signed'({1'b0, weight_i});
+      product_q <= tap_q[t] * signed'({1'b0, weight_q});
+    end
+
+    assign tap_product_i[t] = 32'(product_i);
+    assign tap_product_q[t] = 32'(product_q);
   end
 
-  // Stage 8: sum the pairs
+  // Stage 8: sum the taps of each sign
   always_ff @(posedge clk) begin
-    logic signed [28:0] sum_i_high;
-    logic signed [28:0] sum_i_low;
-    logic signed [28:0] sum_q_high;
-    logic signed [28:0] sum_q_low;
-    sum_i_high = '0;
-    sum_i_low = '0;
-    sum_q_high = '0;
-    sum_q_low = '0;
-    for (int p = 0; p < PAIRS; p++) begin
-      sum_i_high += 29'(pair_i_high[p]);
-      sum_i_low += 29'(pair_i_low[p]);
-      sum_q_high += 29'(pair_q_high[p]);
-      sum_q_low += 29'(pair_q_low[p]);
-    end
-    interp_i_high <= sum_i_high;
-    interp_i_low <= sum_i_low;
-    interp_q_high <= sum_q_high;
-    interp_q_low <= sum_q_low;
+    sum_positive_i <= 31'(tap_product_i[1]) + 31'(tap_product_i[3]) + 31'(tap_product_i[4]) + 31'(tap_product_i[6]);
+    sum_positive_q <= 31'(tap_product_q[1]) + 31'(tap_product_q[3]) + 31'(tap_product_q[4]) + 31'(tap_product_q[6]);
+    sum_negative_i <= 29'(tap_product_i[0]) + 29'(tap_product_i[2]) + 29'(tap_product_i[5]) + 29'(tap_product_i[7]);
+    sum_negative_q <= 29'(tap_product_q[0]) + 29'(tap_product_q[2]) + 29'(tap_product_q[5]) + 29'(tap_product_q[7]);
   end
 
   // Stage 9: round and saturate the interpolated channel, and look up the twiddle of the cell
-  assign interp_i_sum = (38'(interp_i_high) <<< 8) + 38'(interp_i_low) + 38'sd8192;
-  assign interp_q_sum = (38'(interp_q_high) <<< 8) + 38'(interp_q_low) + 38'sd8192;
+  assign interp_i_sum = 32'(sum_positive_i) - 32'(sum_negative_i) + 32'sd8192;
+  assign interp_q_sum = 32'(sum_positive_q) - 32'(sum_negative_q) + 32'sd8192;
 
   always_ff @(posedge clk) begin
-    channel_i_interp <= saturate16(interp_i_sum >>> 14);
-    channel_q_interp <= saturate16(interp_q_sum >>> 14);
+    channel_i_interp <= saturate16(38'(interp_i_sum >>> 14));
+    channel_q_interp <= saturate16(38'(interp_q_sum >>> 14));
     rotate_cos <= twiddle_cos(theta_pipe[8]);
     rotate_sin <= twiddle_sin(theta_pipe[8]);
   end
@@ -423,13 +434,14 @@ module eia_recon
                     - channel_i_interp * signed'({1'b0, rotate_sin[7:0]});
   end
 
-  // Stage 11: round the re-rotated channel
+  // Stage 11: round the re-rotated channel, and decode c_q
   assign rotate_i_sum = (35'(rotate_i_high) <<< 8) + 35'(rotate_i_low) + 35'sd8192;
   assign rotate_q_sum = (35'(rotate_q_high) <<< 8) + 35'(rotate_q_low) + 35'sd8192;
 
   always_ff @(posedge clk) begin
     channel_i <= saturate16(38'(rotate_i_sum >>> 14));
     channel_q <= saturate16(38'(rotate_q_sum >>> 14));
+    scale_channel <= qam_scale(qam_pipe[10]);
   end
 
   // Stage 12: equalizer, energy and scaled channel products, split at bit 8 of the channel
@@ -437,7 +449,6 @@ module eia_recon
   assign channel_i_low = signed'({1'b0, channel_i[7:0]});
   assign channel_q_high = channel_q[15:8];
   assign channel_q_low = signed'({1'b0, channel_q[7:0]});
-  assign stage12_cq = qam_scale(qam_pipe[11]);
 
   always_ff @(posedge clk) begin
     equal_i_high <= y_i_pipe[11] * channel_i_high + y_q_pipe[11] * channel_q_high;
@@ -446,10 +457,10 @@ module eia_recon
     equal_q_low <= y_q_pipe[11] * channel_i_low - y_i_pipe[11] * channel_q_low;
     energy_high <= channel_i * channel_i_high + channel_q * channel_q_high;
     energy_low <= channel_i * channel_i_low + channel_q * channel_q_low;
-    scaled_i_high <= channel_i * signed'({1'b0, stage12_cq[14:8]});
-    scaled_i_low <= channel_i * signed'({1'b0, stage12_cq[7:0]});
-    scaled_q_high <= channel_q * signed'({1'b0, stage12_cq[14:8]});
-    scaled_q_low <= channel_q * signed'({1'b0, stage12_cq[7:0]});
+    scaled_i_high <= channel_i * signed'({1'b0, scale_channel[14:8]});
+    scaled_i_low <= channel_i * signed'({1'b0, scale_channel[7:0]});
+    scaled_q_high <= channel_q * signed'({1'b0, scale_channel[14:8]});
+    scaled_q_low <= channel_q * signed'({1'b0, scale_channel[7:0]});
   end
 
   // Stage 13: Z, E and H * c_q
@@ -457,28 +468,29 @@ module eia_recon
     equal_i <= (30'(equal_i_high) <<< 8) + 30'(equal_i_low);
     equal_q <= (30'(equal_q_high) <<< 8) + 30'(equal_q_low);
     energy <= 32'((34'(energy_high) <<< 8) + 34'(energy_low));
+    scale_energy <= qam_scale(qam_pipe[12]);
     scaled_i[13] <= (32'(scaled_i_high) <<< 8) + 32'(scaled_i_low);
     scaled_q[13] <= (32'(scaled_q_high) <<< 8) + 32'(scaled_q_low);
-    for (int s = 14; s <= 16; s++) begin
+    for (int s = 14; s <= 17; s++) begin
       scaled_i[s] <= scaled_i[s-1];
       scaled_q[s] <= scaled_q[s-1];
     end
   end
 
   // Stage 14: E * c_q split at bit 8 of c_q, and |Z|
-  assign scale_cq = qam_scale(qam_pipe[13]);
-
   always_ff @(posedge clk) begin
-    step_high <= energy * scale_cq[14:8];
-    step_low <= energy * scale_cq[7:0];
+    step_high <= energy * scale_energy[14:8];
+    step_low <= energy * scale_energy[7:0];
     equal_i_negative[14] <= equal_i[29];
     equal_q_negative[14] <= equal_q[29];
     equal_i_magnitude[14] <= equal_i[29] ? 29'(-equal_i) : equal_i[28:0];
     equal_q_magnitude[14] <= equal_q[29] ? 29'(-equal_q) : equal_q[28:0];
-    equal_i_negative[15] <= equal_i_negative[14];
-    equal_q_negative[15] <= equal_q_negative[14];
-    equal_i_magnitude[15] <= equal_i_magnitude[14];
-    equal_q_magnitude[15] <= equal_q_magnitude[14];
+    for (int s = 15; s <= 16; s++) begin
+      equal_i_negative[s] <= equal_i_negative[s-1];
+      equal_q_negative[s] <= equal_q_negative[s-1];
+      equal_i_magnitude[s] <= equal_i_magnitude[s-1];
+      equal_q_magnitude[s] <= equal_q_magnitude[s-1];
+    end
   end
 
   // Stage 15: slicing step U
@@ -487,49 +499,33 @@ module eia_recon
   always_ff @(posedge clk)
     slice_step <= 29'(step_product >> 18);
 
-  // Stage 16: compare |Z| against i * U and form the levels
-  // Multiples of U are compared as |z| - a - b >= 0 so that no multiple needs its own adder stage.
-  always_comb begin
+  // Stage 16: odd multiples of U, and the levels that the constellation uses
+  always_ff @(posedge clk) begin
+    step_single <= slice_step;
+    step_triple <= 31'(slice_step) + {slice_step, 1'b0};
+    step_fivefold <= 32'(slice_step) + {slice_step, 2'b0};
+    step_sevenfold <= {slice_step, 3'b0} - 32'(slice_step);
     case (qam_pipe[15])
-      2'd0:    level_enable = 7'b000_0000;
-      2'd1:    level_enable = 7'b000_0001;
-      2'd2:    level_enable = 7'b000_0111;
-      default: level_enable = 7'b111_1111;
+      2'd0:    level_enable <= 7'b000_0000;
+      2'd1:    level_enable <= 7'b000_0001;
+      2'd2:    level_enable <= 7'b000_0111;
+      default: level_enable <= 7'b111_1111;
     endcase
   end
 
+  // Stage 17: compare |Z| against i * U and form the levels
   always_comb begin
-    logic [32:0] step_1;
-    logic [32:0] step_2;
-    logic [32:0] step_4;
-    logic [32:0] step_8;
-    logic [32:0] first_term [1:7];
-    logic [32:0] second_term [1:7];
-    logic signed [33:0] level_i_margin;
-    logic signed [33:0] level_q_margin;
-    step_1 = 33'(slice_step);
-    step_2 = step_1 << 1;
-    step_4 = step_1 << 2;
-    step_8 = step_1 << 3;
-    first_term[1] = step_1;
-    second_term[1] = '0;
-    first_term[2] = step_2;
-    second_term[2] = '0;
-    first_term[3] = step_2;
-    second_term[3] = step_1;
-    first_term[4] = step_4;
-    second_term[4] = '0;
-    first_term[5] = step_4;
-    second_term[5] = step_1;
-    first_term[6] = step_4;
-    second_term[6] = step_2;
-    first_term[7] = step_8 - step_1;
-    second_term[7] = '0;
+    logic [32:0] threshold [1:7];
+    threshold[1] = 33'(step_single);
+    threshold[2] = {3'd0, step_single, 1'b0};
+    threshold[3] = 33'(step_triple);
+    threshold[4] = {2'd0, step_single, 2'b0};
+    threshold[5] = 33'(step_fivefold);
+    threshold[6] = {1'b0, step_triple, 1'b0};
+    threshold[7] = 33'(step_sevenfold);
     for (int i = 1; i <= 7; i++) begin
-      level_i_margin = signed'(34'(equal_i_magnitude[15])) - signed'(34'(first_term[i])) - signed'(34'(second_term[i]));
-      level_q_margin = signed'(34'(equal_q_magnitude[15])) - signed'(34'(first_term[i])) - signed'(34'(second_term[i]));
-      level_i_above[i-1] = level_i_margin >= 0 && level_enable[i-1];
-      level_q_above[i-1] = level_q_margin >= 0 && level_enable[i-1];
+      level_i_above[i-1] = 33'(equal_i_magnitude[16]) >= threshold[i] && level_enable[i-1];
+      level_q_above[i-1] = 33'(equal_q_magnitude[16]) >= threshold[i] && level_enable[i-1];
     end
     level_i_count = '0;
     level_q_count = '0;
@@ -540,37 +536,36 @@ module eia_recon
   end
 
   always_ff @(posedge clk) begin
-    level_i <= equal_i_negative[15] ? -5'(2 * level_i_count + 1) : 5'(2 * level_i_count + 1);
-    level_q <= equal_q_negative[15] ? -5'(2 * level_q_count + 1) : 5'(2 * level_q_count + 1);
+    level_i <= equal_i_negative[16] ? -5'(2 * level_i_count + 1) : 5'(2 * level_i_count + 1);
+    level_q <= equal_q_negative[16] ? -5'(2 * level_q_count + 1) : 5'(2 * level_q_count + 1);
   end
 
-  // Stage 17: rebuild products w = (H * L) * c_q
+  // Stage 18: rebuild products w = (H * L) * c_q, plus the 2^18 that rounds w >>> 19
   always_ff @(posedge clk) begin
-    rebuild_i <= 38'(scaled_i[16]) * 38'(level_i) - 38'(scaled_q[16]) * 38'(level_q);
-    rebuild_q <= 38'(scaled_i[16]) * 38'(level_q) + 38'(scaled_q[16]) * 38'(level_i);
+    rebuild_i <= 38'(scaled_i[17]) * 38'(level_i) - 38'(scaled_q[17]) * 38'(level_q) + 38'sd262144;
+    rebuild_q <= 38'(scaled_i[17]) * 38'(level_q) + 38'(scaled_q[17]) * 38'(level_i) + 38'sd262144;
   end
 
-  // Stage 18: error y - yhat, with the rebuild's rounding folded into one sum
-  // y - ((w + 2^18) >>> 19) equals (y * 2^19 - w + 2^18 - 1) >>> 19 for every integer w.
-  assign error_i_wide = (42'(y_i_pipe[17]) <<< 19) - 42'(rebuild_i) + 42'sd262143;
-  assign error_q_wide = (42'(y_q_pipe[17]) <<< 19) - 42'(rebuild_q) + 42'sd262143;
-  assign error_i_raw = 23'(error_i_wide >>> 19);
-  assign error_q_raw = 23'(error_q_wide >>> 19);
+  // Stage 19: error y - yhat
+  assign error_i_raw = 23'(y_i_pipe[18]) - 23'(rebuild_i >>> 19);
+  assign error_q_raw = 23'(y_q_pipe[18]) - 23'(rebuild_q >>> 19);
 
   always_ff @(posedge clk) begin
     error_i <= saturate16(38'(error_i_raw));
     error_q <= saturate16(38'(error_q_raw));
   end
 
-  // Stage 19: squares, split at bit 8 of the error
+  // Stage 20: squares, split at bit 8 of the error
   always_ff @(posedge clk) begin
     square_high <= error_i * signed'(error_i[15:8]) + error_q * signed'(error_q[15:8]);
     square_low <= (error_i * signed'({1'b0, error_i[7:0]}) + error_q * signed'({1'b0, error_q[7:0]}));
   end
 
-  // Stage 20: accumulate into the open group
-  assign cell_error = 33'((34'(square_high) <<< 8) + 34'(square_low));
+  // Stage 21: cell error
+  always_ff @(posedge clk)
+    cell_error <= 33'((34'(square_high) <<< 8) + 34'(square_low));
 
+  // Stage 22: accumulate into the open group
   always_comb begin
     active_next = symbol_active;
     owned_next = symbol_owned;
