@@ -124,10 +124,9 @@ The reconstruction takes one data cell per cycle and never stalls. Stage s
 registers its results on the s-th rising edge after the cycle in which
 ``data_valid`` is high, so the cell's error is in its group sum after edge 22.
 No stage holds more than one wide carry-propagate add behind its products.
-A register whose bits drive the partial products of several multipliers is
-copied, one copy for each group of products (the kernel weights for the I and
-for the Q products, for example), because a single register bit would drive
-tens of gate inputs there.
+The kernel weights are held in two copies, one for the I and one for the Q
+products, so that each weight bit drives the partial products of one
+multiplier.
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +136,13 @@ tens of gate inputs there.
      - Work
    * - 1
      - Capture the cell and its configuration. Shift k right by log2(Dx/3),
-       with the shift decoded from Dx in the same stage.
+       with the shift decoded from Dx in the same stage, and form 5 times
+       the shifted value.
    * - 2
      - j0 = ((k >> shift) x 2,731) >> 13, which is the exact quotient by 3
-       for every 13-bit value. Issue the tap read with j0. Form f x (24/Dx)
-       and theta = (k x h0) mod 1024.
+       for every 13-bit value. The product is summed as 5 (k >> shift) x 546
+       + (k >> shift). Issue the tap read with j0. Form f x (24/Dx) and theta
+       = (k x h0) mod 1024.
    * - 3
      - The remainder of the division by 3 and the kernel row u.
    * - 4, 5
@@ -983,74 +984,95 @@ the 16 kernel products (8 taps, two axes), 4 re-rotation, 4 equalizer, 2
 energy, 2 H x c_q, 1 E x c_q, 4 rebuild and 2 square products. The kernel
 products alone take a third of the unit's area.
 
-The unit synthesis (``make synth_units``) of commit 6e7a2a8 gives the
-reconstruction 34,714 cells and 294,614 um2 of cell area, of which 2,920
-registers take 62,018 um2. The table gives the cells and area by stage. Each
-logic cell is counted with the stage of the register that it feeds, and the
-carried fields and the emitter are listed apart.
+The unit synthesis (``make synth_units``) of commit 6e7a2a8, which had 20
+stages, gives the reconstruction 34,714 cells and 294,614 um2 of cell area,
+of which 2,920 registers take 62,018 um2. At commit 369a1fe, which implements
+the pipeline above, the same synthesis gives 30,890 cells and 278,777 um2, of
+which 3,457 registers take 72,542 um2. The table gives the cells and area by
+group of stages, numbered as at 369a1fe. Each logic cell is counted with the
+stage of the register that it feeds, and the carried fields and the emitter
+are listed apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 20 20
+   :widths: 40 15 15 15 15
 
-   * - Stages
-     - Work
-     - Cells
-     - Area (um2)
-   * - 1 to 6
-     - Tap position, kernel row, kernel lookup, theta
+   * - Work (stages)
+     - Cells, 6e7a2a8
+     - Area, 6e7a2a8 (um2)
+     - Cells, 369a1fe
+     - Area, 369a1fe (um2)
+   * - Tap position, kernel row, kernel weights, theta (1 to 6)
      - 1,264
      - 11,690
-   * - 7
-     - Kernel products, 16 x 16 bits split at bit 8, in pairs
+     - 999
+     - 11,672
+   * - Kernel products (7)
      - 13,338
      - 103,317
-   * - 8, 9
-     - Pair sums, rounding, twiddle lookup
+     - 9,821
+     - 78,483
+   * - Tap sums, rounding, twiddle lookup (8, 9)
      - 2,567
      - 19,720
-   * - 10, 11
-     - Re-rotation
+     - 2,578
+     - 21,295
+   * - Re-rotation (10, 11)
      - 3,706
      - 28,619
-   * - 12, 13
-     - Equalizer, energy and H x c_q
+     - 3,635
+     - 28,967
+   * - Equalizer, energy and H x c_q (12, 13)
      - 5,704
      - 51,177
-   * - 14, 15
-     - E x c_q, U and \|Z\|
+     - 6,106
+     - 54,793
+   * - E x c_q, U and \|Z\| (14, 15)
      - 1,540
      - 14,361
-   * - 16
-     - Levels
+     - 1,765
+     - 17,173
+   * - Multiples of U and levels (16, 17)
      - 1,630
      - 9,689
-   * - 17, 18
-     - Rebuild and error
+     - 1,220
+     - 10,027
+   * - Rebuild and error (18, 19)
      - 2,067
      - 16,545
-   * - 19, 20
-     - Squares and group sum
+     - 1,895
+     - 15,590
+   * - Squares, cell error and group sum (20 to 22)
      - 1,519
      - 14,170
-   * -
-     - Carried fields (y, group, constellation, slot)
+     - 1,445
+     - 14,356
+   * - Carried fields (y, group, constellation, slot)
      - 657
      - 12,551
-   * -
-     - Symbol slots, emitter, valid bits
+     - 699
+     - 13,492
+   * - Symbol slots, emitter, valid bits
      - 722
      - 12,776
-   * -
-     - Total
+     - 727
+     - 12,930
+   * - Total
      - 34,714
      - 294,614
+     - 30,890
+     - 278,777
 
-The stage numbers in this table are those of commit 6e7a2a8, which had 20
-stages. The pipeline of this specification takes the kernel products at the
-width of each tap's weight magnitude (10, 11, 12 and 15 bits for taps 0 and
-7, 1 and 6, 2 and 5, 3 and 4), which is 96 multiplier bits per axis in place
-of 128, and drops the pair adds from stage 7.
+The kernel products shrink by a quarter, because each product is as wide as
+its tap's weight magnitude (96 multiplier bits per axis in place of 128) and
+the pair adds are gone. The 537 added registers (the two new stages, the
+second copy of the weights, and the longer carried fields) take back about
+10,500 um2. The other groups move by a few percent either way, which is
+within what synthesis changes between two builds of a changed text. What
+remains is the function's own arithmetic at the operand widths of the
+processing definition, with no multiplier shared. For the whole block,
+``make synth`` at 369a1fe gives 118,531 cells and 1,104,822 um2 against
+122,475 cells and 1,121,706 um2 at 6e7a2a8.
 
 Response time and pass overhead
 -------------------------------
