@@ -117,6 +117,162 @@ Units and pipeline
 range is 12 to 16. An elaboration assertion rejects other values, because 11
 lanes miss the report rate (see Sizes and margins).
 
+Pilot pipeline
+--------------
+
+A cell is accepted at the port in cycle 0. Its registers load on the rising
+edges below, and every valid, first and write bit is registered in the same
+stage as the data that it qualifies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 60
+
+   * - Edge
+     - Unit
+     - Registered
+   * - 1
+     - Input stage
+     - Port register: I, Q, carrier k and symbol start
+   * - 2
+     - Input stage
+     - Classification register: the cell, its twiddle phase
+       theta = (k * h0) mod 1024, and whether k is a multiple of 3
+   * - 3
+     - Pilot unit
+     - Strip: I and Q with the boost removed, the quarter-wave magnitudes
+       qc = |C| and qs = |S| of theta mod 256 (not yet swapped), the
+       quadrant bits with the reference sign, and the partial products of k / 3
+   * - 4
+     - Pilot unit
+     - Product: the four products of the stripped I and Q with qc and qs, each
+       as three partial products with a 5-bit digit of the magnitude, and the
+       position j = (k / 3) >> log2(Dx / 3)
+   * - 5
+     - Pilot unit
+     - Term: the four products assembled, swapped by the quadrant and inverted
+       where the term is negative, and the write strobe
+   * - 6
+     - Pilot history
+     - Port 0 request: select, address, and the history word
+   * - 7
+     - SRAM
+     - Write
+
+The phase theta uses the h0 of the configuration that applies to the cell, so
+the first cell of a symbol that applies a new guard already gets the new h0.
+In front of the port 0 data register, the two terms of each axis are added
+with the rounding constant and the 1 that completes each inverted term,
+shifted right by 14 and saturated to 16 bits. A pilot therefore reaches its
+write request in cycle 5, as does the reconstruction read of a data cell
+accepted in the same cycle, and the two still meet port 0 in different
+cycles.
+
+Correlator pipeline
+-------------------
+
+Cycle 0 is the cycle in which the sequencer issues position j of a pass. The
+sample of position j reaches the lanes after edge 8 and a lane's result after
+edge 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 60
+
+   * - Edge
+     - Unit
+     - Registered
+   * - 1
+     - Sequencer
+     - Three partial products of j * S_P with 9-bit digits of S_P, and the
+       history read request
+   * - 2
+     - Sequencer
+     - Window index idx
+   * - 3
+     - Sequencer
+     - Folded index min(idx, 1024 - idx), history read data at the capture
+       registers
+   * - 4
+     - Sequencer
+     - Weight w_j and the broadcast word h, aligned
+   * - 5
+     - Sequencer
+     - Six partial products of h with 5-bit digits of w_j
+   * - 6
+     - Sequencer
+     - Central register: x = (h * w_j + 16384) >>> 15
+   * - 7
+     - Sequencer
+     - Band register, one per band
+   * - 8
+     - Sequencer
+     - Group register, one per three lanes
+   * - 9
+     - Lane
+     - Phase: x, and phi_j (0 on the first sample of a pass)
+   * - 10
+     - Lane
+     - Table: qc and qs of phi_j mod 256 (not yet swapped), and the quadrant
+       bits
+   * - 11
+     - Lane
+     - Product: the four products of xI and xQ with qc and qs, each as three
+       partial products with a 5-bit digit of the magnitude
+   * - 12
+     - Lane
+     - Term: the four products assembled, swapped by the quadrant and inverted
+       where the term is negative
+   * - 13
+     - Lane
+     - Rotate: pI and pQ, each the sum of its two terms with the rounding
+       constant and the 1 that completes each inverted term, shifted right by
+       14
+   * - 14
+     - Lane
+     - Accumulate: the accumulator of each axis, as a sum and carry pair
+   * - 15
+     - Lane
+     - Result: sum plus carry, and the result strobe
+
+The quadrant is given by phi[9:8]. With phi[8] set, qc and qs trade places.
+C is negative when phi[9] xor phi[8] is set and S is negative when phi[9] is
+set, which gives C(phi) and S(phi) of the processing definition exactly. The
+pilot unit does the same with theta and adds the reference sign to both
+signs. The product,
+term and rotate stages compute exact integers, so pI and pQ equal the
+round14 values of the definition bit for bit.
+
+The accumulate stage takes one sample per cycle. Each axis is held as a
+28-bit sum word and a 28-bit carry word, and a sample is added by one full
+adder per bit. The first sample of a pass loads the pair with (p, 0) instead
+of adding, and a cycle without a sample keeps the pair. The range of R stays
+within 28 bits (see Correlator), so the pair modulo 2^28 gives R exactly. The
+result stage loads R = sum + carry, sign-extended to 32 bits, on the edge
+after the last sample's accumulate, and raises the lane's result strobe for
+one cycle. The result then holds until the next pass's last sample reaches
+the result stage.
+
+At the end of a pass, let the last position be issued in cycle t. Its sample
+is accumulated on edge t + 14 and the results and strobes rise on edge
+t + 15. The sequencer sees the strobe on edge t + 16 and starts draining the
+lanes on edge t + 17, one lane per accepted bin. The next pass's first
+position is issued in cycle t + 1 and its sample loads the accumulators on
+edge t + 15, on the same edge on which the result stage reads the finished
+pair, so the two passes never share a register. The sequencer issues every
+position of the next pass except its last while the drain runs, and holds the
+last one until the drain has ended, so a result is never overwritten before
+it has been read.
+
+A restart in cycle r clears every valid bit of the sequencer's pipeline and
+the pass state. Samples already in the group registers and the lanes run out
+by edge r + 7, and a result strobe that one of them raises starts no drain,
+because no pass is pending at the sequencer. No new pass can end that soon,
+because a restart clears history_ready until Dy more symbols have been
+written. A core reset clears every valid and strobe bit. Data registers are
+not reset, and a pass always starts with a first sample, which loads the
+accumulators.
+
 Processing definition
 =====================
 
@@ -946,6 +1102,15 @@ The testbench at commit 7233c31 measured 195,478 response cycles in the
 workload run, which is 86 x 2,273, and 198,230 in the extended run, which is
 86 x 2,305. The pass overhead is therefore zero at both sizes, and the workload
 run saw no input stall.
+
+The depth of the correlator pipeline adds no overhead, because the hand-off
+of a pass runs during the next pass (see Correlator pipeline). The sequencer
+holds the next pass's last position only until the drain has ended. The drain
+starts 17 cycles after the last issue and takes about two cycles per lane,
+because the averaging unit accepts a bin at most every other cycle, so it ends
+about 17 + 2 x LANES cycles after the last issue (41 at 12 lanes). Only passes
+shorter than that, such as the 36 positions of 1K with PP6 or PP7, wait at
+their last position. At 8K and 8K extended the overhead stays zero.
 
 A report has at most 2 + 217 + 1024 + 1 = 1,244 words, so without
 back-pressure a report ends long before the next response completes.
