@@ -146,12 +146,13 @@ stage as the data that it qualifies.
    * - 4
      - Pilot unit
      - Product: the four products of the stripped I and Q with qc and qs, each
-       as three partial products with a 5-bit digit of the magnitude, and the
-       position j = (k / 3) >> log2(Dx / 3)
+       as two partial products with the low 8 and the high 7 bits of the
+       magnitude, and the position j = (k / 3) >> log2(Dx / 3)
    * - 5
      - Pilot unit
      - Term: the four products assembled, swapped by the quadrant and inverted
-       where the term is negative, and the write strobe
+       where the term is negative, each term's bits 30 to 14 and each axis's
+       carry as in the lanes (see Correlator pipeline), and the write strobe
    * - 6
      - Pilot history
      - Port 0 request: select, address, and the history word
@@ -161,12 +162,10 @@ stage as the data that it qualifies.
 
 The phase theta uses the h0 of the configuration that applies to the cell, so
 the first cell of a symbol that applies a new guard already gets the new h0.
-In front of the port 0 data register, the two terms of each axis are added
-with the rounding constant and the 1 that completes each inverted term,
-shifted right by 14 and saturated to 16 bits. A pilot therefore reaches its
-write request in cycle 5, as does the reconstruction read of a data cell
-accepted in the same cycle, and the two still meet port 0 in different
-cycles.
+In front of the port 0 data register, the high parts of the two terms of each
+axis and its carry are added and saturated to 16 bits. A pilot therefore
+still issues its write request in cycle 5, the cycle in which a data cell
+issues its reconstruction read, so port 0 gets one request a cycle at most.
 
 Correlator pipeline
 -------------------
@@ -184,8 +183,7 @@ edge 15.
      - Registered
    * - 1
      - Sequencer
-     - Three partial products of j * S_P with 9-bit digits of S_P, and the
-       history read request
+     - j * S_P as a sum and carry pair, and the history read request
    * - 2
      - Sequencer
      - Window index idx
@@ -198,7 +196,7 @@ edge 15.
      - Weight w_j and the broadcast word h, aligned
    * - 5
      - Sequencer
-     - Six partial products of h with 5-bit digits of w_j
+     - Four partial products of h with the low 8 and the high 7 bits of w_j
    * - 6
      - Sequencer
      - Central register: x = (h * w_j + 16384) >>> 15
@@ -217,23 +215,31 @@ edge 15.
        bits
    * - 11
      - Lane
-     - Product: the four products of xI and xQ with qc and qs, each as three
-       partial products with a 5-bit digit of the magnitude
+     - Product: the four products of xI and xQ with qc and qs, each as two
+       partial products with the low 8 and the high 7 bits of the magnitude
    * - 12
      - Lane
      - Term: the four products assembled, swapped by the quadrant and inverted
-       where the term is negative
+       where the term is negative. Each term keeps its bits 30 to 14, and each
+       axis keeps the carry out of the sum of the low 14 bits of its two terms,
+       the rounding constant and the 1 that completes each inverted term
    * - 13
      - Lane
-     - Rotate: pI and pQ, each the sum of its two terms with the rounding
-       constant and the 1 that completes each inverted term, shifted right by
-       14
+     - Rotate: pI and pQ, each the sum of the high parts of its two terms and
+       its carry
    * - 14
      - Lane
      - Accumulate: the accumulator of each axis, as a sum and carry pair
    * - 15
      - Lane
      - Result: sum plus carry, and the result strobe
+
+The sequencer keeps j * S_P as a sum and carry pair beside the position
+count. The pair is cleared with the count and steps by S_P, one full adder
+per bit, with every issued position, so the window index needs no
+multiplier. S_P holds while a response runs, because the last position
+changes only with a restart, and an assertion checks the pair against
+j * S_P in every cycle of a response.
 
 The quadrant is given by phi[9:8]. With phi[8] set, qc and qs trade places.
 C is negative when phi[9] xor phi[8] is set and S is negative when phi[9] is

@@ -80,6 +80,8 @@ module eia_corr_seq
   logic [4:0]  pass_lanes;
   logic [10:0] next_base;
   logic        final_position;
+  logic [26:0] scaled_sum;
+  logic [26:0] scaled_carry;
   logic        issue;
   logic        response_end;
 
@@ -106,9 +108,9 @@ module eia_corr_seq
   logic        window_last;
   logic [9:0]  window_phase;
   logic [4:0]  window_lanes;
-  logic [25:0] window_product_low;
-  logic [12:0] window_product_high;
-  logic [26:0] window_product;
+  logic [26:0] window_scaled_sum;
+  logic [26:0] window_scaled_carry;
+  logic [26:0] window_sum;
 
   logic        index_valid;
   logic        index_first;
@@ -238,27 +240,41 @@ module eia_corr_seq
   assign issue = running && !restart && !(final_position && (hold_pending || draining));
   assign response_end = final_position && next_base >= 11'd1024;
 
+  // The position times the window scale follows the position as a sum and carry pair, so that the
+  // window index needs no multiplier. The scale holds while a response runs, because the last
+  // position changes only with a restart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running    <= 1'b0;
-      position   <= 12'd0;
-      pass_base  <= 11'd0;
-      pass_phase <= 10'd0;
+      running      <= 1'b0;
+      position     <= 12'd0;
+      scaled_sum   <= 27'd0;
+      scaled_carry <= 27'd0;
+      pass_base    <= 11'd0;
+      pass_phase   <= 10'd0;
     end else if (restart) begin
       running <= 1'b0;
     end else if (!running || (issue && response_end)) begin
-      running    <= history_ready && scale_ready;
-      position   <= 12'd0;
-      pass_base  <= 11'd0;
-      pass_phase <= 10'd0 - app_delay_shift;
+      running      <= history_ready && scale_ready;
+      position     <= 12'd0;
+      scaled_sum   <= 27'd0;
+      scaled_carry <= 27'd0;
+      pass_base    <= 11'd0;
+      pass_phase   <= 10'd0 - app_delay_shift;
     end else if (issue && final_position) begin
-      position   <= 12'd0;
-      pass_base  <= next_base;
-      pass_phase <= pass_phase + 10'(LANES);
+      position     <= 12'd0;
+      scaled_sum   <= 27'd0;
+      scaled_carry <= 27'd0;
+      pass_base    <= next_base;
+      pass_phase   <= pass_phase + 10'(LANES);
     end else if (issue) begin
-      position <= position + 12'd1;
+      position     <= position + 12'd1;
+      scaled_sum   <= scaled_sum ^ scaled_carry ^ window_scale;
+      scaled_carry <= {26'((scaled_sum & scaled_carry) | (scaled_sum & window_scale) | (scaled_carry & window_scale)), 1'b0};
     end
   end
+
+  // Pair equals the position times the scale
+  assert property (@(posedge clk) disable iff (!rst_n) running |-> 27'(scaled_sum + scaled_carry) == 27'(position * window_scale));
 
   assign broadcast_read = issue;
   assign broadcast_position = position;
@@ -266,7 +282,7 @@ module eia_corr_seq
   // Position count never passes the last position
   assert property (@(posedge clk) disable iff (!rst_n) !issue || position <= app_last);
 
-  // Window index product
+  // Window index pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_valid <= 1'b0;
@@ -282,12 +298,12 @@ module eia_corr_seq
   always_ff @(posedge clk) begin
     window_phase        <= pass_phase;
     window_lanes        <= pass_lanes;
-    window_product_low  <= position * window_scale[13:0];
-    window_product_high <= 13'(position * window_scale[26:14]);
+    window_scaled_sum   <= scaled_sum;
+    window_scaled_carry <= scaled_carry;
   end
 
   // Window index
-  assign window_product = 27'(window_product_low) + {window_product_high, 14'd0};
+  assign window_sum = window_scaled_sum + window_scaled_carry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,7 +320,7 @@ module eia_corr_seq
   always_ff @(posedge clk) begin
     index_phase <= window_phase;
     index_lanes <= window_lanes;
-    index_value <= 11'(window_product >> 16);
+    index_value <= 11'(window_sum >> 16);
   end
 
   // Fold the index onto the half window

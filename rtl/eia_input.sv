@@ -58,7 +58,7 @@ module eia_input (
   output logic [11:0] cell_q,
   output logic [7:0]  cell_index,
   output logic [1:0]  cell_boost,
-  output logic [7:0]  cell_h0,
+  output logic [9:0]  cell_theta,
   output logic [1:0]  cell_dx_shift,
   output logic        cell_pilot,
 
@@ -204,6 +204,7 @@ module eia_input (
 
   logic        symbol_begin;
   logic        apply_config;
+  config_t     received_settings;
   config_t     new_settings;
   logic [15:0] count_next;
   logic [15:0] resync_distance;
@@ -221,6 +222,11 @@ module eia_input (
   logic [11:0] stage_i;
   logic [11:0] stage_q;
   logic [13:0] stage_n;
+  logic [9:0]  stage_theta;
+  logic        stage_third;
+  logic [9:0]  theta_settings;
+  logic [9:0]  theta_config;
+  logic [4:0]  input_digit_sum;
   logic        symbol_open;
   logic        open_processed;
   logic [3:0]  open_phase;
@@ -235,7 +241,6 @@ module eia_input (
   logic        open_now;
   logic        beyond;
   logic        sequence_error;
-  logic [1:0]  residue;
   logic [6:0]  pilot_offset;
   logic        pilot;
   logic        processed_symbol;
@@ -281,7 +286,8 @@ module eia_input (
   assign symbol_begin = input_valid && input_start;
   assign apb_reset_begin = apb_in_reset && !apb_reset_seen;
   assign apply_config = !apb_in_reset && (config_pending || cfg_new);
-  assign new_settings = apply_config ? decode_config(cfg_word[23:0]) : settings;
+  assign received_settings = decode_config(cfg_word[23:0]);
+  assign new_settings = apply_config ? received_settings : settings;
   assign count_next = count + 16'd1;
   assign resync_distance = count_next - resync_held_tag;
   assign resync_due = resync_held && resync_distance == 16'd0;
@@ -366,6 +372,10 @@ module eia_input (
     end
   end
 
+  // Twiddle phase of the pilot de-rotation, with the h0 that applies to the cell
+  assign theta_settings = 10'(input_k[9:0] * settings.h0);
+  assign theta_config = 10'(input_k[9:0] * received_settings.h0);
+
   // Classification stage registers
   // Cells ahead of the first symbol start after reset are dropped here.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -394,6 +404,8 @@ module eia_input (
       stage_i <= input_i;
       stage_q <= input_q;
       stage_n <= input_start ? 14'd0 : cell_number;
+      stage_theta <= (symbol_begin && apply_config) ? theta_config : theta_settings;
+      stage_third <= input_digit_sum % 5'd3 == 5'd0;
     end
   end
 
@@ -414,23 +426,18 @@ module eia_input (
 
   // Find the pilot carriers
   // A pilot has k mod (Dx Dy) equal to Dx times the phase. Dx Dy is 3 times a power of two, so k must be
-  // a multiple of 3 and agree with 3 Dx times the phase in its low bits.
+  // a multiple of 3 and agree with 3 Dx times the phase in its low bits. The multiple of 3 is found a stage
+  // ahead, from the port register, as the sum of the base-4 digits of k, since 4 mod 3 is 1.
   always_comb begin
-    residue = 2'd0;
-    for (int i = 12; i >= 0; i--) begin
-      case ({residue, stage_k[i]})
-        3'b000:  residue = 2'd0;
-        3'b001:  residue = 2'd1;
-        3'b010:  residue = 2'd2;
-        3'b011:  residue = 2'd0;
-        3'b100:  residue = 2'd1;
-        default: residue = 2'd2;
-      endcase
+    input_digit_sum = 5'd0;
+    for (int i = 0; i < 12; i += 2) begin
+      input_digit_sum = input_digit_sum + 5'(input_k[i +: 2]);
     end
+    input_digit_sum = input_digit_sum + 5'(input_k[12]);
   end
 
   assign pilot_offset = ({2'd0, phase, 1'b0} + {3'd0, phase}) << settings.dx_shift;
-  assign pilot = residue == 2'd0 && (stage_k[6:0] & settings.pilot_mask) == (pilot_offset & settings.pilot_mask);
+  assign pilot = stage_third && (stage_k[6:0] & settings.pilot_mask) == (pilot_offset & settings.pilot_mask);
 
   // Cells to process
   assign processed_symbol = !symbol_discarding && !closing_symbol;
@@ -503,7 +510,7 @@ module eia_input (
   assign cell_q        = stage_q;
   assign cell_index    = index;
   assign cell_boost    = settings.boost;
-  assign cell_h0       = settings.h0;
+  assign cell_theta    = stage_theta;
   assign cell_dx_shift = settings.dx_shift;
 
   // Classified cells and symbol events

@@ -16,7 +16,7 @@ module eia_pilot
   input  logic [11:0] cell_q,
   input  logic [7:0]  cell_index,
   input  logic [1:0]  cell_boost,
-  input  logic [7:0]  cell_h0,
+  input  logic [9:0]  cell_theta,
   input  logic [1:0]  cell_dx_shift,
   input  logic        cell_pilot,
 
@@ -53,11 +53,11 @@ module eia_pilot
   logic [1:0]         strip_dx_shift;
   logic signed [23:0] boosted_i;
   logic signed [23:0] boosted_q;
-  logic [9:0]         theta;
   logic signed [15:0] strip_i;
   logic signed [15:0] strip_q;
   logic [14:0]        strip_cos;
   logic [14:0]        strip_sin;
+  logic               strip_swap;
   logic               strip_negate_cos;
   logic               strip_negate_sin;
   logic [19:0]        strip_third_low;
@@ -66,26 +66,35 @@ module eia_pilot
 
   logic               product_write;
   logic [11:0]        product_position;
+  logic               product_swap;
   logic               product_negate_cos;
   logic               product_negate_sin;
-  logic signed [23:0] product_ic_low;
-  logic signed [23:0] product_ic_high;
-  logic signed [23:0] product_qs_low;
-  logic signed [23:0] product_qs_high;
-  logic signed [23:0] product_is_low;
-  logic signed [23:0] product_is_high;
-  logic signed [23:0] product_qc_low;
-  logic signed [23:0] product_qc_high;
+  logic signed [23:0] product_i_cos [2];
+  logic signed [23:0] product_i_sin [2];
+  logic signed [23:0] product_q_cos [2];
+  logic signed [23:0] product_q_sin [2];
 
-  logic signed [31:0] term_ic;
-  logic signed [31:0] term_qs;
-  logic signed [31:0] term_is;
-  logic signed [31:0] term_qc;
-  logic signed [31:0] rotated_i;
-  logic signed [31:0] rotated_q;
+  logic signed [30:0] whole_i_cos;
+  logic signed [30:0] whole_i_sin;
+  logic signed [30:0] whole_q_cos;
+  logic signed [30:0] whole_q_sin;
 
-  logic               sum_write;
-  logic [11:0]        sum_position;
+  logic signed [30:0] signed_ic;
+  logic signed [30:0] signed_qs;
+  logic signed [30:0] signed_is;
+  logic signed [30:0] signed_qc;
+  logic [15:0]        low_i;
+  logic [15:0]        low_q;
+
+  logic               term_write;
+  logic [11:0]        term_position;
+  logic signed [16:0] term_ic;
+  logic signed [16:0] term_qs;
+  logic signed [16:0] term_is;
+  logic signed [16:0] term_qc;
+  logic [1:0]         term_carry_i;
+  logic [1:0]         term_carry_q;
+
   logic signed [17:0] sum_i;
   logic signed [17:0] sum_q;
   logic [15:0]        history_i;
@@ -129,7 +138,6 @@ module eia_pilot
   // Strip the boost with rounding, look up the twiddle, start the position product
   assign boosted_i = $signed(cell_i) * $signed({1'b0, boost}) + 24'sd128;
   assign boosted_q = $signed(cell_q) * $signed({1'b0, boost}) + 24'sd128;
-  assign theta = 10'(cell_k[9:0] * cell_h0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,7 +147,7 @@ module eia_pilot
     end
   end
 
-  // The reference sign joins the quadrant signs, so that no separate negation is needed
+  // The quadrant swap waits for the term stage, so that the strip stage holds the lookup alone
   always_ff @(posedge clk) begin
     if (cell_valid) begin
       strip_negate     <= carrier_bit ^ FRAME_SEQUENCE[cell_index];
@@ -148,21 +156,18 @@ module eia_pilot
       strip_q          <= 16'(boosted_q >>> 8);
       strip_third_low  <= cell_k * THIRD[6:0];
       strip_third_high <= cell_k * THIRD[13:7];
-      if (theta[8]) begin
-        strip_cos <= quarter_sin(theta[7:0]);
-        strip_sin <= quarter_cos(theta[7:0]);
-      end else begin
-        strip_cos <= quarter_cos(theta[7:0]);
-        strip_sin <= quarter_sin(theta[7:0]);
-      end
-      strip_negate_cos <= theta[9] ^ theta[8];
-      strip_negate_sin <= theta[9];
+      strip_cos        <= quarter_cos(cell_theta[7:0]);
+      strip_sin        <= quarter_sin(cell_theta[7:0]);
+      strip_swap       <= cell_theta[8];
+      strip_negate_cos <= cell_theta[9] ^ cell_theta[8];
+      strip_negate_sin <= cell_theta[9];
     end
   end
 
   assign strip_third = {7'd0, strip_third_low} + {strip_third_high, 7'd0};
 
-  // De-rotation multiply, first stage
+  // Multiply by the magnitude halves
+  // The reference sign joins the quadrant signs, so that no separate negation is needed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_write <= 1'b0;
@@ -173,39 +178,58 @@ module eia_pilot
 
   always_ff @(posedge clk) begin
     product_position   <= 12'(strip_third >> (5'd15 + 5'(strip_dx_shift)));
+    product_swap       <= strip_swap;
     product_negate_cos <= strip_negate_cos ^ strip_negate;
     product_negate_sin <= strip_negate_sin ^ strip_negate;
-    product_ic_low     <= strip_i * $signed({1'b0, strip_cos[7:0]});
-    product_ic_high    <= strip_i * $signed({1'b0, strip_cos[14:8]});
-    product_qs_low     <= strip_q * $signed({1'b0, strip_sin[7:0]});
-    product_qs_high    <= strip_q * $signed({1'b0, strip_sin[14:8]});
-    product_is_low     <= strip_i * $signed({1'b0, strip_sin[7:0]});
-    product_is_high    <= strip_i * $signed({1'b0, strip_sin[14:8]});
-    product_qc_low     <= strip_q * $signed({1'b0, strip_cos[7:0]});
-    product_qc_high    <= strip_q * $signed({1'b0, strip_cos[14:8]});
+    product_i_cos[0]   <= strip_i * $signed({1'b0, strip_cos[7:0]});
+    product_i_cos[1]   <= strip_i * $signed({1'b0, strip_cos[14:8]});
+    product_i_sin[0]   <= strip_i * $signed({1'b0, strip_sin[7:0]});
+    product_i_sin[1]   <= strip_i * $signed({1'b0, strip_sin[14:8]});
+    product_q_cos[0]   <= strip_q * $signed({1'b0, strip_cos[7:0]});
+    product_q_cos[1]   <= strip_q * $signed({1'b0, strip_cos[14:8]});
+    product_q_sin[0]   <= strip_q * $signed({1'b0, strip_sin[7:0]});
+    product_q_sin[1]   <= strip_q * $signed({1'b0, strip_sin[14:8]});
   end
 
-  // De-rotation multiply, second stage with round14
-  assign term_ic = ({{8{product_ic_low[23]}}, product_ic_low} + {product_ic_high, 8'd0}) ^ {32{product_negate_cos}};
-  assign term_qs = ({{8{product_qs_low[23]}}, product_qs_low} + {product_qs_high, 8'd0}) ^ {32{!product_negate_sin}};
-  assign term_is = ({{8{product_is_low[23]}}, product_is_low} + {product_is_high, 8'd0}) ^ {32{product_negate_sin}};
-  assign term_qc = ({{8{product_qc_low[23]}}, product_qc_low} + {product_qc_high, 8'd0}) ^ {32{product_negate_cos}};
-  assign rotated_i = term_ic + term_qs + 32'sd8192 + {31'd0, product_negate_cos} + {31'd0, !product_negate_sin};
-  assign rotated_q = term_is + term_qc + 32'sd8192 + {31'd0, product_negate_sin} + {31'd0, product_negate_cos};
+  // Assemble the products, then swap and invert them by quadrant
+  // A negated term is inverted, and its +1 joins the rounding constant.
+  assign whole_i_cos = 31'(product_i_cos[0]) + (31'(product_i_cos[1]) <<< 8);
+  assign whole_i_sin = 31'(product_i_sin[0]) + (31'(product_i_sin[1]) <<< 8);
+  assign whole_q_cos = 31'(product_q_cos[0]) + (31'(product_q_cos[1]) <<< 8);
+  assign whole_q_sin = 31'(product_q_sin[0]) + (31'(product_q_sin[1]) <<< 8);
+
+  assign signed_ic = (product_swap ? whole_i_sin : whole_i_cos) ^ {31{product_negate_cos}};
+  assign signed_qs = (product_swap ? whole_q_cos : whole_q_sin) ^ {31{!product_negate_sin}};
+  assign signed_is = (product_swap ? whole_i_cos : whole_i_sin) ^ {31{product_negate_sin}};
+  assign signed_qc = (product_swap ? whole_q_sin : whole_q_cos) ^ {31{product_negate_cos}};
+
+  // Add the low 14 bits of each pair with round14 here, and keep only their carry
+  assign low_i = {2'd0, signed_ic[13:0]} + {2'd0, signed_qs[13:0]} + 16'd8192
+                 + {15'd0, product_negate_cos} + {15'd0, !product_negate_sin};
+  assign low_q = {2'd0, signed_is[13:0]} + {2'd0, signed_qc[13:0]} + 16'd8192
+                 + {15'd0, product_negate_sin} + {15'd0, product_negate_cos};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sum_write <= 1'b0;
+      term_write <= 1'b0;
     end else begin
-      sum_write <= product_write;
+      term_write <= product_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_position <= product_position;
-    sum_i        <= 18'(rotated_i >>> 14);
-    sum_q        <= 18'(rotated_q >>> 14);
+    term_position <= product_position;
+    term_ic       <= signed_ic[30:14];
+    term_qs       <= signed_qs[30:14];
+    term_is       <= signed_is[30:14];
+    term_qc       <= signed_qc[30:14];
+    term_carry_i  <= low_i[15:14];
+    term_carry_q  <= low_q[15:14];
   end
+
+  // Add the high parts and the carry in front of the history's data register
+  assign sum_i = 18'(term_ic) + 18'(term_qs) + {16'd0, term_carry_i};
+  assign sum_q = 18'(term_is) + 18'(term_qc) + {16'd0, term_carry_q};
 
   // Saturate into the history word
   always_comb begin
@@ -225,8 +249,8 @@ module eia_pilot
     end
   end
 
-  assign hist_write = sum_write;
-  assign hist_position = sum_position;
+  assign hist_write = term_write;
+  assign hist_position = term_position;
   assign hist_data = {history_q, history_i};
 
 endmodule

@@ -207,7 +207,7 @@ module eia_top #(
   logic [11:0] cell_q;
   logic [7:0]  cell_index;
   logic [1:0]  cell_boost;
-  logic [7:0]  cell_h0;
+  logic [9:0]  cell_theta;
   logic [1:0]  cell_dx_shift;
   logic        cell_pilot;
 
@@ -270,7 +270,7 @@ module eia_top #(
     .cell_q              (cell_q),
     .cell_index          (cell_index),
     .cell_boost          (cell_boost),
-    .cell_h0             (cell_h0),
+    .cell_theta          (cell_theta),
     .cell_dx_shift       (cell_dx_shift),
     .cell_pilot          (cell_pilot),
     .data_valid          (data_valid),
@@ -312,7 +312,7 @@ module eia_top #(
     .cell_q        (cell_q),
     .cell_index    (cell_index),
     .cell_boost    (cell_boost),
-    .cell_h0       (cell_h0),
+    .cell_theta    (cell_theta),
     .cell_dx_shift (cell_dx_shift),
     .cell_pilot    (cell_pilot),
     .hist_write    (hist_write),
