@@ -140,8 +140,8 @@ stage as the data that it qualifies.
        theta = (k * h0) mod 1024, and whether k is a multiple of 3
    * - 3
      - Pilot unit
-     - Strip: I and Q with the boost removed, the quarter-wave magnitudes
-       qc = |C| and qs = |S| of theta mod 256 (not yet swapped), the
+     - Strip: I and Q with the boost removed, the quarter-wave magnitudes qc
+       and qs of the cosine and sine at theta mod 256 (not yet swapped), the
        quadrant bits with the reference sign, and the partial products of k / 3
    * - 4
      - Pilot unit
@@ -241,13 +241,12 @@ multiplier. S_P holds while a response runs, because the last position
 changes only with a restart, and an assertion checks the pair against
 j * S_P in every cycle of a response.
 
-The quadrant is given by phi[9:8]. With phi[8] set, qc and qs trade places.
-C is negative when phi[9] xor phi[8] is set and S is negative when phi[9] is
+The quadrant is given by phi[9:8]. With phi[8] set, qc and qs trade places. C
+is negative when phi[9] xor phi[8] is set and S is negative when phi[9] is
 set, which gives C(phi) and S(phi) of the processing definition exactly. The
-pilot unit does the same with theta and adds the reference sign to both
-signs. The product,
-term and rotate stages compute exact integers, so pI and pQ equal the
-round14 values of the definition bit for bit.
+pilot unit does the same with theta and adds the reference sign to both signs.
+The product, term and rotate stages compute exact integers, so pI and pQ equal
+the round14 values of the definition bit for bit.
 
 The accumulate stage takes one sample per cycle. Each axis is held as a
 28-bit sum word and a 28-bit carry word, and a sample is added by one full
