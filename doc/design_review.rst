@@ -3,8 +3,10 @@ EIA design review
 =================
 
 The plan was reviewed twice by reviewers who had no part in it and worked
-concrete cases through it, and the floorplan changes of the closure (rows 17
-to 22) once more in the same way. Each row below is a fault that a review showed with
+concrete cases through it, the floorplan changes of the closure (rows 17
+to 22) once more in the same way, and the pipeline changes for synthesis
+margin (rows 23 to 28) by one more reviewer with only the requirements and
+the specification. Each row below is a fault that a review showed with
 a failing case, the fix that the specification now carries, the test or run
 that covers it, and what that run gave. Tests are the testbench runs, named by
 their arguments. A row whose run has not been made says so, and every row is
@@ -247,3 +249,65 @@ judged again by the whole sign-off run.
      - Run record Closure of the first outline.
      - That record
      - Written with the figures of the trials.
+   * - 23
+     - The error latency section counted the acceptance edge as edge 0 and put
+       ``data_valid`` one edge later than the pilot pipeline's table does.
+       Read that way, a data cell accepted one cycle before a pilot would
+       request port 0 in the pilot's cycle, and the total read 24 or 23 cycles
+       depending on the section.
+     - medium
+     - One numbering in all three pipeline sections: the acceptance edge is
+       edge 1, ``data_valid`` loads on edge 3 and reconstruction stage s on
+       edge 3 + s. The group sum holds the error after edge 25, 24 cycles
+       after acceptance.
+     - Assertions ``error_reaches_middle`` and ``error_lands`` in
+       ``eia_recon``, the testbench's latency run
+     - Both assertions hold in every bench run of the merged RTL (sign-off
+       bench check). The latency has no margin left.
+   * - 24
+     - The claim that a pilot write and a data cell's tap read reach port 0 in
+       the same stage named no register between the tap read in stage 2 and
+       the port 0 request.
+     - low
+     - The pilot pipeline section names the edges: both reach the history's
+       port 0 request register on edge 6 after acceptance.
+     - Testbench runs with pilots and data cells back to back (every run
+       compares the history contents through the reports)
+     - Bench runs pass on the merged RTL.
+   * - 25
+     - A report that holds its error bank through a whole symbol can meet an
+       error set that the averager updates in place in the other bank, and the
+       specification does not say when a report releases its bank.
+     - medium
+     - None in this change, which leaves the error averaging as it was. The
+       specification's bank rules are unchanged.
+     - Not covered. The back-pressure runs hold the report for 2,000 cycles
+       and for 1.5 symbols, not through a symbol that ends inside an in-place
+       update.
+     - Open. The testbench is held unchanged for this job, so the case waits
+       for a run of its own.
+   * - 26
+     - The specification says that symbol starts and ends travel through the 22
+       stages, but not that the restart's load marker travels with them.
+     - low
+     - None in this change.
+     - Not covered by a run of its own.
+     - Open. The restart runs pass, but none ends a blending symbol within 23
+       cycles of a restart.
+   * - 27
+     - Symbols shorter than the number of error groups, back to back, would
+       need more error-average writes than port 0 can take, and the
+       specification gives no outcome.
+     - low
+     - None in this change.
+     - Not covered.
+     - Open. No input of the testbench sends such symbols.
+   * - 28
+     - With the measured pass overhead of zero, 11 lanes would meet the report
+       rate, which contradicted the stated reason for the lower bound of 12.
+     - low
+     - The specification keeps the range of 12 to 16 as planned and gives the
+       reason as margin (91 cycles of overhead at 11 lanes), not as a miss.
+     - Elaboration assertion on ``LANES``
+     - Text corrected.
+

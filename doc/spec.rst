@@ -114,8 +114,11 @@ Units and pipeline
      -
 
 ``LANES`` is a parameter of ``eia_top``. Its default is 12 and its accepted
-range is 12 to 16. An elaboration assertion rejects other values, because 11
-lanes miss the report rate (see Sizes and margins).
+range is 12 to 16. An elaboration assertion rejects other values. The plan
+sets the lower bound at 12 because 11 lanes leave only 91 cycles of pass
+overhead at 8K extended (see Sizes and margins). The measured overhead is
+zero, so 11 lanes would meet the report rate, but the range is kept as
+planned to leave that margin.
 
 Pilot pipeline
 --------------
@@ -163,9 +166,13 @@ stage as the data that it qualifies.
 The phase theta uses the h0 of the configuration that applies to the cell, so
 the first cell of a symbol that applies a new guard already gets the new h0.
 In front of the port 0 data register, the high parts of the two terms of each
-axis and its carry are added and saturated to 16 bits. A pilot therefore
-still issues its write request in cycle 5, the cycle in which a data cell
-issues its reconstruction read, so port 0 gets one request a cycle at most.
+axis and its carry are added and saturated to 16 bits. A data cell leaves the
+input stage on edge 3, in the data register beside the pilot unit's strip
+register, and the reconstruction issues its tap read in its stage 2, on
+edge 5. A pilot's term and a data cell's tap read therefore both reach the
+history's port 0 request register on edge 6 after their acceptance, and
+since the input stage passes one cell a cycle, port 0 gets one request a
+cycle at most.
 
 Correlator pipeline
 -------------------
@@ -1126,7 +1133,7 @@ of the same commit with each unit kept as a module gave the counts below.
 
 The reconstruction came out at twice its estimate and accounts for most of the
 difference. Each lane adds about 5,170 cells, so 12 lanes, the lowest value
-that the report rate allows, is also the value nearest to 92,000 cells.
+of the accepted range, is also the value nearest to 92,000 cells.
 ``LANES`` therefore stays at 12. The planned size is corrected to the
 synthesized figure, and no logic was added or removed to reach a size.
 
@@ -1311,12 +1318,14 @@ Error latency
 
 A data cell's error must reach its group sum within 24 clk cycles of the
 cell's acceptance, because the timing unit tags each report with the symbol
-strobe. Count the rising edge on which ``fft_valid`` and ``fft_ready`` are
-both high as edge 0. The input stage loads the cell into its input register
-on edge 0 and into its output register on edge 2, so ``data_valid`` is high
-in the cycle after edge 2. Reconstruction stage s then loads on edge 2 + s (see Reconstruction
-pipeline), and the group sum holds the cell's error after edge 24. That is
-exactly the limit, with no margin left.
+strobe. Edges are numbered as in the pilot pipeline: the cell is accepted in
+cycle 0, with ``fft_valid`` and ``fft_ready`` both high, and edge 1 is the
+acceptance edge. The input stage loads the cell into its port register on
+edge 1, its classification register on edge 2 and its data register on
+edge 3, so ``data_valid`` is high in the cycle after edge 3. Reconstruction
+stage s then loads on edge 3 + s (see Reconstruction pipeline), and the group
+sum holds the cell's error after edge 25, which is 24 cycles after the
+acceptance edge. That is exactly the limit, with no margin left.
 
 .. list-table::
    :header-rows: 1
@@ -1326,40 +1335,40 @@ exactly the limit, with no margin left.
      - Edges
      - Cycles, earlier design
      - Cycles
-   * - Input register and classification
-     - 1, 2
+   * - Port, classification and data registers of the input stage
+     - 1 to 3
      - 2
      - 2
    * - Cell capture with the shift, tap position and read request (1, 2)
-     - 3, 4
+     - 4, 5
      - 2
      - 2
    * - Kernel row and history read to the capture registers (3 to 6)
-     - 5 to 8
+     - 6 to 9
      - 4
      - 4
    * - Interpolation: tap products, partial sums, rounding (7 to 9)
-     - 9 to 11
+     - 10 to 12
      - 3
      - 3
    * - Re-rotation (10, 11)
-     - 12, 13
+     - 13, 14
      - 2
      - 2
    * - Equalization, energy and slicing step U (12 to 15)
-     - 14 to 17
+     - 15 to 18
      - 4
      - 4
    * - Multiples of U and levels (16, 17)
-     - 18, 19
+     - 19, 20
      - 1
      - 2
    * - Rebuild and error (18, 19)
-     - 20, 21
+     - 21, 22
      - 2
      - 2
    * - Squares, cell error and group sum (20 to 22)
-     - 22 to 24
+     - 23 to 25
      - 2
      - 3
    * - Total from acceptance
