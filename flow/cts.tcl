@@ -656,8 +656,9 @@ proc cell_area {} {
 }
 estimate_parasitics -placement
 set before [cell_area]
+set names_before [cell_masters]
 repair_timing -hold -hold_margin 0.1
-write_hold_cells cts $before $report_dir/hold_cells_cts.txt
+write_hold_cells cts $names_before $report_dir/hold_cells_cts.txt
 set after [cell_area]
 set hold_area 0
 dict for {name area} $after {
