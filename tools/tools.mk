@@ -4,7 +4,7 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 ROUTER = laypnr
 SYNTH_THREADS ?= 8
-SYNTH_AIM ?= 1.0
+SYNTH_AIM ?= 0.9
 
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
