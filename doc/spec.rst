@@ -1137,9 +1137,11 @@ of the accepted range, is also the value nearest to 92,000 cells.
 ``LANES`` therefore stays at 12. The planned size is corrected to the
 synthesized figure, and no logic was added or removed to reach a size.
 
-The latest synthesis, after the reconstruction's added pipeline stages and the
-per-unit reset copies, gave 122,475 cells with a cell area of 1,121,706 um2
-(``cells.rpt`` of commit 8b53a18). The outline below is derived from it.
+The synthesis of commit 8b53a18, after the reconstruction's first added
+pipeline stages and the per-unit reset copies, gave 122,475 cells with a cell
+area of 1,121,706 um2, and the freeze outline below is derived from it. The
+pipelined RTL of commit b7be983, synthesized at 0.9 of the period, gives
+132,024 cells with 17,043 registers and 1,201,848 um2 of cell area.
 
 Size of the reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1453,8 +1455,9 @@ Outline and utilization
 The first outline is the 3,200 x 2,000 um die of the floorplan below, and the
 layout uses it. Its core holds 5,982,375 um2 of rows. The
 macros with their halos (4.6 um in x and 2.0 um in y) take 3,304,049 um2 of
-that, which leaves 2,678,326 um2 for standard cells. The latest synthesis's
-1,121,706 um2 of cells fill 41.9% of it.
+that, which leaves 2,678,326 um2 for standard cells. The synthesis of the
+pipelined RTL (commit b7be983, at 0.9 of the period) has 1,201,848 um2 of
+cells, which fill 44.9% of it.
 
 At RTL freeze the outline is derived from the synthesized netlist so that
 standard cells fill 56% of the core area outside the macros and their halos.
@@ -1511,6 +1514,18 @@ attempts, and no placement or repair setting cut the growth by more than 1%
 without leaving setup missed (run record Freeze outline and cell area growth).
 The layout therefore stays on the first outline, and the die area and the 56%
 starting utilization stand as open targets.
+
+Three further attempts followed the pipelining of the RTL (run record Area
+recovery to the freeze outline). The pipelined netlist met 90% of the period
+in the synthesis estimate but needed 1.55 to 1.59 mm2 after placement, more
+than the earlier netlist, because of its 2,105 added registers. Opening the
+outer strips and the gaps between macros to logic, which the earlier
+floorplan had closed (0.41 mm2, 20.4% of the free area), cut the first global
+route's overflow after the tree from 20,000 gcell edges to 487, and a 10 um
+channel in place of 40 um cut it to 259. In every attempt the repairs of the
+global-route stage then added 90,000 to 265,000 um2 and left 544 to 6,472
+edges over capacity. The cells of this design need about 2.3 mm2 outside the
+macros to route on met1 to met4, which the first outline gives.
 
 Floorplan
 =========
