@@ -14,7 +14,7 @@ SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 export RESULTS_DIR NETLIST SDC_FILE KIT_DIR REPORT_DIR
 
-.PHONY: kit layout place report picture check_floorplan check_floorplan_bad
+.PHONY: kit layout place report picture blocked_area check_floorplan check_floorplan_bad
 .DELETE_ON_ERROR:
 
 KIT_FILES = $(foreach sram,$(SRAMS),$(KIT_DIR)/$(sram).lef $(KIT_DIR)/$(sram).lib)
@@ -64,6 +64,14 @@ $(REPORT_DIR)/grid_drop.rpt: flow/grid_drop.tcl $(RESULTS_DIR)/place_repair.odb
 	@echo "layout: grid drop"
 	@$(ROUTER) -exit flow/grid_drop.tcl > $(LOG_DIR)/grid_drop.log 2>&1 || (tail -20 $(LOG_DIR)/grid_drop.log; exit 1)
 	@cat $@
+
+# Report the area that the blockages of the macro stage hold during spreading, and the density that the
+# synthesized and the placed cells reach in the area left open
+blocked_area: scripts/blocked_area.tcl $(RESULTS_DIR)/macros.odb $(REPORT_DIR)/place_repair.rpt
+	@echo "layout: blocked area"
+	@BLOCKAGE_DATABASE=$(RESULTS_DIR)/macros.odb CELLS_REPORT=$(SYNTH_DIR)/cells.rpt PLACED_REPORT=$(REPORT_DIR)/place_repair.rpt \
+	  $(ROUTER) -exit scripts/blocked_area.tcl > $(LOG_DIR)/blocked_area.log 2>&1 || (tail -20 $(LOG_DIR)/blocked_area.log; exit 1)
+	@grep "^blocked_area:" $(LOG_DIR)/blocked_area.log | tee $(REPORT_DIR)/blocked_area.rpt
 
 $(RESULTS_DIR)/place_repair.png: flow/picture.tcl $(RESULTS_DIR)/place_repair.odb
 	@echo "layout: picture"

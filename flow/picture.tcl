@@ -6,6 +6,10 @@ set stage place_repair
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
 }
+set width 640
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 
 # Read the placed layout
 read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
@@ -16,7 +20,7 @@ foreach lef [lsort [glob $::env(KIT_DIR)/*.lef]] {
 read_def $results_dir/$stage.def
 
 # Draw the cell density with the macros, pins and met5 straps, without the lower grid
-save_image -width 640 \
+save_image -width $width \
   -display_option {Layers/met1 false} -display_option {Layers/met4 false} -display_option {Layers/li1 false} \
   -display_option {{Heat Maps/Placement Density} true} -display_option {Misc/Instances/Names false} \
   $results_dir/$stage.png

@@ -5,7 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 VIEWS_DIR ?= $(RESULTS_DIR)/views
 TRIAL_DIR = $(RESULTS_DIR)/trial_tree
 
-.PHONY: cts route_global route_detail final gds base_views route trial_tree
+.PHONY: cts route_global congestion_picture route_detail final gds base_views route trial_tree
 
 # Run one stage after placement on the previous stage's database
 define route_stage
@@ -24,6 +24,14 @@ $(eval $(call route_stage,final,finish,$(RESULTS_DIR)/route_repair.odb))
 
 cts: $(RESULTS_DIR)/cts.odb
 route_global: $(RESULTS_DIR)/route_global.odb
+
+# Draw the gcell edges over capacity of the first global route after the clock tree over the macros
+$(RESULTS_DIR)/route_global_congestion.png: scripts/congestion_map.py $(RESULTS_DIR)/route_global.odb
+	@echo "layout: congestion picture"
+	@$(PYTHON) scripts/congestion_map.py $(REPORT_DIR)/congestion_first.rpt --def $(RESULTS_DIR)/route_global.def \
+	  $(addprefix --lef ,$(filter %.lef,$(KIT_FILES))) --out $@
+
+congestion_picture: $(RESULTS_DIR)/route_global_congestion.png
 route_detail: $(RESULTS_DIR)/route_detail.odb
 final: $(RESULTS_DIR)/final.odb
 
