@@ -368,7 +368,7 @@ puts $report $line
 close $report
 
 # Repair slew and load, then setup at ss and hold at both corners, with the middle row's gaps closed to new
-# cells as in the flow. Pins, logic and the places of cells
+# cells. Pins, logic and the places of cells
 # stay as they are, no buffer is taken out and no cell is made smaller, so that every change shows as a
 # new or resized cell on a failing path.
 # A hold margin just under 0 pads only the ends that miss, where 0 pads some hundreds that meet narrowly.
@@ -410,7 +410,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $crossing] signal nets cross the middle row and are kept from repair"
 
-# Lock the base cells that stand in the gaps, which the base's repairs after routing put there. Repair
+# Lock the base cells that stand in the gaps, where the floorplan lets spreading and repair put logic. Repair
 # legalizes around the blockages and would move them out to the bands, up to 200 um, which stretched the
 # crossing routes that they buffer by 0.08 pF and cost 0.4 ns of setup in a trial.
 set held_in_gaps {}

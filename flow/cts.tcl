@@ -9,9 +9,6 @@ set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 
-# Clear the middle row's gaps, where placement repair left some cells, and keep them clear until the end
-set gaps [block_gaps]
-detailed_placement
 estimate_parasitics -placement
 
 # Find the macros and their rows. A row is a set of macros whose heights overlap.
@@ -62,17 +59,14 @@ if {$y < $core_top} {
   lappend rectangles [list $core_left $y $core_right $core_top]
 }
 
-# Find the rectangle that holds a point, or the nearest one for a pin on a macro's edge. Cells of
-# the tree go only to rectangles that are open to placement.
-proc rectangle_of {x y {open_only 0}} {
+# Find the rectangle that holds a point, or the nearest one for a pin on a macro's edge. The gaps
+# between macros hold logic, so every rectangle is open to the tree's cells.
+proc rectangle_of {x y} {
   set best 0
   set best_distance 1e9
   set i -1
   foreach box $::rectangles {
     incr i
-    if {$open_only && $i in $::blocked_rectangles} {
-      continue
-    }
     lassign $box left bottom right top
     set distance [expr {max($left - $x, 0, $x - $right) + max($bottom - $y, 0, $y - $top)}]
     if {$distance < $best_distance} {
@@ -85,18 +79,11 @@ proc rectangle_of {x y {open_only 0}} {
 
 # Move a point that lies on a macro to the nearest free rectangle
 proc free_point {x y} {
-  lassign [lindex $::rectangles [rectangle_of $x $y 1]] left bottom right top
+  lassign [lindex $::rectangles [rectangle_of $x $y]] left bottom right top
   return [list [expr {min(max($x, $left + 2), $right - 2)}] [expr {min(max($y, $bottom + 2), $top - 2)}]]
 }
 
-# Close the rectangles of the middle row's gaps to the tree's cells
-set blocked_rectangles {}
-foreach blockage $gaps {
-  set box [$blockage getBBox]
-  set i [rectangle_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  lappend blocked_rectangles $i
-}
-puts "cts: [llength $rows] macro rows, [llength $rectangles] free rectangles, [llength $blocked_rectangles] of them closed"
+puts "cts: [llength $rows] macro rows, [llength $rectangles] free rectangles"
 
 # Output and clock input of a clock cell
 proc output_of {inst} {
@@ -670,7 +657,6 @@ puts $hold_share
 
 # Legalize
 detailed_placement
-open_gaps $gaps
 check_placement
 
 # Report timing at both corners and the tree

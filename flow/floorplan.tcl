@@ -11,8 +11,12 @@ foreach lef [lsort [glob $kit_dir/*.lef]] {
 read_verilog $::env(NETLIST)
 link_design eia_top
 
-# Outline with a 40 um channel on every side
-initialize_floorplan -site unithd -die_area {0 0 3200 2000} -core_area {40 40 3160 1960}
+# Freeze outline with a 40 um channel on every side
+set die_width 3109.56
+set die_height 1834.40
+set channel 40.0
+initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $channel $channel [expr {$die_width - $channel}] [expr {$die_height - $channel}]]
 
 # Lay tracks at each routing layer's own pitch, half a pitch from the origin
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -29,4 +33,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
 set_routing_layers -signal met1-met4 -clock met3-met4
 
 write_db $results_dir/floorplan.odb
-puts "floorplan: die 3200 x 2000 um, [llength [[ord::get_db_block] getRows]] rows"
+puts "floorplan: die $die_width x $die_height um, [llength [[ord::get_db_block] getRows]] rows"

@@ -86,10 +86,11 @@ layout: place report check_floorplan check_floorplan_bad
 
 # Hold the check to a layout with known faults, which it must fail
 check_floorplan_bad: $(RESULTS_DIR)/place_repair.odb
-	@echo "check: floorplan check on a layout with a mirrored bank, a narrow middle gap, a far register, a pin on the wrong edge and a broken chain"
+	@echo "check: floorplan check on a layout with a mirrored bank, a middle row off its central gap, a far register, a pin on the wrong edge and a broken chain"
 	@$(ROUTER) -exit tests/cases/floorplan_bad.tcl > $(LOG_DIR)/floorplan_bad.log 2>&1 || (tail -20 $(LOG_DIR)/floorplan_bad.log; exit 1)
 	@CHECK_LAYOUT=$(RESULTS_DIR)/floorplan_bad.odb $(ROUTER) -exit scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan_bad.log 2>&1; test $$? -eq 1
 	@grep -q "check_floorplan: FAIL" $(LOG_DIR)/check_floorplan_bad.log || { echo "check: the floorplan check did not finish"; exit 1; }
-	@for miss in "is MX, the plan has R0" "middle row has a gap of 60" "um from its register" "port res_valid is on the west edge" "chain 7 does not reach"; do \
+	@for miss in "is MX, the plan has R0" "middle row has a gap of 30.0 um between err1 and chan0" "gap between err1 and chan0 leaves the core's centre line" \
+	  "bank..3...u_sram.u_macro/dout1.5. is [0-9.]* um from its register" "port res_valid is on the west edge" "chain 7 does not reach"; do \
 	  grep -q "MISS.*$$miss" $(LOG_DIR)/check_floorplan_bad.log || { echo "check: no miss for '$$miss'"; exit 1; }; done
 	@echo "check: the floorplan check failed the bad layout as it should"

@@ -21,7 +21,7 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 46.0 -spacing 21.4 -offset 10.0
 
 # The chip feeds the met5 straps from the west and east edges only. At about 110 mA, a strap pair
-# every 200 um carries 11.5 mA, and 5 um of met5 (0.0285 ohm/sq) over 3,120 um drops 25 mV at the middle.
+# every 200 um carries 11.5 mA, and 5 um of met5 (0.0285 ohm/sq) over 3,030 um drops 25 mV at the middle.
 add_pdn_stripe -grid core -layer met5 -width 5.0 -pitch 200.0 -spacing 95.0 -offset 60.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}

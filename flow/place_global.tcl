@@ -119,8 +119,12 @@ source [file join [file dirname [info script]] sram_inputs.tcl]
 # Keep the placer from buffering scan_en, whose tree is built once the chains are stitched
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
-# Spread the rest around them, timing driven
-global_placement -timing_driven -routability_driven -density 0.65
+# Spread the rest around them, timing driven. The cells grow by a fifth while they spread, so the target
+# density is set near what they fill once grown, and the swelling for routes stops just above it. With
+# the routability pass free to pack bins to 0.99, the bands filled to 95% and more and the clock tree's
+# legalization moved cells up to 560 um. PLACE_SEED draws another placement for a trial.
+set seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
+global_placement -timing_driven -routability_driven -density 0.86 -routability_max_density 0.88 -random_seed $seed
 
 # Release scan_en for its tree
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]

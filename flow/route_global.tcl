@@ -36,8 +36,7 @@ set overflow [route_overflow $report_dir/congestion_first.rpt]
 puts "route_global: $overflow gcell edges over capacity in the first route"
 estimate_parasitics -global_routing
 
-# Repair with the middle row's gaps closed to new cells
-set gaps [block_gaps]
+# Repair on the global routes
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.03 -skip_pin_swap
 # fft_ready is caught by the neighbours' tree, which the chip gives 4.0 ns at ss and, scaled like this
@@ -48,7 +47,6 @@ repair_timing -setup -setup_margin 0.03 -skip_pin_swap
 set_output_delay {*}[at_mean_arrival clk] -min -0.3 [get_ports fft_ready]
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-open_gaps $gaps
 check_placement
 
 # Route again after the repairs and protect the gates from long wires. The SRAM inputs carry the gate

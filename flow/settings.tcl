@@ -21,10 +21,20 @@ set_dont_use [list sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__probe_* sky130_fd
 set halo_x 4.6
 set halo_y 2.0
 
-# Space the outer rows' macros 60 um apart. The middle row's gaps carry every route between the bands that
-# does not go round the row's ends, so they are twice as wide.
-set macro_gap 60.0
-set middle_macro_gap 120.0
+# Macro rows, west to east, and the gaps between their macros. The outer rows' 60 um gaps hold the side
+# pins' drivers. The middle row's gaps carry the routes between the bands, so they are twice as wide, but
+# for the one between the two channel-history memories, which leaves room at the row's east end for the
+# drivers of chan1's side pins. The gap after the macro named by centre_after is centred on the core, so
+# that the central gaps of the three rows make one channel from the north strip to the south strip.
+set macro_rows {
+  north {macros {bank1 bank3 bank5 bank7} gaps {60.0 60.0 60.0} centre_after bank3 orientation R0}
+  middle {macros {err0 err1 chan0 chan1} gaps {120.0 120.0 60.0} centre_after err1 orientation R0}
+  south {macros {bank0 bank2 bank4 bank6} gaps {60.0 60.0 60.0} centre_after bank2 orientation MX}
+}
+
+# Keep this many cell rows between an outer row's halo and the core edge. The port 1 capture registers
+# take two of them, and the drivers and tree cells beside them a few more.
+set strip_rows 6
 
 # Find the SRAMs by their place in the hierarchy, under the names of the plan (bank0 to bank7, chan0, chan1, err0, err1)
 proc plan_memories {} {

@@ -11,11 +11,12 @@ $bank setPlacementStatus PLACED
 $bank setOrient MX
 $bank setLocation [$box xMin] [$box yMax]
 
-# Narrow the middle row's eastern gap to 60 um
+# Move err1 90 um east, which narrows the central gap of the middle row to 30 um and takes it off the
+# core's centre line
 set memory [$block findInst {u_avg.err\[1\].u_sram.u_macro}]
 lassign [$memory getLocation] x y
 $memory setPlacementStatus PLACED
-$memory setLocation [expr {$x - 60 * [$block getDbUnitsPerMicron]}] $y
+$memory setLocation [expr {$x + 90 * [$block getDbUnitsPerMicron]}] $y
 $memory setPlacementStatus FIRM
 
 # Move a read-data register 100 um south of its SRAM pin
@@ -54,4 +55,4 @@ while {[gets $chains line] >= 0} {
 close $chains
 
 write_db $results_dir/floorplan_bad.odb
-puts "floorplan_bad: bank 1 mirrored, a middle gap narrowed, a register moved, res_valid on the west edge, chain 7 broken"
+puts "floorplan_bad: bank 1 mirrored, err1 moved off the centre gap, a register moved, res_valid on the west edge, chain 7 broken"
