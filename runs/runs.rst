@@ -208,3 +208,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,787,536 (ECO 1,786,805)
      - `release.rst <release.rst>`_
+   * - place-5
+     - 74f4a7f (RTL 7233c31)
+     - freeze outline with the gaps open to half density, global route after the tree (487 overflowing gcell edges first, 544 after repair), not routed
+     - -3.509
+     - -2,792
+     - +0.086
+     - 544
+     - 
+     - 1,526,699 placed, 1,614,092 on the global routes
+     - `floorplan_freeze.rst <floorplan_freeze.rst>`_
