@@ -144,9 +144,9 @@ Runs
 Each run rebuilt the layout stages that its change touched. The run named first outline is the flow of
 commit 6e7a2a8 on the first outline, built from the same netlist for comparison. Setup is at ss in mode
 func. The tree's figures are those of the clock tree stage on placement estimates. "Share over fill" is
-the router's own reading after the first route after the tree of the part of the die that asks for more
-than detailed routing can fill (``GRT-9012``), which the overflow count leaves out because the router
-routes upper layers off their tracks before it counts an edge short.
+the part of the die that asks for more than detailed routing can fill, which the router warns of after
+the first route after the tree. The overflow count leaves it out, because the router routes the upper
+layers off their tracks before it counts an edge short.
 
 .. list-table::
    :header-rows: 1
