@@ -42,12 +42,12 @@ gaps and orientation, and the macro, pin, clock tree and check scripts read it o
 
 Each row's central gap holds the core's centre line (x = 1554.57 um), so the outer rows' central gaps (x
 = 1524.64 to 1584.64 um) and the middle row's (x = 1494.94 to 1614.94 um) make one channel from the north
-strip to the south strip. The clock pin stands over it, the broadcast mux sits in it and the clock trunk
-runs down it. The middle row's last gap is 60 um wide, because the row with its central gap on the centre
-line leaves only 24 um of rows east of ``chan[1]``, which its side pins' drivers need. The west opening
-beside ``err[0]`` is then 371 um wide, where the reconstruction sits next to the FFT pins. The two bands
-are 228 um high. The results spread over the east edge of both bands and the middle row, since the east
-opening is narrow. The top edges stay 0.8 um above a multiple of 6.9 um.
+strip to the south strip. The clock pin stands over it and the clock trunk runs down it. The middle row's
+last gap is 60 um wide, because the row with its central gap on the centre line leaves only 24 um of rows
+east of ``chan[1]``, which its side pins' drivers need. The west opening beside ``err[0]`` is then 371 um
+wide, where the reconstruction sits next to the FFT pins. The two bands are 228 um high. The results
+spread over the east edge of both bands and the middle row, since the east opening is narrow. The top
+edges stay 0.8 um above a multiple of 6.9 um.
 
 The outer strips keep 6 cell rows (16.38 um north, 17.56 um south) instead of 8.6 and 9. In the placement
 of run fp-1 they held 9.3 and 8.7 thousand um2 of their 70 and 74 thousand: the capture registers in two
@@ -307,8 +307,8 @@ Logic in the gaps
 
 A gap full of logic sends its nets out through its mouth, where the routes that cross the row also pass.
 In runs fp-1 to fp-3 the overflow sat at the mouths of the outer rows' central gaps, where the port 1
-read data of both strips meets the broadcast mux, and at the mouths of the middle row's gaps, in long
-chains of repeaters of ``u_hist``, ``u_seq``, ``u_avg`` and the lanes:
+read data of both strips comes out towards the broadcast mux, and at the mouths of the middle row's gaps,
+in long chains of repeaters of ``u_hist``, ``u_seq``, ``u_avg`` and the lanes:
 
 .. code-block:: text
 
@@ -343,11 +343,13 @@ where the specification tried one (section Floorplan), so none was tried.
 Lanes and the broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The broadcast mux sits in the central channel (``u_hist`` registers centred at (1,267, 915) um, ``u_seq``
-at (1,596, 1,031) um). Lanes 0 to 5 take the north band and lanes 6 to 11 the south band, six in each as
-the plan has them, east of the channel from x = 1,130 to 3,060 um. Lane 4 straddles the middle row
-through the ``chan`` gap and the east opening (its registers span y = 799 to 1,648 um), whose gap was the
-hottest spot of run fp-4 (below), and lanes 0 and 7 reach into outer gaps.
+The broadcast word is registered in the north band just west of the central channel
+(``u_hist.broadcast_data`` at x = 1,151 to 1,352 um, y = 1,292 to 1,340 um), and the clock tree's two
+heads stand under the channel at x = 1,547 and 1,564 um. Lanes 0 to 5 take the north band and lanes 6 to
+11 the south band, six in each as the plan has them, from x = 1,130 to 3,060 um, level with the broadcast
+register and east of it. Lane 4 straddles the middle row through the ``chan`` gap and the east opening
+(its registers span y = 799 to 1,648 um), whose gap was the hottest spot of run fp-4 (below), and lanes 0
+and 7 reach into outer gaps.
 
 .. image:: floorplan_freeze_congestion.png
    :alt: Gcell edges over capacity of the first global route after the tree in run fp-4
