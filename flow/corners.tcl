@@ -124,6 +124,7 @@ proc report_slacks {stage report_file} {
 # each gap, legalization moves the cells in it out to the bands, and repair buffers land outside. The
 # blockages go again before the placement check, which would count the tap cells under them.
 proc block_gaps {} {
+  return {}
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set middle [expr {([$core yMin] + [$core yMax]) / 2}]

@@ -11,10 +11,10 @@ foreach lef [lsort [glob $kit_dir/*.lef]] {
 read_verilog $::env(NETLIST)
 link_design eia_top
 
-# Freeze outline with a 40 um channel on every side
+# Freeze outline with a 10 um channel on every side
 set die_width 3109.56
 set die_height 1834.40
-set channel 40.0
+set channel 10.0
 initialize_floorplan -site unithd -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $channel $channel [expr {$die_width - $channel}] [expr {$die_height - $channel}]]
 

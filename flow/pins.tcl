@@ -20,17 +20,22 @@ proc outline {name} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
 
-# Bring the FFT cells and results in beside the middle row's openings
-set west_opening [outline chan0]
-set east_opening [outline err1]
+# Bring the FFT cells in beside the west opening of the middle row
+set middle [dict get $macro_rows middle macros]
+set west_opening [outline [lindex $middle 0]]
 set west_span "[lindex $west_opening 1]-[lindex $west_opening 3]"
-set east_span "[lindex $east_opening 1]-[lindex $east_opening 3]"
 set_io_pin_constraint -region left:$west_span -pin_names [get_ports {fft_* tu_*}]
+
+# Spread the results over the east edge of both bands and the middle row, since the row leaves only a
+# narrow opening at its east end
+set north_row [dict get $macro_rows north macros]
+set south_row [dict get $macro_rows south macros]
+set east_span "[lindex [outline [lindex $south_row end]] 3]-[lindex [outline [lindex $north_row end]] 1]"
 set_io_pin_constraint -region right:$east_span -pin_names [get_ports {res_*}]
 
 # Bring the APB over the north row's westmost gap, above the register file in the north band
-set first_bank [outline bank1]
-set second_bank [outline bank3]
+set first_bank [outline [lindex $north_row 0]]
+set second_bank [outline [lindex $north_row 1]]
 set apb_left [expr {[lindex $first_bank 2] - 40}]
 set apb_right [expr {[lindex $second_bank 0] + 40}]
 set_io_pin_constraint -region top:$apb_left-$apb_right -pin_names [get_ports {apb_* pclk presetn}]

@@ -120,7 +120,7 @@ source [file join [file dirname [info script]] sram_inputs.tcl]
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # Spread the rest around them, timing driven
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density 0.86 -routability_max_density 0.88 -random_seed [expr {[info exists ::env(PLACE_SEED)] ? $::env(PLACE_SEED) : 1}]
 
 # Release scan_en for its tree
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]

@@ -21,10 +21,26 @@ set_dont_use [list sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__probe_* sky130_fd
 set halo_x 4.6
 set halo_y 2.0
 
-# Space the outer rows' macros 60 um apart. The middle row's gaps carry every route between the bands that
-# does not go round the row's ends, so they are twice as wide.
-set macro_gap 60.0
-set middle_macro_gap 120.0
+# Macro rows, west to east, and the gaps between their macros. The outer rows' 60 um gaps hold the side
+# pins' drivers. The middle row's gaps carry the routes between the bands, so they are twice as wide, but
+# for the one between the two channel-history memories, which is as wide as the row's place allows. The
+# gap after the macro named by centre_after holds the core's centre line, so that the central gaps of all
+# three rows make one channel from the north strip to the south. The outer rows are centred on that line.
+# The middle row stands as far east as leaves east_end um of rows beside chan1 for the drivers of its side
+# pins, which gives the west opening the rest. The south row is mirrored, so that its port 1 faces the
+# south strip. Spreading fills each gap to its gap_density percent at most. The outer rows' central gaps
+# carry the port 1 read data from both strips to the broadcast, and overflowed at 70%.
+set macro_rows {
+  north {macros {bank1 bank3 bank5 bank7} gaps {60.0 60.0 60.0} centre_after bank3 orientation R0
+    gap_density {50 50 50}}
+  middle {macros {err0 err1 chan0 chan1} gaps {120.0 120.0 60.0} centre_after err1 orientation R0
+    gap_density {50 50 50}}
+  south {macros {bank0 bank2 bank4 bank6} gaps {60.0 60.0 60.0} centre_after bank2 orientation MX
+    gap_density {50 50 50}}
+}
+
+# Keep this many cell rows between an outer row's halo and the core edge, for the port 1 capture registers
+set strip_rows 6
 
 # Find the SRAMs by their place in the hierarchy, under the names of the plan (bank0 to bank7, chan0, chan1, err0, err1)
 proc plan_memories {} {

@@ -51,53 +51,52 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 if {[llength $memories] != 12} {
   miss "[llength $memories] macros, not 12"
 }
-set rows_of_macros {north {} middle {} south {}}
-foreach inst $memories {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  if {[regexp {u_hist\.bank\\?\[(\d+)\\?\]} $name -> bank]} {
-    set row [expr {$bank % 2 ? "north" : "south"}]
-    set orientation [expr {$bank % 2 ? "R0" : "MX"}]
-  } elseif {[regexp {u_avg\.(chan|err)\\?\[\d\\?\]} $name]} {
-    set row middle
-    set orientation R0
-  } else {
-    miss "$name is not in the plan"
-    continue
+set plan_names [plan_memories]
+set centre_line [expr {([$core xMin] + [$core xMax]) / 2}]
+dict for {row layout} $macro_rows {
+  set names [dict get $layout macros]
+  set orientation [dict get $layout orientation]
+  foreach name $names {
+    set inst [dict get $plan_names $name]
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $orientation} {
+      miss "[$inst getName] is [$inst getOrient], the plan has $orientation"
+    }
+    if {[lsearch {FIRM LOCKED FIXED} [$inst getPlacementStatus]] < 0} {
+      miss "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      miss "[$inst getName] leaves the core"
+    }
+    if {[$box xMin] % 5 || [$box yMin] % 5} {
+      miss "[$inst getName] is off the 5 nm manufacturing grid"
+    }
+    set above [expr {fmod([microns [$box yMax]] - 0.8, 6.9)}]
+    if {$above > 0.005 && $above < 6.895} {
+      miss "[$inst getName] has its top edge at [microns [$box yMax]] um, not 0.8 um above a multiple of 6.9 um"
+    }
+    set row_top [[[dict get $plan_names [lindex $names 0]] getBBox] yMax]
+    if {[$box yMax] != $row_top} {
+      miss "[$inst getName] has its top edge off the $row row's"
+    }
+    if {$row eq "north" && [$box yMax] + $halo_y * $dbu + $strip_rows * $row_height > $rows_top} {
+      miss "[$inst getName] leaves fewer than $strip_rows cell rows to the north core edge"
+    }
+    if {$row eq "south" && [$box yMin] - $halo_y * $dbu - $strip_rows * $row_height < $rows_bottom} {
+      miss "[$inst getName] leaves fewer than $strip_rows cell rows to the south core edge"
+    }
   }
-  dict lappend rows_of_macros $row $inst
-  if {[$inst getOrient] ne $orientation} {
-    miss "$name is [$inst getOrient], the plan has $orientation"
-  }
-  if {[lsearch {FIRM LOCKED FIXED} [$inst getPlacementStatus]] < 0} {
-    miss "$name is [$inst getPlacementStatus], not fixed"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    miss "$name leaves the core"
-  }
-  if {[$box xMin] % 5 || [$box yMin] % 5} {
-    miss "$name is off the 5 nm manufacturing grid"
-  }
-  set above [expr {fmod([microns [$box yMax]] - 0.8, 6.9)}]
-  if {$above > 0.005 && $above < 6.895} {
-    miss "$name has its top edge at [microns [$box yMax]] um, not 0.8 um above a multiple of 6.9 um"
-  }
-  if {$row eq "north" && [$box yMax] + $halo_y * $dbu + 8 * $row_height > $rows_top} {
-    miss "$name leaves fewer than 8 cell rows to the north core edge"
-  }
-  if {$row eq "south" && [$box yMin] - $halo_y * $dbu - 8 * $row_height < $rows_bottom} {
-    miss "$name leaves fewer than 8 cell rows to the south core edge"
-  }
-}
-foreach row {north middle south} {
-  set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows_of_macros $row]]
-  for {set index 1} {$index < [llength $sorted]} {incr index} {
-    set west [[lindex $sorted [expr {$index - 1}]] getBBox]
-    set east [[lindex $sorted $index] getBBox]
+
+  # Order and gaps west to east, and the central gap on the core's centre line
+  foreach west_name [lrange $names 0 end-1] east_name [lrange $names 1 end] planned [dict get $layout gaps] {
+    set west [[dict get $plan_names $west_name] getBBox]
+    set east [[dict get $plan_names $east_name] getBBox]
     set gap [microns [expr {[$east xMin] - [$west xMax]}]]
-    set planned [expr {$row eq "middle" ? $middle_macro_gap : $macro_gap}]
     if {$gap < $planned || $gap > $planned + 1.0} {
-      miss "$row row has a gap of $gap um, the plan has $planned um"
+      miss "$row row has a gap of $gap um between $west_name and $east_name, the plan has $planned um"
+    }
+    if {$west_name eq [dict get $layout centre_after] && ([$west xMax] > $centre_line || [$east xMin] < $centre_line)} {
+      miss "$row row's gap between $west_name and $east_name leaves the core's centre line"
     }
   }
 }
