@@ -503,9 +503,11 @@ proc output_slew {name} {
 
 # Trim early branches from the top down: a cell whose late clock pins are early takes the next size
 # down of its kind, as long as they stay within the target and its output slew within a limit. The
-# target is the arrival that 99.5% of the clock pins meet. A leaf keeps at most 0.19 ns of slew at ss,
-# which holds its clock pins within 150 ps at tt, so a leaf of a few pins goes on to the two-stage
-# delay cells rather than to a weaker buffer.
+# target is the arrival that 99.5% of the clock pins meet. A leaf keeps at most 0.18 ns of slew at ss
+# on the placement's wire estimate, which holds its clock pins within 150 ps at tt on the routed wires,
+# so a leaf of a few pins goes on to the two-stage delay cells rather than to a weaker buffer. At 0.19 ns
+# seven clock pins of the pipelined netlist's layout read up to 161.8 ps at tt once routed. At 0.17 ns
+# the larger leaves cost the ECO its setup margin (+0.013 ns on the derived wires).
 set smaller {
   sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
   sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
@@ -514,7 +516,7 @@ set smaller {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set slew_limits {head 0.35 branch 0.35 end 0.35 tap 0.35 gate 0.35 ungated 0.35 leaf 0.19}
+set slew_limits {head 0.35 branch 0.35 end 0.35 tap 0.35 gate 0.35 ungated 0.35 leaf 0.18}
 
 # The SRAM views measure slew from 10% to 90%, so a cell that drives an SRAM clock pin keeps three
 # quarters of the leaf limit
@@ -567,8 +569,9 @@ puts [format "cts: after trimming, clock pins from %.3f to %.3f ns at ss" [linde
 
 # Pad the branches that trimming left early, mostly the SRAM clock pins and the small groups of capture
 # registers beside them, whose cells are at their smallest: a delay cell goes in front of each leaf or
-# ungated buffer whose clock pins are all early, the shortest one that brings them within reach of the
-# target without passing it
+# ungated buffer whose clock pins are all 0.15 ns or more early, the shortest one that brings them within
+# reach of the target without passing it. With 0.25 ns the port 1 capture registers of the pipelined
+# netlist stayed early enough to take the routed skew at ss to 0.59 to 0.62 ns.
 set pads {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
@@ -579,7 +582,7 @@ foreach name $tree_cells {
     continue
   }
   set early [lindex [lsort -real [lmap pin [dict get $pins_below $name] {get_property $pin arrival_max_rise}]] end]
-  if {$early > $target - 0.25} {
+  if {$early > $target - 0.15} {
     continue
   }
   set inst [$block findInst $name]
