@@ -208,3 +208,83 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,787,536 (ECO 1,786,805)
      - `release.rst <release.rst>`_
+   * - freeze-5
+     - 4719fa7 (RTL 6e7a2a8)
+     - first global route after the tree, freeze outline, floorplan of the first outline
+     - -33.98
+     - -14,629
+     - 
+     - 20,000
+     - 
+     - 1,715,901 (87.4%)
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - freeze-6b
+     - 4719fa7 (RTL b7be983, aim 0.9)
+     - first global route after the tree, freeze outline, attempt 1: netlist margin
+     - -17.29
+     - -9,219
+     - -0.035
+     - 20,000
+     - 
+     - placed 1,590,020 (81.1%)
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - freeze-6c
+     - 4719fa7 (RTL b7be983, aim 0.8)
+     - as freeze-6b at an aim of 0.8
+     - -21.89
+     - -10,521
+     - -0.027
+     - 20,000
+     - 
+     - placed 1,587,952 (81.0%)
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - freeze-7
+     - 74f4a7f (RTL 6e7a2a8)
+     - first global route after the tree, freeze outline, attempt 2: strips and gaps opened (run fp-4)
+     - -3.51
+     - -2,792
+     - 
+     - 544
+     - 
+     - 1,614,092 (82.3%)
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - freeze-8
+     - 8c82e56 (RTL b7be983, aim 0.9)
+     - first global route after the tree, freeze outline, attempt 3: attempt 2 with a 10 um channel
+     - -3.78
+     - -2,144
+     - -0.041
+     - 6,472
+     - 
+     - 1,891,126 (84.2%)
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - route-13a
+     - 759f1ea (RTL b7be983, aim 0.9)
+     - GDS on the first outline; ECO to GDS; no sign-off run
+     - +0.487
+     - 0
+     - +0.085
+     - 0
+     - 0 router
+     - 1,784,107
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - route-13b
+     - 759f1ea (RTL b7be983, aim 1.0)
+     - GDS on the first outline; no sign-off run
+     - +0.471
+     - 0
+     - +0.087
+     - 0
+     - 0 router
+     - 1,776,335
+     - `area_recovery.rst <area_recovery.rst>`_
+   * - route-13c
+     - 759f1ea (RTL b7be983, aim 0.8)
+     - GDS on the first outline; no sign-off run
+     - -0.317
+     - -1.201
+     - +0.085
+     - 0
+     - 0 router
+     - 1,905,062
+     - `area_recovery.rst <area_recovery.rst>`_
