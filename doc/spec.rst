@@ -1794,9 +1794,10 @@ distance, so the tree is designed.
   registers and the SRAM clock pins take a ``clkbuf_4`` in the gate's place.
   Every sink sits under the same six inversions, the gate and the leaf.
 - Each level is sized by its load. Early branches are trimmed to smaller
-  cells while their slew stays within limits (0.19 ns at ss for a leaf, 0.12 ns
+  cells while their slew stays within limits (0.18 ns at ss for a leaf, 0.12 ns
   for a cell that drives an SRAM clock pin, whose view measures slew from 10%
-  to 90%), and a delay cell goes in front of each leaf that is still early.
+  to 90%), and a delay cell goes in front of each leaf whose clock pins are
+  still 0.15 ns or more early.
   Macro clock pins are balanced with the flops, not clocked early.
 
 The tree uses no ``clkbuf_16``, because the kit update removes it and an ECO
@@ -1804,10 +1805,13 @@ cannot rebuild a tree under a hard insertion cap. The design aims at 3.4 ns
 insertion and 0.45 ns skew, which leaves room for the update's extra wire
 capacitance. A trial of the tree alone with the update's wire capacitance adds
 0.16 to 0.17 ns of insertion (run record Clock tree with copied gates at the
-leaves). On the closing layout (run route-12) the routed tree reads 3.338 ns of
-insertion and 0.490 ns of skew at ss, and the ECO database reads 3.455 ns and
-0.481 ns with the update's wires. The skew aim is missed by about 0.04 ns in
-both, while the 4.0 ns and 0.6 ns limits are met. Hold buffers must stay under 2% of the standard-cell area.
+leaves). On the layout of the pipelined netlist (run route-14) the routed tree
+reads 3.483 ns of insertion and 0.590 ns of skew at ss, and the ECO database
+reads 3.622 ns and 0.596 ns with the update's wires. The 2,105 registers that
+the pipelining added sit mostly in the lanes and the reconstruction, and the
+early capture registers beside the SRAMs set the skew, which misses the aim by
+0.14 ns and keeps the 0.6 ns limit by 0.01 ns or less. Hold buffers must stay
+under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.
