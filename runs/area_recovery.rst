@@ -135,13 +135,13 @@ The flow of commit 759f1ea (the first outline) took the pipelined netlist to GDS
 routed with no overflow and no router violation. An aim of 0.9 gives the best setup slack at the same
 routed density as release 1.0, so it is the synthesis default.
 
-====================  ===========  ===========  ===========  ===========  ===========
-Run                   Placed util. WNS final    Hold (ff)    Routed util. Cell area
-====================  ===========  ===========  ===========  ===========  ===========
-route-13a, aim 0.9    61.4%        +0.487       +0.085       68.3%        1,784,107
-route-13b, aim 1.0    60.0%        +0.471       +0.087       68.0%        1,776,335
-route-13c, aim 0.8    63.7%        -0.317       +0.085       72.8%        1,905,062
-====================  ===========  ===========  ===========  ===========  ===========
+====================  =============  ===========  ===========  =============  ===========
+Run                   Placed util.   WNS final    Hold (ff)    Routed util.   Cell area
+====================  =============  ===========  ===========  =============  ===========
+route-13a, aim 0.9    61.4%          +0.487       +0.085       68.3%          1,784,107
+route-13b, aim 1.0    60.0%          +0.471       +0.087       68.0%          1,776,335
+route-13c, aim 0.8    63.7%          -0.317       +0.085       72.8%          1,905,062
+====================  =============  ===========  ===========  =============  ===========
 
 The kit-update ECO on route-13a (``make eco``) replaced every banned cell and ended with setup +0.265 ns
 and hold +0.082 ns on the derived wires, clk insertion 3.622 ns at ss before routing, 1,137 cells added,
