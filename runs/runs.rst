@@ -288,3 +288,23 @@ means the run did not reach the stage that gives the figure.
      - 0 router
      - 1,905,062
      - `area_recovery.rst <area_recovery.rst>`_
+   * - route-14
+     - 2a1f52c, run at ecfd7bb (RTL b7be983, aim 0.9)
+     - GDS, make signoff with --record on a clean clone, whole sign-off run: OPEN, 27 checks pass, mutants and goals open; own checks pass
+     - +0.558
+     - 0
+     - +0.085
+     - 0
+     - 0 router, 0 DRC
+     - 1,800,090
+     - `pipelined_signoff.rst <pipelined_signoff.rst>`_
+   * - eco-2
+     - ecfd7bb (ECO on route-14)
+     - ECO to GDS on the derived wires, whole sign-off run with --record: OPEN, 28 checks pass, mutants and goals open; own checks pass; equivalence proved
+     - +0.231
+     - 0
+     - +0.085
+     - not read
+     - 0 router, 0 DRC
+     - 1,798,341
+     - `pipelined_signoff.rst <pipelined_signoff.rst>`_
