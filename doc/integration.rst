@@ -33,11 +33,11 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-layout of run route-12 the latest pin sees the clock 3.338 ns after the pin
-and the spread is 0.490 ns at ss (1.239 ns and 0.169 ns at ff), and the SRAM
-clock pins see it from 2.881 to 3.280 ns at ss. On the ECO database, with the
-kit update's wires, the figures are 3.455 ns and 0.481 ns at ss and 1.281 ns
-and 0.166 ns at ff. The FFT and timing blocks hang off the same
+layout of run route-14 the latest pin sees the clock 3.483 ns after the pin
+and the spread is 0.590 ns at ss (1.275 ns and 0.184 ns at ff), and the SRAM
+clock pins see it from 2.989 to 3.331 ns at ss. On the ECO database of run
+eco-2, with the kit update's wires, the figures are 3.622 ns and 0.596 ns at
+ss and 1.321 ns and 0.181 ns at ff. The FFT and timing blocks hang off the same
 root and must be balanced to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
@@ -108,9 +108,9 @@ block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
 figures must stay as agreed for the check to hold. On the routed layout of run
-route-12 the ratio is 1.239 ns over 3.338 ns, which gives 1.485 ns, and every
-slack is positive. On the ECO database it gives 1.483 ns, and the smallest
-slack is the hold of ``fft_ready`` at ff, +0.203 ns (+0.153 ns on the base).
+route-14 the ratio is 1.275 ns over 3.483 ns, which gives 1.465 ns, and every
+slack is positive. The smallest is the hold of ``fft_ready`` at ff, +0.238 ns
+on the base and +0.290 ns on the ECO database.
 
 .. list-table::
    :header-rows: 1
@@ -118,19 +118,19 @@ slack is the hold of ``fft_ready`` at ff, +0.203 ns (+0.153 ns on the base).
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.485 ns latency
+     - ff, 1.465 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +1.461 ns, +1.891 ns
-     - +4.303 ns, +0.565 ns
+     - +0.452 ns, +1.627 ns
+     - +3.924 ns, +0.485 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +1.644 ns, +2.113 ns
-     - +3.667 ns, +0.672 ns
+     - +1.509 ns, +2.313 ns
+     - +3.647 ns, +0.689 ns
    * - ``fft_ready``
      - Setup, hold
-     - +4.258 ns, +0.609 ns
-     - +5.216 ns, +0.153 ns
+     - +4.236 ns, +0.799 ns
+     - +5.157 ns, +0.238 ns
 
 Pins and power
 ==============
@@ -150,10 +150,9 @@ grid is sized for feeds at the two ends only. With such feeds the grid
 analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
 Placement on the first netlists). The sign-off drop check is fed at the same
-points, both ends of every strap. On the routed layout of run route-12, with
-the simulated workload at tt, it reads 2.19% (39.5 mV) on VPWR and 2.12%
-(38.2 mV) on VGND, and on the ECO database 2.25% (40.5 mV) and 2.18%
-(39.2 mV). Your own grid's drop adds to the block's.
+points, both ends of every strap. On the routed layout of run route-14, with
+the simulated workload at tt, it reads 2.33% (42.0 mV) on VPWR and 2.26%
+(40.7 mV) on VGND, and on the ECO database 2.39% (43.0 mV) and 2.32% (41.8 mV). Your own grid's drop adds to the block's.
 
 Memories
 ========
