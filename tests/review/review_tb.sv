@@ -928,9 +928,9 @@ module review_tb;
     if (writing_open && cycle - writing.first_cycle > 4000)
       fail($sformatf("the set of symbol %0d is still open at group %0d", writing.count, writing_next));
     if (split_sets != 0)
-      fail($sformatf("%0d sets split across the error banks, the first: %s; %0d port 0 writes with unknown bits; %0d reports carry error words that port 0 did not write for their set; %0d unknown output samples, the first %s; %0d misses, the first %s",
+      fail($sformatf("%0d sets split across the error banks, the first: %s; %0d port 0 writes with unknown bits; %0d reports carry error words that port 0 did not write for their set; %0d unknown output samples%s; %0d misses, the first %s",
                      split_sets, first_split, unknown_writes, mixed_reports, unknown_outputs,
-                     (unknown_outputs == 0) ? "none" : first_unknown, misses, first_miss));
+                     (unknown_outputs == 0) ? "" : {", the first ", first_unknown}, misses, first_miss));
     if (misses != 0)
   fail($sformatf("%0d misses, the first %s", misses, first_miss));
   endfunction
