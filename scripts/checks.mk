@@ -177,3 +177,51 @@ signoff:
 	$(MAKE) eco_checks || status=1; \
 	$(MAKE) eco_equivalence || status=1; \
 	exit $$status
+
+# Directed review runs of the error averaging, each case a simulation of its own checked against the
+# reference model and at port 0 of the error banks
+REVIEW_DIR = $(CHECKS_DIR)/review
+REVIEW_LOG = $(REVIEW_DIR)/review_cases.log
+REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol
+REVIEW_SOURCES = $(KIT_VERILOG) $(SRAM_MODELS) $(RTL_FILES) model/eia_model.sv tb/eia_tb_pkg.sv tests/review/review_tb.sv
+REVIEW_TIMEOUT_S ?= 300
+
+.PHONY: review_cases review_cases_bad review_list
+
+review_list:
+	@mkdir -p $(REVIEW_DIR)
+	@for path in $(REVIEW_SOURCES); do \
+	  test -f $$path || { echo "review: no file $$path"; exit 1; }; \
+	done
+	@printf '%s\n' $(REVIEW_SOURCES) > $(REVIEW_DIR)/files.f
+
+# Run every case on to the end, one at a time, and fail if any missed
+review_cases: review_list
+	@rm -f $(REVIEW_LOG)
+	@failed=""; \
+	for name in $(REVIEW_CASES); do \
+	  echo "review: case $$name" | tee -a $(REVIEW_LOG); \
+	  start=$$(date +%s); \
+	  timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(REVIEW_DIR)/files.f) +case=$$name > $(REVIEW_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep "^review: $$name " $(REVIEW_DIR)/$$name.log > $(REVIEW_DIR)/$$name.verdict || true; \
+	  if [ $$status -eq 124 ]; then echo "review: $$name FAIL, the run passed $(REVIEW_TIMEOUT_S) s" >> $(REVIEW_DIR)/$$name.verdict; fi; \
+	  if ! grep -qE "^review: $$name (PASS|FAIL)" $(REVIEW_DIR)/$$name.verdict; then \
+	    echo "review: $$name FAIL, no verdict in $(REVIEW_DIR)/$$name.log, exit code $$status" >> $(REVIEW_DIR)/$$name.verdict; \
+	  fi; \
+	  tee -a $(REVIEW_LOG) < $(REVIEW_DIR)/$$name.verdict; \
+	  if [ $$status -ne 0 ] || ! grep -q "^review: $$name PASS" $(REVIEW_DIR)/$$name.verdict; then failed="$$failed $$name"; fi; \
+	  echo "review: $$name took $$(( $$(date +%s) - start )) s, exit code $$status, log $(REVIEW_DIR)/$$name.log" | tee -a $(REVIEW_LOG); \
+	done; \
+	if [ -n "$$failed" ]; then echo "review_cases: FAIL:$$failed" | tee -a $(REVIEW_LOG); exit 1; fi; \
+	echo "review_cases: PASS" | tee -a $(REVIEW_LOG)
+
+# Hold the report check to one inverted expected error word, which the held-report case must fail
+review_cases_bad: review_list
+	@echo "check: held-report case with one expected error word inverted"
+	@timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(REVIEW_DIR)/files.f) +case=bank_hold +bad_expect \
+	  > $(REVIEW_DIR)/bank_hold_bad.log 2>&1; test $$? -eq 1
+	@grep -q "^review: bank_hold FAIL, 1 misses, the first at cycle [0-9]*, report [0-9]* error word 5 (group 3)" \
+	  $(REVIEW_DIR)/bank_hold_bad.log || { echo "check: no miss on the inverted error word"; exit 1; }
+	@grep "^review: bank_hold FAIL" $(REVIEW_DIR)/bank_hold_bad.log
+	@echo "check: the held-report case failed its wrong expected value"
