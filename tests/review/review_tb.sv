@@ -150,7 +150,7 @@ module review_tb;
       misses_after_recovery++;
     if (misses == 1)
       first_miss = $sformatf("at cycle %0d, %s", cycle, reason);
-    if (misses <= 8)
+    if (misses <= 12)
       $display("[%s] cycle %0d: MISS %s", case_name, cycle, reason);
   endfunction
 
@@ -894,8 +894,7 @@ module review_tb;
       miss($sformatf("report %0d error word %0d (group %0d) at cycle %0d: expected %h, got %h, %0d of %0d error words differ",
                      number, 2 + first_error, first_error, word_cycle[2 + first_error], expected[2 + first_error],
                      words[2 + first_error], wrong, groups));
-    if (wrong > 0)
-      note($sformatf("report %0d: %0d of %0d error words differ from the model's set %0d", number, wrong, groups, count));
+
     if (corrupt)
       bad_report_done = 1;
 
@@ -903,8 +902,12 @@ module review_tb;
     words_compared += words.size();
     next_report_number++;
     reports_checked++;
-    note($sformatf("report %0d matches the model: %0d words, main bin %0d, errors of symbol %0d", number,
-                   words.size(), chosen.main_bin, count));
+    if (wrong == 0)
+      note($sformatf("report %0d matches the model: %0d words, main bin %0d, errors of symbol %0d", number,
+                     words.size(), chosen.main_bin, count));
+    else
+      note($sformatf("report %0d: header and bins match the model, %0d of %0d error words differ from the model's set %0d",
+                     number, wrong, groups, count));
   endfunction
 
   task automatic wait_reports(int target, longint timeout);
@@ -1334,13 +1337,13 @@ module review_tb;
     streaming = 0;
     foreach (cut_cells[i]) begin
       wait_driver_idle();
+      first_full = model.count + 2;
+      note($sformatf("symbol %0d of %0d cells, %0d groups left to write at its end, then full symbols from %0d",
+                     first_full - 1, cut_cells[i], model.derived.groups - 1 - (cut_cells[i] - 1) / 32, first_full));
       plan.push_back(symbol_entry(cut_cells[i]));
       for (int s = 0; s < 3; s++)
         plan.push_back(symbol_entry(-1));
-      first_full = model.count + 2;
       wait_driver_idle();
-      note($sformatf("symbol %0d of %0d cells, %0d groups left to write at its end, then full symbols from %0d",
-                     first_full - 1, cut_cells[i], model.derived.groups - 1 - (cut_cells[i] - 1) / 32, first_full));
     end
     streaming = 1;
     wait_reports(reports_checked + 2, 120000);
