@@ -494,6 +494,13 @@ module review_tb;
   int early_sets;
   string first_split;
   int mixed_reports;
+  typedef struct {
+    int number;
+    int count;
+    int groups;
+    longint value[MAX_GROUPS];
+  } report_errors_t;
+  report_errors_t deferred[$];
   longint last_write_cycle;
   int port0_writes;
   int collisions;
@@ -880,15 +887,13 @@ module review_tb;
     end
     error_words_compared += groups;
     error_words_different += wrong;
-    if (set != null && written_values.exists(count)) begin
-      for (int g = 0; g < groups; g++) begin
-        if (words[2 + g][31:0] != written_values[count][g][31:0]) begin
-          mixed_reports++;
-          miss($sformatf("report %0d error word %0d (group %0d) at cycle %0d holds %0d, but port 0 wrote %0d for the set of symbol %0d that W0 names",
-                         number, 2 + g, g, word_cycle[2 + g], words[2 + g][31:0], written_values[count][g], count));
-          break;
-        end
-      end
+    // Compare with what port 0 wrote for that set, later if it is not written yet
+    if (set != null) begin
+      deferred.push_back('{number: number, count: count, groups: groups, value: '{default: 0}});
+      for (int g = 0; g < groups; g++)
+        deferred[deferred.size() - 1].value[g] = longint'(words[2 + g][31:0]);
+      if (written_values.exists(count))
+        compare_written(deferred.pop_back());
     end
     if (wrong > 0 && (report_judged || corrupt))
       miss($sformatf("report %0d error word %0d (group %0d) at cycle %0d: expected %h, got %h, %0d of %0d error words differ",
@@ -920,8 +925,29 @@ module review_tb;
     end
   endtask
 
+  function automatic void compare_written(report_errors_t report);
+    if (!written_values.exists(report.count)) begin
+      mixed_reports++;
+      miss($sformatf("report %0d names the set of symbol %0d, which port 0 never wrote", report.number, report.count));
+      return;
+    end
+    for (int g = 0; g < report.groups; g++) begin
+      if (report.value[g] != written_values[report.count][g]) begin
+        mixed_reports++;
+        miss($sformatf("report %0d error word %0d (group %0d) holds %0d, but port 0 wrote %0d for the set of symbol %0d that W0 names",
+                       report.number, 2 + g, g, report.value[g], written_values[report.count][g], report.count));
+        if (mixed_reports <= 4)
+          note($sformatf("report %0d carries error words that port 0 did not write for the set of symbol %0d, the first in group %0d",
+                         report.number, report.count, g));
+        return;
+      end
+    end
+  endfunction
+
   // Check what every case must hold
   function automatic void check_common();
+    while (deferred.size() > 0)
+      compare_written(deferred.pop_front());
     if (unknown_outputs != 0 && split_sets == 0)
       fail($sformatf("%0d unknown output samples, the first %s", unknown_outputs, first_unknown));
     if (stall_cycles != 0)
