@@ -9,8 +9,10 @@ margin (rows 23 to 28) by one more reviewer with only the requirements and
 the specification. Each row below is a fault that a review showed with
 a failing case, the fix that the specification now carries, the test or run
 that covers it, and what that run gave. Tests are the testbench runs, named by
-their arguments. A row whose run has not been made says so, and every row is
-judged again by the whole sign-off run.
+their arguments. Review runs are the cases of the directed testbench in
+``tests/review``, which ``make review_cases`` runs, named ``case=`` and the case.
+A row whose run has not been made says so, and every row is judged again by the
+whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -281,27 +283,59 @@ judged again by the whole sign-off run.
      - medium
      - None in this change, which leaves the error averaging as it was. The
        specification's bank rules are unchanged.
-     - Not covered. The back-pressure runs hold the report for 2,000 cycles
-       and for 1.5 symbols, not through a symbol that ends inside an in-place
-       update.
-     - Open. The testbench is held unchanged for this job, so the case waits
-       for a run of its own.
+     - Review run ``case=bank_hold``. Ten reports are held at their first
+       error word across a whole symbol that the averager writes in place, and
+       released from 1 to 870 cycles after that symbol's last cell. Every set
+       is also checked where port 0 writes it.
+     - Passes (``make review_cases``, commit 8a79394). 14 reports (14,756
+       words) and 70 sets, 15 of them written in place, equal the model, and
+       port 0 never writes a held bank. The specification still does not say
+       when a report releases its bank. The RTL releases it when the report
+       issues the read of its last error word.
    * - 26
      - The specification says that symbol starts and ends travel through the 22
        stages, but not that the restart's load marker travels with them.
      - low
      - None in this change.
-     - Not covered by a run of its own.
-     - Open. The restart runs pass, but none ends a blending symbol within 23
-       cycles of a restart.
+     - Review run ``case=restart_end``. Full blending symbols end 1 to 23
+       cycles before the restart's first cell, and two symbols of 600 cells
+       end at the restart's start.
+     - Passes (``make review_cases``, commit 8a79394). The blending symbol's
+       end reaches the group sums from 21 cycles after to 1 cycle before the
+       restart pulse. All 25 blending sets, the 26 sets that load after a
+       restart or the bring-up, and 27 reports (28,458 words) equal the model.
    * - 27
      - Symbols shorter than the number of error groups, back to back, would
        need more error-average writes than port 0 can take, and the
        specification gives no outcome.
      - low
      - None in this change.
-     - Not covered.
-     - Open. No input of the testbench sends such symbols.
+     - Review run ``case=short_symbols``, with 150 symbols of 8 cells and 100
+       of 20 cells at 1K, 120 of 40 cells at 2K and 120 of 70 cells at 4K,
+       then a restart. Review run ``case=cut_symbol``, with a 4K symbol of
+       1,000, 2,000 or 3,300 cells that a full symbol ends.
+     - Fails (``make review_cases``, commit 8a79394). The averages of a burst
+       are compared with the model but not judged, because the specification
+       gives none. Every set must still go whole into one bank, and no output
+       may be unknown. The input never stalls and nothing hangs. Every symbol
+       that ends while the reconstruction still sends another's groups is
+       dropped (112 of 150, 50 of 100, 60 of 120 and 60 of 120). With 8
+       cells, 37 of 38 sets carry the count of the symbol two after the one
+       whose sums they hold. At 4K the next set's group 0 reaches the averager
+       one cycle after the last group of the set before, and groups 102 to
+       106 of all 60 sets go to the other bank, 105 and 106 with unknown
+       values. The first is group 102 of symbol 420 at cycle 92,788, written
+       with ``err_select0_n[1]`` low where bank 0 was expected. The finished
+       set then takes the next set's count and bank, so report 13 names
+       symbol 540, which had not ended, and ``res_data`` carries unknown bits
+       (20006900xxxxxxxx at cycle 102,360). A symbol that ends at the next
+       start has an outcome in the specification, and ``case=cut_symbol``
+       shows the same fault. After 1,000 cells, with 75 groups left to write,
+       the set of symbol 7 splits at group 102 (cycle 21,935). The cells of
+       the next full symbol that arrive before the reconstruction takes it go
+       into its group 0 (468,813 where the model gives 421,988), and report 2
+       differs from the model in 8 of 107 error words. After a restart every
+       set equals the model again. Open, and listed as a miss.
    * - 28
      - With the measured pass overhead of zero, 11 lanes would meet the report
        rate, which contradicted the stated reason for the lower bound of 12.
