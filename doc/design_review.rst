@@ -335,7 +335,7 @@ whole sign-off run.
        the next full symbol that arrive before the reconstruction takes it go
        into its group 0 (468,813 where the model gives 421,988), and report 2
        differs from the model in 8 of 107 error words. After a restart every
-       set equals the model again. Open, and listed as a miss.
+       set equals the model again. Open.
    * - 28
      - With the measured pass overhead of zero, 11 lanes would meet the report
        rate, which contradicted the stated reason for the lower bound of 12.
