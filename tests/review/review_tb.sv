@@ -1227,7 +1227,6 @@ module review_tb;
     int averaged;
     int written;
     int equal;
-    int own;
     int earlier[4];
     int unknown;
     int writes;
