@@ -67,6 +67,9 @@ check_scripts: $(KIT_FILES)
 
 # Continuous integration
 ci: check_scripts
+	$(MAKE) review_cases_bad
+	$(MAKE) review_listed_bad
+	$(MAKE) review_listed
 	signoff run signoff/eia.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 	$(MAKE) synth
 	$(MAKE) layout

@@ -335,7 +335,12 @@ whole sign-off run.
        the next full symbol that arrive before the reconstruction takes it go
        into its group 0 (468,813 where the model gives 421,988), and report 2
        differs from the model in 8 of 107 error words. After a restart every
-       set equals the model again. Open.
+       set equals the model again. The same two cases fail the same way on the
+       RTL of release 1.0 (commit 7233c31, with the bench's probe of the
+       symbol end moved to stage 19 of its 20), so the fault predates the
+       pipelining. Open, listed in ``signoff/pending`` as ``review_cases``,
+       and ``make review_listed`` in continuous integration fails if any
+       other case fails or a listed one passes.
    * - 28
      - With the measured pass overhead of zero, 11 lanes would meet the report
        rate, which contradicted the stated reason for the lower bound of 12.
