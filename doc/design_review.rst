@@ -289,14 +289,16 @@ whole sign-off run.
        is also checked where port 0 writes it.
      - Passes (``make review_cases``, commit 8a79394). 14 reports (14,756
        words) and 70 sets, 15 of them written in place, equal the model, and
-       port 0 never writes a held bank. The specification still does not say
-       when a report releases its bank. The RTL releases it when the report
-       issues the read of its last error word.
+       port 0 never writes a held bank. The RTL releases the bank when the
+       report issues the read of its last error word, and the specification's
+       *Memories* section now says so.
    * - 26
      - The specification says that symbol starts and ends travel through the 22
        stages, but not that the restart's load marker travels with them.
      - low
-     - None in this change.
+     - The specification's *Error latency* section now says that the marker
+       is kept in one of two attribute slots, whose index travels with the
+       flags.
      - Review run ``case=restart_end``. Full blending symbols end 1 to 23
        cycles before the restart's first cell, and two symbols of 600 cells
        end at the restart's start.

@@ -965,8 +965,9 @@ The averager writes a bin back only after the report has read that bin. The
 error sets alternate between the two ``err`` banks. While a report reads one
 bank, the averager writes the other bank only, updating it in place (read on
 port 1, write on port 0 a few cycles later, never in the same cycle), and it
-returns to alternating once the report has released its bank. The averager's
-and the report's reads share port 1 by arbitration.
+returns to alternating once the report has released its bank. A report
+releases its bank in the cycle in which it issues the read of its last error
+word. The averager's and the report's reads share port 1 by arbitration.
 
 Clocks, resets and modes
 ========================
@@ -1392,7 +1393,12 @@ rebuild moved into the rebuild products, which leaves the error stage a
 single subtract.
 
 The symbol start and end flags travel through the same 22 stages, so the
-error sums close with the last cell. The earliest report that can carry a
+error sums close with the last cell. The marker that makes the first symbol
+after a restart load its error set, in place of blending it, is kept with the
+symbol's count in one of two attribute slots, and the slot's index travels
+with the flags. Two slots are enough while at most two symbols are in the
+stages at once, which full symbols meet. Symbols that end early do not always
+meet it (*EIA design review*, row 27). The earliest report that can carry a
 symbol's error set therefore starts 2 cycles later than before. Assertions in
 ``eia_recon`` check that a cell reaches stage 11 and the accumulator on its
 edges, and the testbench's latency run measures the bound.
