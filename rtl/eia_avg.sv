@@ -8,7 +8,6 @@ module eia_avg (
 
   input  logic        restart,
   input  logic [2:0]  app_alpha_b,
-  input  logic [2:0]  app_alpha_e,
   input  logic [9:0]  app_split,
   input  logic [3:0]  app_thresh,
   input  logic [7:0]  app_groups,
@@ -30,6 +29,7 @@ module eia_avg (
   input  logic [15:0] group_count,
   input  logic [15:0] group_tag,
   input  logic        group_load,
+  input  logic [2:0]  group_alpha,
 
   output logic        resp_pending,
   output logic [15:0] resp_number,
@@ -60,8 +60,9 @@ module eia_avg (
   localparam int BIN_POWER  = 8;
   localparam int BIN_WRITE  = 12;
 
-  // Group pipeline stages after arrival: read of the old average, write
+  // Group pipeline stages after arrival: read of the old average, blend step, write
   localparam int GROUP_READ  = 1;
+  localparam int GROUP_STEP  = 5;
   localparam int GROUP_WRITE = 8;
 
   // Clock enable
@@ -131,10 +132,14 @@ module eia_avg (
   logic        group_stage_load [1:GROUP_WRITE-1];
   logic [31:0] group_stage_sum [1:GROUP_WRITE-1];
   logic        group_stage_last [1:2];
+  logic [2:0]  group_stage_alpha [1:GROUP_STEP];
+  logic        group_stage_source [GROUP_READ+1:GROUP_READ+3];
+  logic        group_stage_target [2:GROUP_WRITE-1];
+  logic [15:0] group_stage_count;
+  logic [15:0] group_stage_tag;
   logic [15:0] symbol_count;
   logic [15:0] symbol_tag;
   logic [7:0]  symbol_groups;
-  logic [2:0]  symbol_alpha;
   logic [31:0] group_old;
   logic [31:0] group_old_step;
   logic signed [32:0] group_difference;
@@ -150,6 +155,8 @@ module eia_avg (
   logic        held_valid;
   logic        held_bank;
   logic        completing;
+  logic        set_start;
+  logic        set_target;
   logic        latest_valid_now;
   logic        latest_bank_now;
   logic        keep_bank;
@@ -371,14 +378,18 @@ module eia_avg (
 
   assign stat_responses = responses;
 
-  // Group sums: pick the banks at group 0 of each symbol
-  // A report that holds the older bank forces an in-place update of the latest set.
+  // Group sums: pick the banks at group 0 of each symbol, and carry them with every group
+  // The next set's group 0 can follow a set's last group in the next cycle, so no stage after the
+  // first reads a register that group 0 reloads. A report that holds the older bank forces an in-place
+  // update of the latest set.
+  assign set_start = group_stage_valid[1] && group_stage_index[1] == 8'd0;
   assign completing = group_stage_valid[2] && group_stage_last[2];
   assign latest_valid_now = latest_valid || completing;
-  assign latest_bank_now = completing ? target_bank : latest_bank;
+  assign latest_bank_now = completing ? group_stage_target[2] : latest_bank;
   assign hold_now = held_valid || (report_start && latest_valid);
   assign hold_bank_now = held_valid ? held_bank : latest_bank;
   assign keep_bank = hold_now && latest_valid_now && hold_bank_now != latest_bank_now;
+  assign set_target = keep_bank ? latest_bank_now : !latest_bank_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -396,16 +407,30 @@ module eia_avg (
     group_stage_load[1] <= group_load;
     group_stage_sum[1] <= group_sum;
     group_stage_last[1] <= group_last;
+    group_stage_alpha[1] <= group_alpha;
+    group_stage_count <= group_count;
+    group_stage_tag <= group_tag;
     for (int s = 2; s < GROUP_WRITE; s++) begin
       group_stage_index[s] <= group_stage_index[s-1];
       group_stage_load[s] <= group_stage_load[s-1];
       group_stage_sum[s] <= group_stage_sum[s-1];
     end
     group_stage_last[2] <= group_stage_last[1];
-    if (group_valid && group_index == 8'd0) begin
-      symbol_alpha <= app_alpha_e;
-      symbol_count <= group_count;
-      symbol_tag <= group_tag;
+    for (int s = 2; s <= GROUP_STEP; s++)
+      group_stage_alpha[s] <= group_stage_alpha[s-1];
+
+    // Carry the bank read at the first stage and the bank to write
+    group_stage_source[GROUP_READ+1] <= average_error_bank;
+    for (int s = GROUP_READ + 2; s <= GROUP_READ + 3; s++)
+      group_stage_source[s] <= group_stage_source[s-1];
+    group_stage_target[2] <= set_start ? set_target : target_bank;
+    for (int s = 3; s < GROUP_WRITE; s++)
+      group_stage_target[s] <= group_stage_target[s-1];
+
+    // Name the set from its group 0 and size it from its last group
+    if (set_start) begin
+      symbol_count <= group_stage_count;
+      symbol_tag <= group_stage_tag;
     end
     if (group_valid && group_last)
       symbol_groups <= group_index + 8'd1;
@@ -425,9 +450,9 @@ module eia_avg (
       latest_bank <= latest_bank_now;
       if (completing)
         in_place <= 1'b0;
-      if (group_stage_valid[1] && group_stage_index[1] == 8'd0) begin
+      if (set_start) begin
         source_bank <= latest_bank_now;
-        target_bank <= keep_bank ? latest_bank_now : !latest_bank_now;
+        target_bank <= set_target;
         in_place <= keep_bank;
       end
       if (report_start) begin
@@ -441,9 +466,9 @@ module eia_avg (
 
   always_ff @(posedge clk) begin
     if (completing) begin
-      bank_count[target_bank] <= symbol_count;
-      bank_tag[target_bank] <= symbol_tag;
-      bank_groups[target_bank] <= symbol_groups;
+      bank_count[group_stage_target[2]] <= symbol_count;
+      bank_tag[group_stage_target[2]] <= symbol_tag;
+      bank_groups[group_stage_target[2]] <= symbol_groups;
     end
   end
 
@@ -457,9 +482,10 @@ module eia_avg (
 
   // Blend the group average
   always_ff @(posedge clk) begin
-    group_old <= err_capture[source_bank];
-    group_difference <= signed'({1'b0, group_stage_sum[GROUP_READ+3]}) - signed'({1'b0, err_capture[source_bank]});
-    group_step <= group_difference >>> symbol_alpha;
+    group_old <= err_capture[group_stage_source[GROUP_READ+3]];
+    group_difference <= signed'({1'b0, group_stage_sum[GROUP_READ+3]})
+                        - signed'({1'b0, err_capture[group_stage_source[GROUP_READ+3]]});
+    group_step <= group_difference >>> group_stage_alpha[GROUP_STEP];
     group_old_step <= group_old;
     group_new <= group_stage_load[GROUP_WRITE-2] ? group_stage_sum[GROUP_WRITE-2]
                                                  : 32'(signed'({1'b0, group_old_step}) + group_step);
@@ -470,8 +496,8 @@ module eia_avg (
       err_select0_n[0] <= 1'b1;
       err_select0_n[1] <= 1'b1;
     end else begin
-      err_select0_n[0] <= !(group_stage_valid[GROUP_WRITE-1] && !target_bank);
-      err_select0_n[1] <= !(group_stage_valid[GROUP_WRITE-1] && target_bank);
+      err_select0_n[0] <= !(group_stage_valid[GROUP_WRITE-1] && !group_stage_target[GROUP_WRITE-1]);
+      err_select0_n[1] <= !(group_stage_valid[GROUP_WRITE-1] && group_stage_target[GROUP_WRITE-1]);
     end
   end
 

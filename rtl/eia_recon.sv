@@ -13,6 +13,7 @@ module eia_recon
   input  logic [3:0]   app_frac_step,
   input  logic [7:0]   app_h0,
   input  logic [7:0]   app_groups,
+  input  logic [2:0]   app_alpha_e,
 
   input  logic         data_valid,
   input  logic [12:0]  data_k,
@@ -36,13 +37,15 @@ module eia_recon
   output logic         group_last,
   output logic [15:0]  group_count,
   output logic [15:0]  group_tag,
-  output logic         group_load
+  output logic         group_load,
+  output logic [2:0]   group_alpha
 );
 
   // A cell in cycle 0 with data_valid is in the group sum register after edge 22
   // The input stage adds 2 cycles before data_valid, which uses all of the specification's 24.
   localparam int LATENCY = 22;
   localparam int TAPS    = 8;
+  localparam int QUEUE   = 8;
 
   // Clock enable
   logic               event_seen;
@@ -157,57 +160,60 @@ module eia_recon
   logic signed [24:0] square_low;
   logic [32:0]        cell_error;
 
-  // Symbol attributes, two slots between entry and accumulator
+  // Symbol attributes, one slot per symbol from its entry until its last group is sent
   logic               entry_open;
   logic               entry_slot;
+  logic               entry_admit;
+  logic               entry_cell;
+  logic               load_owed;
+  logic               slot_busy [2];
   logic [15:0]        slot_count [2];
   logic [15:0]        slot_tag [2];
   logic               slot_load [2];
   logic [7:0]         slot_groups [2];
+  logic [2:0]         slot_alpha [2];
+  logic               slot_ended [2];
+  logic               slot_final_valid [2];
+  logic [7:0]         slot_final_group [2];
+  logic [31:0]        slot_final_sum [2];
 
   // Accumulator
   logic               symbol_active;
-  logic               symbol_owned;
+  logic               symbol_slot;
   logic               open_valid;
   logic [7:0]         open_group;
   logic [31:0]        accumulator;
-  logic [15:0]        symbol_count;
-  logic [15:0]        symbol_tag;
-  logic               symbol_load;
-  logic [7:0]         symbol_groups;
+  logic               active_next;
+  logic               open_next;
+  logic               close_symbol;
+  logic               close_group;
+  logic               open_new;
+  logic               add_cell;
+
+  // Closed groups waiting for the emitter
+  logic [7:0]         queue_group [QUEUE];
+  logic [31:0]        queue_sum [QUEUE];
+  logic               queue_slot [QUEUE];
+  logic [2:0]         queue_head;
+  logic [2:0]         queue_tail;
+  logic [3:0]         queue_count;
+  logic               queue_full;
 
   // Emitter
-  logic               active_next;
-  logic               owned_next;
-  logic               open_next;
-  logic               busy_next;
-  logic               finishing_next;
-  logic               pending_next;
-  logic               final_next;
-  logic [7:0]         next_index;
+  logic               emit_slot;
+  logic [7:0]         emit_next;
+  logic               emit_busy;
+  logic               emit_ended;
+  logic               head_ready;
   logic [7:0]         limit;
   logic               limited;
+  logic               limit_closed;
+  logic [31:0]        limit_sum;
   logic               send;
   logic               send_last;
   logic [31:0]        send_sum;
-  logic               take;
-  logic               close_final;
-  logic               close_pending;
-  logic               open_new;
-  logic               add_cell;
-  logic               emit_busy;
-  logic               emit_finishing;
-  logic [7:0]         emit_next;
-  logic [15:0]        emit_count;
-  logic [15:0]        emit_tag;
-  logic               emit_load;
-  logic [7:0]         emit_groups;
-  logic               pending_valid;
-  logic [7:0]         pending_group;
-  logic [31:0]        pending_sum;
-  logic               final_valid;
-  logic [7:0]         final_group;
-  logic [31:0]        final_sum;
+  logic               pop;
+  logic               final_taken;
 
   function automatic logic signed [15:0] saturate16(input logic signed [37:0] value);
     if (value > 38'sd32767)
@@ -231,21 +237,21 @@ module eia_recon
     endcase
   endfunction
 
-  // Wake for a cell's or a symbol event's trip through the pipeline, and while the emitter sends groups
-  // The last group's valid bit falls in the cycle after the emitter goes idle.
+  // Wake for a cell's or a symbol event's trip through the pipeline, and while a symbol holds a slot
+  // The last group's valid bit falls in the cycle after the last slot is freed.
   assign event_seen = data_valid || sym_start || sym_end;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 5'(LATENCY);
-    end else if (event_seen || emit_busy) begin
+    end else if (event_seen || slot_busy[0] || slot_busy[1]) begin
       settle_count <= 5'(LATENCY);
     end else if (settle_count != 5'd0) begin
       settle_count <= settle_count - 5'd1;
     end
   end
 
-  assign clock_enable = event_seen || settle_count != 5'd0 || emit_busy;
+  assign clock_enable = event_seen || settle_count != 5'd0 || slot_busy[0] || slot_busy[1];
 
   assert property (@(posedge free_clk) disable iff (!rst_n) event_seen |-> clock_enable);
 
@@ -258,8 +264,8 @@ module eia_recon
         end_pipe[s] <= 1'b0;
       end
     end else begin
-      valid[1] <= data_valid;
-      start_pipe[1] <= sym_start && sym_err_on;
+      valid[1] <= entry_cell;
+      start_pipe[1] <= entry_admit;
       end_pipe[1] <= sym_end && entry_open;
       for (int s = 2; s < LATENCY; s++) begin
         valid[s] <= valid[s-1];
@@ -292,27 +298,49 @@ module eia_recon
       theta_pipe[s] <= theta_pipe[s-1];
   end
 
-  // Capture the symbol attributes at an averaged symbol's start
+  // Admit an averaged symbol while its slot is free
+  // A symbol that starts while two earlier ones still hold both slots is skipped with all its cells, and a
+  // load that it carried passes to the next symbol admitted, so that the averages still restart cleanly.
+  assign entry_admit = sym_start && sym_err_on && !slot_busy[entry_slot];
+  assign entry_cell = data_valid && (sym_start ? entry_admit : entry_open);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_open <= 1'b0;
       entry_slot <= 1'b0;
+      load_owed <= 1'b0;
     end else begin
       if (sym_start)
-        entry_open <= sym_err_on;
+        entry_open <= entry_admit;
       else if (sym_end)
         entry_open <= 1'b0;
-      if (sym_start && sym_err_on)
+      if (entry_admit)
         entry_slot <= !entry_slot;
+      if (sym_start && sym_err_on)
+        load_owed <= !entry_admit && (sym_err_load || load_owed);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sym_start && sym_err_on) begin
+    if (entry_admit) begin
       slot_count[entry_slot] <= sym_count;
       slot_tag[entry_slot] <= sym_tag;
-      slot_load[entry_slot] <= sym_err_load;
+      slot_load[entry_slot] <= sym_err_load || load_owed;
       slot_groups[entry_slot] <= app_groups;
+      slot_alpha[entry_slot] <= app_alpha_e;
+    end
+  end
+
+  // Slot flags wake the clock, so they run on the free clock
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy[0] <= 1'b0;
+      slot_busy[1] <= 1'b0;
+    end else begin
+      if (entry_admit)
+        slot_busy[entry_slot] <= 1'b1;
+      if (send_last)
+        slot_busy[emit_slot] <= 1'b0;
     end
   end
 
@@ -566,102 +594,36 @@ module eia_recon
     cell_error <= 33'((34'(square_high) <<< 8) + 34'(square_low));
 
   // Stage 22: accumulate into the open group
+  assign queue_full = queue_count == 4'(QUEUE);
+
   always_comb begin
     active_next = symbol_active;
-    owned_next = symbol_owned;
     open_next = open_valid;
-    busy_next = emit_busy;
-    finishing_next = emit_finishing;
-    pending_next = pending_valid;
-    final_next = final_valid;
-    next_index = emit_next;
-    take = 1'b0;
-    close_final = 1'b0;
+    close_symbol = 1'b0;
+    close_group = 1'b0;
     open_new = 1'b0;
-    close_pending = 1'b0;
     add_cell = 1'b0;
 
-    // Send the next group: zeros up to the next closed or open group, then the closed group
-    if (pending_valid) begin
-      limit = pending_group;
-      limited = 1'b1;
-    end else if (final_valid) begin
-      limit = final_group;
-      limited = 1'b1;
-    end else if (emit_finishing) begin
-      limit = emit_groups;
-      limited = 1'b1;
-    end else begin
-      limit = open_group;
-      limited = open_valid;
-    end
-    send = 1'b0;
-    send_sum = '0;
-    if (emit_busy && limited) begin
-      if (emit_next < limit) begin
-        send = 1'b1;
-      end else if (pending_valid) begin
-        send = 1'b1;
-        send_sum = pending_sum;
-        pending_next = 1'b0;
-      end else if (final_valid) begin
-        send = 1'b1;
-        send_sum = final_sum;
-        final_next = 1'b0;
-      end else if (emit_finishing) begin
-        busy_next = 1'b0;
-        finishing_next = 1'b0;
-      end
-    end
-    send_last = send && (emit_next == emit_groups - 8'd1);
-    if (send)
-      next_index = emit_next + 8'd1;
-    if (send_last) begin
-      busy_next = 1'b0;
-      finishing_next = 1'b0;
-      pending_next = 1'b0;
-      final_next = 1'b0;
-    end
-
-    // Close the symbol at its end; a symbol that the emitter never took is dropped
+    // Close the symbol at its end, keeping its last group in its slot
     if (end_pipe[LATENCY-1] && symbol_active) begin
-      if (symbol_owned) begin
-        finishing_next = 1'b1;
-        if (open_valid) begin
-          final_next = 1'b1;
-          close_final = 1'b1;
-        end
-      end
+      close_symbol = 1'b1;
       active_next = 1'b0;
-      owned_next = 1'b0;
       open_next = 1'b0;
     end
 
     // Open the next symbol
     if (start_pipe[LATENCY-1]) begin
       active_next = 1'b1;
-      owned_next = 1'b0;
       open_next = 1'b0;
     end
 
-    // Hand the open symbol to an idle emitter
-    if (active_next && !owned_next && !busy_next) begin
-      take = 1'b1;
-      owned_next = 1'b1;
-      busy_next = 1'b1;
-      finishing_next = 1'b0;
-      next_index = '0;
-    end
-
-    // Add the cell; a cell out of carrier order, or one that arrives while the last
-    // closed group still waits, joins the open group
+    // Add the cell; a cell out of carrier order, or one that arrives while the queue is full, joins the open group
     if (valid[LATENCY-1] && active_next) begin
       if (!open_next) begin
         open_next = 1'b1;
         open_new = 1'b1;
-      end else if (group_pipe[LATENCY-1] > open_group && owned_next && !pending_next) begin
-        pending_next = 1'b1;
-        close_pending = 1'b1;
+      end else if (group_pipe[LATENCY-1] > open_group && !queue_full) begin
+        close_group = 1'b1;
         open_new = 1'b1;
       end else begin
         add_cell = 1'b1;
@@ -669,69 +631,101 @@ module eia_recon
     end
   end
 
+  // Send the oldest symbol's next group: zeros up to its next closed or open group, then the closed group
+  // The open group belongs to the emitted symbol whenever that symbol has not ended, because slots are
+  // taken and freed in order.
+  always_comb begin
+    emit_busy = slot_busy[emit_slot];
+    emit_ended = slot_ended[emit_slot];
+    head_ready = queue_count != 4'd0 && queue_slot[queue_head] == emit_slot;
+    limit_sum = '0;
+    limit_closed = 1'b0;
+    limited = 1'b1;
+    if (head_ready) begin
+      limit = queue_group[queue_head];
+      limit_sum = queue_sum[queue_head];
+      limit_closed = 1'b1;
+    end else if (emit_ended && slot_final_valid[emit_slot]) begin
+      limit = slot_final_group[emit_slot];
+      limit_sum = slot_final_sum[emit_slot];
+      limit_closed = 1'b1;
+    end else if (emit_ended) begin
+      limit = slot_groups[emit_slot];
+    end else begin
+      limit = open_group;
+      limited = open_valid;
+    end
+    send = emit_busy && limited && (emit_next < limit || limit_closed);
+    send_sum = (emit_next < limit) ? 32'd0 : limit_sum;
+    pop = send && head_ready && emit_next == limit;
+    final_taken = send && !head_ready && limit_closed && emit_next == limit;
+    send_last = send && emit_next == slot_groups[emit_slot] - 8'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_active <= 1'b0;
-      symbol_owned <= 1'b0;
       open_valid <= 1'b0;
-      emit_finishing <= 1'b0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      emit_slot <= 1'b0;
       emit_next <= '0;
-      pending_valid <= 1'b0;
-      final_valid <= 1'b0;
+      for (int i = 0; i < 2; i++) begin
+        slot_ended[i] <= 1'b0;
+        slot_final_valid[i] <= 1'b0;
+      end
       group_valid <= 1'b0;
     end else begin
       symbol_active <= active_next;
-      symbol_owned <= owned_next;
       open_valid <= open_next;
-      emit_finishing <= finishing_next;
-      emit_next <= next_index;
-      pending_valid <= pending_next;
-      final_valid <= final_next;
       group_valid <= send;
-    end
-  end
 
-  // The emitter's busy flag wakes the clock, so it runs on the free clock
-  always_ff @(posedge free_clk or negedge rst_n) begin
-    if (!rst_n)
-      emit_busy <= 1'b0;
-    else
-      emit_busy <= busy_next;
+      // Move the queue
+      if (close_group)
+        queue_tail <= queue_tail + 3'd1;
+      if (pop)
+        queue_head <= queue_head + 3'd1;
+      queue_count <= queue_count + 4'(close_group) - 4'(pop);
+
+      // Step the emitter, and free the slot after its last group
+      if (send_last) begin
+        emit_slot <= !emit_slot;
+        emit_next <= '0;
+      end else if (send) begin
+        emit_next <= emit_next + 8'd1;
+      end
+      if (final_taken)
+        slot_final_valid[emit_slot] <= 1'b0;
+      if (send_last)
+        slot_ended[emit_slot] <= 1'b0;
+
+      // Mark the symbol's end in its slot
+      if (close_symbol) begin
+        slot_ended[symbol_slot] <= 1'b1;
+        slot_final_valid[symbol_slot] <= open_valid;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     group_index <= emit_next;
     group_sum <= send_sum;
     group_last <= send_last;
-    group_count <= emit_count;
-    group_tag <= emit_tag;
-    group_load <= emit_load;
-    if (start_pipe[LATENCY-1]) begin
-      symbol_count <= slot_count[slot_pipe[LATENCY-1]];
-      symbol_tag <= slot_tag[slot_pipe[LATENCY-1]];
-      symbol_load <= slot_load[slot_pipe[LATENCY-1]];
-      symbol_groups <= slot_groups[slot_pipe[LATENCY-1]];
+    group_count <= slot_count[emit_slot];
+    group_tag <= slot_tag[emit_slot];
+    group_load <= slot_load[emit_slot];
+    group_alpha <= slot_alpha[emit_slot];
+    if (start_pipe[LATENCY-1])
+      symbol_slot <= slot_pipe[LATENCY-1];
+    if (close_symbol) begin
+      slot_final_group[symbol_slot] <= open_group;
+      slot_final_sum[symbol_slot] <= accumulator;
     end
-    if (take) begin
-      if (start_pipe[LATENCY-1]) begin
-        emit_count <= slot_count[slot_pipe[LATENCY-1]];
-        emit_tag <= slot_tag[slot_pipe[LATENCY-1]];
-        emit_load <= slot_load[slot_pipe[LATENCY-1]];
-        emit_groups <= slot_groups[slot_pipe[LATENCY-1]];
-      end else begin
-        emit_count <= symbol_count;
-        emit_tag <= symbol_tag;
-        emit_load <= symbol_load;
-        emit_groups <= symbol_groups;
-      end
-    end
-    if (close_final) begin
-      final_group <= open_group;
-      final_sum <= accumulator;
-    end
-    if (close_pending) begin
-      pending_group <= open_group;
-      pending_sum <= accumulator;
+    if (close_group) begin
+      queue_group[queue_tail] <= open_group;
+      queue_sum[queue_tail] <= accumulator;
+      queue_slot[queue_tail] <= symbol_slot;
     end
     if (open_new) begin
       open_group <= group_pipe[LATENCY-1];
@@ -746,7 +740,7 @@ module eia_recon
 
   property error_reaches_middle;
     @(posedge clk) disable iff (!rst_n)
-    $past(data_valid, MIDDLE) |-> valid[MIDDLE] && group_pipe[MIDDLE] == $past(data_k[12:5], MIDDLE);
+    $past(entry_cell, MIDDLE) |-> valid[MIDDLE] && group_pipe[MIDDLE] == $past(data_k[12:5], MIDDLE);
   endproperty
 
   property error_lands;

@@ -465,6 +465,7 @@ module eia_top #(
   logic [15:0] group_count;
   logic [15:0] group_tag;
   logic        group_load;
+  logic [2:0]  group_alpha;
 
   eia_recon u_recon (
     .clk           (recon_clk),
@@ -476,6 +477,7 @@ module eia_top #(
     .app_frac_step (app_frac_step),
     .app_h0        (app_h0),
     .app_groups    (app_groups),
+    .app_alpha_e   (app_alpha_e),
     .data_valid    (data_valid),
     .data_k        (data_k),
     .data_i        (data_i),
@@ -495,7 +497,8 @@ module eia_top #(
     .group_last    (group_last),
     .group_count   (group_count),
     .group_tag     (group_tag),
-    .group_load    (group_load)
+    .group_load    (group_load),
+    .group_alpha   (group_alpha)
   );
 
   // Averaging and its clock gate
@@ -537,7 +540,6 @@ module eia_top #(
     .clock_enable       (avg_enable),
     .restart            (restart),
     .app_alpha_b        (app_alpha_b),
-    .app_alpha_e        (app_alpha_e),
     .app_split          (app_split),
     .app_thresh         (app_thresh),
     .app_groups         (app_groups),
@@ -557,6 +559,7 @@ module eia_top #(
     .group_count        (group_count),
     .group_tag          (group_tag),
     .group_load         (group_load),
+    .group_alpha        (group_alpha),
     .resp_pending       (resp_pending),
     .resp_number        (resp_number),
     .resp_main          (resp_main),
