@@ -504,6 +504,11 @@ Where requests meet
      - The report carries the latest set that was complete when it started. W0
        gives the count C of that set, so check the error words against the set
        of that symbol.
+   * - Averaged symbols shorter than the writing of an error set, back to back
+     - A symbol that starts while two earlier ones still wait for their sets
+       to be written is skipped and gives no set. Every set that is written is
+       whole, lies in one bank and holds the sums of the symbol that W0 names
+       (see the specification, section Error averages).
    * - APB access while the core is in reset
      - Served with no wait state. Writes to CONFIG and ANALYSIS are kept and
        sent when the core leaves reset. A RESYNC written while core_in_reset is

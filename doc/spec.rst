@@ -355,8 +355,8 @@ multiplier.
    * - 21
      - Cell error eI^2 + eQ^2.
    * - 22
-     - Add the cell error into the open group sum, saturating, or open the
-       next group.
+     - Add the cell error into the open group sum, saturating, or queue the
+       open group and open the next one.
 
 The kernel weights of each tap have a fixed sign over all 24 rows. Taps 0, 2,
 5 and 7 are never positive and taps 1, 3, 4 and 6 never negative, with
@@ -769,6 +769,21 @@ The results of each averaged symbol form a complete set, tagged with the
 symbol's count C and its strobe tag. The strobe tag is the number of
 ``tu_symbol_strobe`` pulses since the core reset, in 16 bits, sampled in the
 symbol's start cycle and counting a strobe in that same cycle.
+
+A set is written one group per cycle, so it can take up to about NG + 30
+cycles from its symbol's last cell to be complete (see Error latency). The
+reconstruction holds at most two averaged symbols at a time, each from its
+start until its last group sum has gone to the averager. An averaged symbol
+that starts while two are held is skipped. Its cells are not summed, it gives
+no set and the averages keep their values. If the skipped symbol would have
+loaded, the next averaged symbol loads in its place. Every set that is written
+is whole, lies in one bank and carries the count, strobe tag and sums of its
+own symbol, and it blends with the set written before it.
+
+Full symbols are never skipped, and neither is a symbol that the start of a
+full symbol ends early, because a full symbol lasts far longer than NG + 30
+cycles. Only runs of symbols shorter than that can lose symbols, and which
+ones are lost then depends on their lengths.
 
 Reports
 -------
@@ -1393,15 +1408,29 @@ rebuild moved into the rebuild products, which leaves the error stage a
 single subtract.
 
 The symbol start and end flags travel through the same 22 stages, so the
-error sums close with the last cell. The marker that makes the first symbol
-after a restart load its error set, in place of blending it, is kept with the
-symbol's count in one of two attribute slots, and the slot's index travels
-with the flags. Two slots are enough while at most two symbols are in the
-stages at once, which full symbols meet. Symbols that end early do not always
-meet it (*EIA design review*, row 27). The earliest report that can carry a
-symbol's error set therefore starts 2 cycles later than before. Assertions in
-``eia_recon`` check that a cell reaches stage 11 and the accumulator on its
-edges, and the testbench's latency run measures the bound.
+error sums close with the last cell. A symbol's count, strobe tag, NG, alpha_e
+and the marker that makes the first symbol after a restart load are kept in
+one of two attribute slots, from the symbol's start until its last group has
+been sent, and the slot's index travels with the start flag. A symbol that
+finds no free slot is skipped (see Error averages). When a cell of a later
+group arrives, the accumulator puts the closed group sum into a queue of eight
+entries, each marked with its slot. The sender takes the oldest symbol's
+groups in order, with zeros for groups that have no data cell, and sends the
+last group and the zeros after it once that symbol has ended. Each group
+carries its set's attributes to the averager, which keeps the bank, the load
+marker and alpha_e with every group through its own stages. The next set's
+group 0 can therefore follow a set's last group in the next cycle.
+
+The queue is sized for an 8K extended symbol that the next start ends after
+its first cells. Its remaining 216 groups take 216 cycles to send, while the
+next symbol closes a group every 32 cells, which fills at most 7 entries. A
+cell that arrives while the queue is full joins the open group. Cells in
+carrier order never fill it.
+
+The earliest report that can carry a symbol's error set starts 2 cycles later
+than in the earlier design. Assertions in ``eia_recon`` check that a cell
+reaches stage 11 and the accumulator on its edges, and the testbench's
+latency run measures the bound.
 
 Port budgets
 ------------
