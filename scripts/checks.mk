@@ -226,10 +226,9 @@ review_cases_bad: review_list
 	@grep "^review: bank_hold FAIL" $(REVIEW_DIR)/bank_hold_bad.log
 	@echo "check: the held-report case failed its wrong expected value"
 
-# Run the review cases and hold their misses to the listed ones. The cases of REVIEW_MISSES fail on a
-# known fault of the error averaging with symbols that end early (design review row 27), so this target
-# passes only while exactly those cases fail and every other case passes.
-REVIEW_MISSES ?= short_symbols cut_symbol
+# Run the review cases and hold their misses to the listed ones, none at present. The target passes
+# only while exactly the cases of REVIEW_MISSES fail and every other case passes.
+REVIEW_MISSES ?=
 
 .PHONY: review_listed
 review_listed:
@@ -237,16 +236,16 @@ review_listed:
 	@test -f $(REVIEW_LOG) || { echo "review_listed: FAIL, no log $(REVIEW_LOG)"; exit 1; }
 	@grep -qE "^review_cases: (PASS|FAIL)" $(REVIEW_LOG) || { echo "review_listed: FAIL, no verdict in $(REVIEW_LOG)"; exit 1; }
 	@failed=$$(sed -n 's/^review_cases: FAIL://p' $(REVIEW_LOG) | tr ' ' '\n' | sed '/^$$/d' | sort | tr '\n' ' '); \
-	listed=$$(printf '%s\n' $(REVIEW_MISSES) | sort | tr '\n' ' '); \
+	listed=$$(printf '%s\n' $(REVIEW_MISSES) | sed '/^$$/d' | sort | tr '\n' ' '); \
 	if [ "$$failed" != "$$listed" ]; then \
 	  echo "review_listed: FAIL, cases failing: $${failed:-none}; listed misses: $${listed:-none}"; exit 1; \
 	fi; \
-	echo "review_listed: PASS, only the listed misses fail: $$failed"
+	echo "review_listed: PASS, failing cases as listed: $${failed:-none}"
 
-# Hold the listed misses to one case too few, which must fail
+# Hold the listed misses to a case that passes, which must fail
 .PHONY: review_listed_bad
 review_listed_bad:
-	@echo "check: review misses held to a list without cut_symbol"
+	@echo "check: review misses held to a list that names short_symbols"
 	@! $(MAKE) --no-print-directory review_listed REVIEW_MISSES=short_symbols > $(REVIEW_DIR)/review_listed_bad.log 2>&1 || \
-	  { echo "check: a list without cut_symbol passed"; exit 1; }
+	  { echo "check: a list that names a passing case passed"; exit 1; }
 	@grep "^review_listed: FAIL" $(REVIEW_DIR)/review_listed_bad.log
