@@ -311,38 +311,29 @@ whole sign-off run.
        need more error-average writes than port 0 can take, and the
        specification gives no outcome.
      - low
-     - None in this change.
+     - The reconstruction keeps each symbol's attributes in its slot until
+       the symbol's last group has been sent, queues closed group sums in
+       eight entries, and skips a symbol that finds both slots held. The
+       averager carries the banks, the count and alpha_e with every group.
+       The specification's *Error averages* section gives the outcome for
+       short symbols, and its *Error latency* section sizes the queue.
      - Review run ``case=short_symbols``, with 150 symbols of 8 cells and 100
        of 20 cells at 1K, 120 of 40 cells at 2K and 120 of 70 cells at 4K,
        then a restart. Review run ``case=cut_symbol``, with a 4K symbol of
        1,000, 2,000 or 3,300 cells that a full symbol ends.
-     - Fails (``make review_cases``, commit 8a79394). The averages of a burst
-       are compared with the model but not judged, because the specification
-       gives none. Every set must still go whole into one bank, and no output
-       may be unknown. The input never stalls and nothing hangs. Every symbol
-       that ends while the reconstruction still sends another's groups is
-       dropped (112 of 150, 50 of 100, 60 of 120 and 60 of 120). With 8
-       cells, 37 of 38 sets carry the count of the symbol two after the one
-       whose sums they hold. At 4K the next set's group 0 reaches the averager
-       one cycle after the last group of the set before, and groups 102 to
-       106 of all 60 sets go to the other bank, 105 and 106 with unknown
-       values. The first is group 102 of symbol 420 at cycle 92,788, written
-       with ``err_select0_n[1]`` low where bank 0 was expected. The finished
-       set then takes the next set's count and bank, so report 13 names
-       symbol 540, which had not ended, and ``res_data`` carries unknown bits
-       (20006900xxxxxxxx at cycle 102,360). A symbol that ends at the next
-       start has an outcome in the specification, and ``case=cut_symbol``
-       shows the same fault. After 1,000 cells, with 75 groups left to write,
-       the set of symbol 7 splits at group 102 (cycle 21,935). The cells of
-       the next full symbol that arrive before the reconstruction takes it go
-       into its group 0 (468,813 where the model gives 421,988), and report 2
-       differs from the model in 8 of 107 error words. After a restart every
-       set equals the model again. The same two cases fail the same way on the
-       RTL of release 1.0 (commit 7233c31, with the bench's probe of the
-       symbol end moved to stage 19 of its 20), so the fault predates the
-       pipelining. Open, listed in ``signoff/pending`` as ``review_cases``,
-       and ``make review_listed`` in continuous integration fails if any
-       other case fails or a listed one passes.
+     - Passes (``make review_cases``, commit 6037781). In ``case=cut_symbol``
+       23 sets and 6 reports (6,804 words) equal the model. In
+       ``case=short_symbols`` no set splits, no port 0 write or output is
+       unknown, and every set written holds the sums of the symbol that it
+       names. 38 of 150, 50 of 100, 72 of 120 and 72 of 120 symbols give
+       sets and the others are skipped. After the restart 11 sets and 3
+       reports equal the model. Before the fix (commit 8a79394) both cases
+       failed. Symbols that ended while the reconstruction still sent
+       another's groups were dropped, 37 of 38 sets with 8 cells carried the
+       count of the symbol two after their own, at 4K groups 102 to 106 of
+       every set went to the other bank (105 and 106 with unknown values),
+       and the cells of the full symbol after a cut one went into its group
+       0. The RTL of release 1.0 (commit 7233c31) failed the same way.
    * - 28
      - With the measured pass overhead of zero, 11 lanes would meet the report
        rate, which contradicted the stated reason for the lower bound of 12.
