@@ -308,3 +308,23 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,798,341
      - `pipelined_signoff.rst <pipelined_signoff.rst>`_
+   * - place-5a
+     - 40b84f0 (aim 0.9)
+     - placement, for the figures before the fix
+     - +0.734
+     - 0
+     - 
+     - 0
+     - 
+     - 1,600,314
+     - `error_sets.rst <error_sets.rst>`_
+   * - place-5b
+     - 6037781 (aim 0.9)
+     - placement, error sets kept whole for symbols that end early
+     - +0.028
+     - 0
+     - 
+     - 0
+     - 
+     - 1,604,784
+     - `error_sets.rst <error_sets.rst>`_
