@@ -340,7 +340,11 @@ whole sign-off run.
        set equals the model again. The same two cases fail the same way on the
        RTL of release 1.0 (commit 7233c31, with the bench's probe of the
        symbol end moved to stage 19 of its 20), so the fault predates the
-       pipelining. Open, listed in ``signoff/pending`` as ``review_cases``,
+       pipelining. A fix that queued group sums and kept each symbol's slot
+       until its last group was sent passed all four cases but skipped a full
+       symbol after a symbol cut within 22 cells, so it was not taken (run
+       record *Error sets of symbols that end early*). Open, listed in
+       ``signoff/pending`` as ``review_cases``,
        and ``make review_listed`` in continuous integration fails if any
        other case fails or a listed one passes.
    * - 28

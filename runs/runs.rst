@@ -308,3 +308,23 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,798,341
      - `pipelined_signoff.rst <pipelined_signoff.rst>`_
+   * - place-5b
+     - 6037781 (aim 0.9), error-set fix attempt, not taken
+     - placement
+     - +0.028
+     - 0
+     - 
+     - 0
+     - 
+     - 61.6% utilization
+     - `error_sets.rst <error_sets.rst>`_
+   * - route-15
+     - 6037781 (aim 0.9), error-set fix attempt, not taken
+     - GDS, own report only: clock skew 0.620 ns at ss, over its limit
+     - +0.265
+     - 0
+     - +0.079
+     - 0
+     - 0 router, 0 DRC
+     - 
+     - `error_sets.rst <error_sets.rst>`_
