@@ -315,7 +315,9 @@ whole sign-off run.
      - Review run ``case=short_symbols``, with 150 symbols of 8 cells and 100
        of 20 cells at 1K, 120 of 40 cells at 2K and 120 of 70 cells at 4K,
        then a restart. Review run ``case=cut_symbol``, with a 4K symbol of
-       1,000, 2,000 or 3,300 cells that a full symbol ends.
+       1,000, 2,000 or 3,300 cells that a full symbol ends. Review run
+       ``case=cut_few``, with 4K symbols of 3 and of 22 cells after a full one,
+       and two of 30 cells in a row, each followed by full symbols.
      - Fails (``make review_cases``, commit 8a79394). The averages of a burst
        are compared with the model but not judged, because the specification
        gives none. Every set must still go whole into one bank, and no output
@@ -340,7 +342,8 @@ whole sign-off run.
        set equals the model again. The same two cases fail the same way on the
        RTL of release 1.0 (commit 7233c31, with the bench's probe of the
        symbol end moved to stage 19 of its 20), so the fault predates the
-       pipelining. A fix that queued group sums and kept each symbol's slot
+       pipelining. ``case=cut_few`` fails too (4 sets split, the first at
+       group 106 of symbol 7, cycle 24,273). A fix that queued group sums and kept each symbol's slot
        until its last group was sent passed all four cases but skipped a full
        symbol after a symbol cut within 22 cells, so it was not taken (run
        record *Error sets of symbols that end early*). Open, listed in

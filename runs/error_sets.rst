@@ -23,7 +23,7 @@ attribute slots. The RTL of release 1.0 (commit 7233c31) fails both cases in the
 predates the pipelining. The testbench never sends a symbol that ends early.
 
 The RTL of release 1.1 keeps the fault. It stands in ``signoff/pending`` as ``review_cases``, and
-``make review_listed`` in continuous integration passes only while exactly the two listed cases fail.
+``make review_listed`` in continuous integration passes only while exactly the three listed cases fail.
 
 Attempted fix
 -------------
@@ -64,8 +64,14 @@ early must either be skipped by a stated rule or queued to a stated depth. That 
 the specification and reviewed before the RTL, as the pipeline changes were. The attempt was not taken
 into main, and the skew of its route shows that such a change must also go through the clock tree again.
 
+The review bench now has a case for the first two faults, ``case=cut_few``: at 4K, symbols of 3 and of 22
+cells after a full one, and two of 30 cells in a row, each followed by full symbols. It fails on the RTL of
+release 1.1 (4 sets split across the banks, the first at group 106 of symbol 7, cycle 24,273) and on the
+attempt (21 misses, the first the set of symbol 10, group 0, 337,784 where the model gives 370,469), while
+``case=cut_symbol`` passes on the attempt. It is listed beside the other two misses.
+
 What was not run
 ----------------
 
-The attempt had no gate-level simulation, equivalence proof, ECO or sign-off run. No case of the review
-bench yet cuts a symbol within 22 cells, which the next fix must add.
+The attempt had no gate-level simulation, equivalence proof, ECO or sign-off run. No review case fills
+the attempt's queue or cuts an 8K extended symbol.

@@ -182,7 +182,7 @@ signoff:
 # reference model and at port 0 of the error banks
 REVIEW_DIR = $(CHECKS_DIR)/review
 REVIEW_LOG = $(REVIEW_DIR)/review_cases.log
-REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol
+REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol cut_few
 REVIEW_SOURCES = $(KIT_VERILOG) $(SRAM_MODELS) $(RTL_FILES) model/eia_model.sv tb/eia_tb_pkg.sv tests/review/review_tb.sv
 REVIEW_TIMEOUT_S ?= 300
 
@@ -229,7 +229,7 @@ review_cases_bad: review_list
 # Run the review cases and hold their misses to the listed ones. The cases of REVIEW_MISSES fail on a
 # known fault of the error averaging with symbols that end early (design review row 27), so this target
 # passes only while exactly those cases fail and every other case passes.
-REVIEW_MISSES ?= short_symbols cut_symbol
+REVIEW_MISSES ?= short_symbols cut_symbol cut_few
 
 .PHONY: review_listed
 review_listed:

@@ -1379,6 +1379,53 @@ module review_tb;
                sets.size(), reports_checked, words_compared, cycle);
   endtask
 
+  task automatic run_cut_few();
+    eia_config_t c;
+    int cut_cells[2] = '{3, 22};
+    int first_full;
+
+    cycle_limit = 600000;
+    use_short_response_channel();
+    c = make_config(2, 5, 1, 2, 1);
+    bring_up(c, 4);
+    note("4K PP6, 107 groups, error shift 1");
+    streaming = 1;
+    wait_reports(1, 120000);
+    streaming = 0;
+
+    // Cut one symbol within its first cells
+    foreach (cut_cells[i]) begin
+      wait_driver_idle();
+      first_full = model.count + 3;
+      note($sformatf("symbol %0d of %0d cells after a full one, then full symbols from %0d",
+                     first_full - 1, cut_cells[i], first_full));
+      plan.push_back(symbol_entry(-1));
+      plan.push_back(symbol_entry(cut_cells[i]));
+      for (int s = 0; s < 3; s++)
+        plan.push_back(symbol_entry(-1));
+      wait_driver_idle();
+    end
+
+    // Cut two symbols in a row
+    first_full = model.count + 4;
+    note($sformatf("symbols %0d and %0d of 30 cells after a full one, then full symbols from %0d",
+                   first_full - 2, first_full - 1, first_full));
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(30));
+    plan.push_back(symbol_entry(30));
+    for (int s = 0; s < 3; s++)
+      plan.push_back(symbol_entry(-1));
+    wait_driver_idle();
+
+    streaming = 1;
+    wait_reports(reports_checked + 2, 120000);
+    streaming = 0;
+    check_common();
+    if (!failed)
+      $display("review: cut_few PASS, %0d sets written, all equal to the model, %0d reports, %0d words compared, %0d cycles",
+               sets.size(), reports_checked, words_compared, cycle);
+  endtask
+
   // Main
 
   initial begin
@@ -1421,6 +1468,7 @@ module review_tb;
       "restart_end": run_restart_end();
       "short_symbols": run_short_symbols();
       "cut_symbol": run_cut_symbol();
+      "cut_few": run_cut_few();
       default: fail($sformatf("no case named %s", case_name));
     endcase
     finished = 1;
