@@ -1,9 +1,75 @@
-===============
-EIA release 1.0
-===============
+============
+EIA releases
+============
 
-Release 1.0 of the EIA hands off two databases of the RTL frozen at commit 7233c31. The base is built on
-the kit as installed. The ECO takes the late kit update on the base's routed layout. Both stand on the
+Each release of the EIA hands off two databases: the base, built on the kit as installed, and the ECO,
+which takes the late kit update on the base's routed layout. Each is rebuilt by one command from a clean
+checkout of its release commit.
+
+Release 1.1
+-----------
+
+Release 1.1 hands off the two databases of the pipelined RTL (commit b7be983), synthesized at 0.9 of the
+period. Both stand on the first outline, 3,200 x 2,000 um (6.40 mm2), because three attempts on
+the freeze outline did not route (run record *Area recovery to the freeze outline*).
+
+The release commit is a89de62. You rebuild every result of the release from a clean checkout of it with
+one command::
+
+   make signoff SIGNOFF_ARGS="--release -j 8"
+
+Run release-2 of the runs table is that command, from a fresh clone of the release commit with an empty
+home folder. It took 2 hours 41 minutes on 8 cores.
+
+Neither database is signed off. Both fail the release bars on the same two sign-off items, and on nothing
+else. Each item stands in ``signoff/pending`` with its best figure and cause:
+
+- mutants, 25 of 30 drawn mutants caught against the bar of 26. The pipelined RTL moved the draw, and the
+  testbench was held unchanged for this release.
+- The die area of the freeze outline, 5.71 mm2. The layout keeps 6.40 mm2, under the die plan's cap of
+  7 mm2, and the 56% starting utilization is missed (44.9%, own key ``start_utilization``).
+
+The release also carries a known fault of function, found after the release run by the directed review
+runs and listed in ``signoff/pending`` as ``review_cases``. A symbol that the next symbol's start ends
+early, or a run of symbols shorter than the number of carrier groups, can split its error set across the
+two error banks, write unknown values into the error averages, and add the next symbol's first cells
+into the wrong set. Full symbols in a steady stream, which the testbench sends, are not affected. Release
+1.0 has the same fault. Run record *Error sets of symbols that end early* gives the cases and a fix
+attempt that was not taken.
+
+Verdicts
+~~~~~~~~
+
+Both sign-off runs of run release-2 were made with ``--release``.
+
+===========  ===================================================  ==================================
+Database     Verdict                                              Record check
+===========  ===================================================  ==================================
+Base         SIGNOFF FAIL eia, 28 passed, failed mutants and      19 of 19 figures within its bars
+             goals
+ECO          SIGNOFF FAIL eia-eco, 29 passed, failed mutants      19 of 19 figures within its bars
+             and goals
+===========  ===================================================  ==================================
+
+The rtl check passes on both, since the registers of the units behind the instantiated clock gates rest
+on its random runs (``[[retimed]]``), and the equivalence checker proves both routed netlists equal to
+the RTL. Setup slack is +0.558 ns on the base and +0.231 ns on the ECO at ss, and hold slack +0.085 ns
+and +0.085 ns at ff. The README's targets table gives the other figures.
+
+The own checks pass on both databases: scan shift through all 16 chains, the four-state reset run, clock
+insertion and skew at ss and ff, clock-pin slew at tt, the hold-buffer share, the port timing against the
+neighbours' clock and the utilization report. The ECO's netlist holds no banned cell. Run record *Release
+1.1 run from a clean checkout* gives the report lines.
+
+Deliverables
+~~~~~~~~~~~~
+
+The deliverables are those of release 1.0, built from the release commit.
+
+Release 1.0
+-----------
+
+Release 1.0 hands off the two databases of the RTL frozen at commit 7233c31. Both stand on the
 first outline, 3,200 x 2,000 um (6.40 mm2).
 
 The release commit is c4d0516. You rebuild every result of the release from a clean checkout of it
@@ -26,8 +92,11 @@ Each item stands in ``signoff/pending`` with its best figure and cause:
   layout keeps 6.40 mm2, under the die plan's cap of 7 mm2, and the 56% starting utilization is missed
   (41.9%).
 
+Release 1.0 also carries the fault of function with symbols that end early, which was found later and
+which release 1.1 lists.
+
 Verdicts
---------
+~~~~~~~~
 
 Both sign-off runs of run release-1 were made with ``--release``.
 
@@ -50,7 +119,7 @@ neighbours' clock and the utilization report. The ECO's netlist holds no banned 
 *Release run from a clean checkout* gives the report lines.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 Each database has its GDS beside it, ``build/eia/final.gds`` and ``build/eia/eco/final.gds``. ``make
 views`` writes the hand-off views of each into ``build/eia/views`` and ``build/eia/eco/views``: the LEF

@@ -328,3 +328,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 
      - `error_sets.rst <error_sets.rst>`_
+   * - release-2
+     - a89de62 (RTL b7be983, aim 0.9)
+     - ``make signoff`` with ``--release`` from a clean checkout: base and ECO to GDS and views, figures equal to route-14 and eco-2; base FAIL (28 pass), ECO FAIL (29 pass), mutants and goals only; own checks pass; equivalence proved
+     - +0.558 (ECO +0.231)
+     - 0
+     - +0.085 (ECO +0.085)
+     - 0
+     - 0 router, 0 DRC
+     - 1,800,090 (ECO 1,798,341)
+     - `release_1_1.rst <release_1_1.rst>`_
