@@ -258,6 +258,11 @@ the end of the setup phase. A write returns read data 0.
      - RW1C
      - 0
      - Sticky carrier sequence error
+   * - 0x020
+     - SETS
+     - RO
+     - see below
+     - Error sets averaged and skipped
 
 Any other address reads 0 with ``apb_pslverr`` = 1, and a write to it is
 ignored with ``apb_pslverr`` = 1. A write to a read-only register is ignored
@@ -344,7 +349,7 @@ ANALYSIS otherwise read back the value written.
 
 A RESYNC write posts the command "the symbol with count T has index L".
 
-.. list-table:: STATUS (0x010), SYMBOL (0x014), COUNTS (0x018) and ERROR (0x01C)
+.. list-table:: STATUS (0x010), SYMBOL (0x014), COUNTS (0x018), ERROR (0x01C) and SETS (0x020)
    :header-rows: 1
    :widths: 14 8 22 56
 
@@ -392,12 +397,20 @@ A RESYNC write posts the command "the symbol with count T has index L".
      - [0]
      - carrier error
      - Set when the core sees a carrier sequence error, cleared by writing 1
+   * - SETS
+     - [15:0]
+     - averaged
+     - Symbols whose error set was averaged since the core reset
+   * -
+     - [31:16]
+     - skipped
+     - Symbols with error averaging on that were skipped since the core reset
 
-STATUS, SYMBOL, COUNTS and ERROR[0] follow snapshots that the core sends
+STATUS, SYMBOL, COUNTS, SETS and ERROR[0] follow snapshots that the core sends
 continuously, and a snapshot is at most 2 us old when you read it. While the
 core is in reset, and after an APB reset until the first snapshot arrives, they
 show the core's reset state: discarding = 1, flags_valid = 1,
-history_ready = 0, C = 0, l = 2 and both counts 0. ERROR[0] is set only by a
+history_ready = 0, C = 0, l = 2 and the counts of COUNTS and SETS 0. ERROR[0] is set only by a
 new carrier error that a snapshot reports. A core reset neither sets nor clears
 it, and when a new error and a write of 1 come in the same cycle, the error
 wins.

@@ -601,7 +601,9 @@ The pilot phase of a symbol is phase = l mod Dy. A symbol is a closing symbol
 when the closing field is 1 and l == L_F - 1, and every cell of a closing symbol
 is dropped. A cell is a pilot when ``k mod (Dx*Dy) == Dx * phase``, and every
 other cell is a data cell. While the core is discarding, cells are dropped after
-classification, with no history write and no error.
+classification, with no history write and no error. Cells that come after a symbol's
+cell K_max and before the next symbol start belong to no symbol. They set the
+carrier error flag and change no history entry and no error sum.
 
 Pilot unit
 ----------
@@ -759,9 +761,11 @@ Error averages
 --------------
 
 Error averaging is on for a symbol when, at its start, the core is not
-discarding, history_ready = 1 and the symbol is not a closing symbol. The first
-such symbol after a reset or a restart loads, and later ones blend. When the
-symbol ends, for every g in 0 .. NG-1::
+discarding, history_ready = 1 and the symbol is not a closing symbol. Such a
+symbol is averaged when it is complete, which means that it ends with its cell
+k = K_max and that every one of its cells carried ``fft_carrier`` equal to its
+position n. The first averaged symbol after a core reset or a restart loads,
+and later ones blend. When an averaged symbol ends, for every g in 0 .. NG-1::
 
    Ebar_g = load ? S_g : Ebar_g + ((S_g - Ebar_g) >>> alpha_e)
 
@@ -770,6 +774,43 @@ symbol's count C and its strobe tag. The strobe tag is the number of
 ``tu_symbol_strobe`` pulses since the core reset, in 16 bits, sampled in the
 symbol's start cycle and counting a strobe in that same cycle.
 
+Every other symbol with error averaging on is skipped. These are:
+
+- a cut symbol, which the next accepted symbol start ends before its cell
+  K_max, whatever the length of either symbol and however many cut symbols
+  follow one another;
+- a symbol with a cell whose ``fft_carrier`` differs from its position n or
+  exceeds K_max, from that cell on;
+- a symbol in which the core starts discarding, because an APB reset began.
+
+A skipped symbol changes no average. Its set never becomes the latest set, no
+report carries it, and the next averaged symbol blends with the set that was
+latest before it, or loads if the skipped symbol was to load. Each skipped
+symbol adds 1 to ``skipped`` in the SETS register, and each averaged symbol
+adds 1 to ``averaged``.
+
+One case also loses the latest set. While a report reads the bank of an older
+set, the averager updates the latest set in place (see Memories). The choice
+is made when the averager takes the symbol's first group sum, 27 cycles after
+the cycle in which the symbol's first data cell with k >= 32 is accepted. A
+symbol that is skipped after that point has overwritten part of the latest
+set, so the averager drops that set as well. The next report then carries no
+error set (errors_valid = 0) unless another symbol is averaged before it
+starts, and the next averaged symbol loads. A symbol that is skipped before
+its first group sum is taken has written nothing and loses nothing.
+
+Group sums leave the reconstruction one at a time, in group order, and port 0
+of the error banks writes one group a cycle. In a complete symbol the cells
+come in carrier order, so a group closes only when the first data cell of a
+later group arrives, at least 32 cycles after the group before it closed.
+Every group of 32 carriers holds data cells, except that the last group can
+hold a single pilot. The reconstruction therefore holds at most one closed
+group sum beside the open one, and when a symbol ends at most three sums
+remain to be sent (the held one, the open one and an empty last group). They
+are sent within 3 cycles, before the next symbol can close its first group.
+A skipped symbol's remaining sums are dropped, not sent. No set ever waits
+for another, so there is no queue of sets and no case of a full queue. A cell
+is never added into a sum other than that of its own group in its own symbol.
 Reports
 -------
 
@@ -965,7 +1006,9 @@ The averager writes a bin back only after the report has read that bin. The
 error sets alternate between the two ``err`` banks. While a report reads one
 bank, the averager writes the other bank only, updating it in place (read on
 port 1, write on port 0 a few cycles later, never in the same cycle), and it
-returns to alternating once the report has released its bank. A report
+returns to alternating once the report has released its bank. If the symbol
+whose set is being written in place is skipped, the latest set is dropped (see
+Error averages). A report
 releases its bank in the cycle in which it issues the read of its last error
 word. The averager's and the report's reads share port 1 by arbitration.
 
@@ -1393,15 +1436,19 @@ rebuild moved into the rebuild products, which leaves the error stage a
 single subtract.
 
 The symbol start and end flags travel through the same 22 stages, so the
-error sums close with the last cell. The marker that makes the first symbol
-after a restart load its error set, in place of blending it, is kept with the
-symbol's count in one of two attribute slots, and the slot's index travels
-with the flags. Two slots are enough while at most two symbols are in the
-stages at once, which full symbols meet. Symbols that end early do not always
-meet it (*EIA design review*, row 27). The earliest report that can carry a
-symbol's error set therefore starts 2 cycles later than before. Assertions in
-``eia_recon`` check that a cell reaches stage 11 and the accumulator on its
-edges, and the testbench's latency run measures the bound.
+error sums close with the last cell. A third flag, the skip, travels with the
+cell or the start that makes a symbol skipped (see Error averages). The
+attributes of a symbol (its count, strobe tag, load marker, NG and alpha_e)
+are held in one register at the entry to the stages and copied at stage 22
+when the symbol's start gets there. An averaged symbol has at least 853 cells,
+so no other start enters behind it before its own start has reached stage 22.
+A skipped symbol may find the register already loaded by the next start, and
+its attributes are not used. The earliest report that can carry a symbol's
+error set starts 2 cycles later than in the earlier design. Assertions in
+``eia_recon`` check that a cell reaches stage 11 and its own group sum on its
+edges, that a closing group never finds the held sum still waiting, and that
+a set's first group sum never enters the averager while a group of the set
+before it is still there. The testbench's latency run measures the bound.
 
 Port budgets
 ------------
