@@ -160,6 +160,10 @@ Send the cells of a symbol in carrier order, k = 0 up to K_max, with
 the result stream, so the FFT block needs no buffer for this block. A cell whose
 ``fft_carrier`` differs from its position in the symbol, or exceeds K_max, sets
 the carrier error flag (see the specification, section Cell classification).
+The error set of a symbol is averaged only when the symbol is complete. A
+symbol that the next start ends before its cell K_max, one with a carrier
+error, and one during which an APB reset begins are skipped and counted in
+SETS (see the specification, section Error averages).
 
 ``tu_symbol_strobe`` is counted in 16 bits from the core reset. A symbol's
 strobe tag is the count in its start cycle, a strobe in that same cycle
