@@ -280,8 +280,12 @@ package eia_model_pkg;
     int groups;
     longint value[MAX_GROUPS];
     longint end_cycle;
+    longint dropped_cycle = -1;
     bit known;
   endclass
+
+  // What the bench saw of the report's bank at a symbol's choice point
+  typedef enum int {CHOICE_OLDER_HELD, CHOICE_FREE, CHOICE_UNKNOWN} choice_state_t;
 
   // Expected bins and flags of one response
   class eia_report_expect;
@@ -378,6 +382,19 @@ package eia_model_pkg;
     eia_error_set symbol_sets[int];
     int latest_average_count;
     int averaged_symbols;
+    int skipped_symbols;
+    int dropped_sets;
+    int blocked_choices;
+
+    // Skip state of the current symbol
+    bit symbol_skipped;
+    bit choice_passed;
+
+    // Choice points by symbol count, for the bench to judge the report's bank
+    int choice_count[$];
+    longint choice_at[$];
+    choice_state_t choice_state[int];
+    bit skipped_after_choice[int];
 
     // Bin averages of the current context
     int context_id;
@@ -394,7 +411,7 @@ package eia_model_pkg;
       end
       context_id = 0;
       reset_core();
-      reset_apb();
+      reset_apb(0);
     endfunction
 
     function void reset_core();
@@ -420,12 +437,22 @@ package eia_model_pkg;
       symbol_sets.delete();
       latest_average_count = -1;
       averaged_symbols = 0;
+      skipped_symbols = 0;
+      dropped_sets = 0;
+      symbol_skipped = 0;
+      choice_passed = 0;
+      choice_count.delete();
+      choice_at.delete();
+      choice_state.delete();
+      skipped_after_choice.delete();
       new_context(0);
     endfunction
 
-    function void reset_apb();
+    function void reset_apb(longint cycle);
 
       // The core stops processing a few cycles after the reset lands, so the symbol in progress is unknown
+      if (in_symbol)
+        skip_symbol(cycle);
       if (in_symbol && processing) begin
         processing = 0;
         averaging = 0;
@@ -497,7 +524,7 @@ package eia_model_pkg;
       int old_next;
 
       if (in_symbol)
-        end_symbol(cycle);
+        end_symbol(cycle, 1);
       started = 1;
       count = (count + 1) & 16'hFFFF;
       old_next = next_index(index, applied);
@@ -548,13 +575,54 @@ package eia_model_pkg;
       for (int g = 0; g < MAX_GROUPS; g++)
         group_sum[g] = 0;
       cell_number = 0;
+      symbol_skipped = 0;
+      choice_passed = 0;
       in_symbol = 1;
     endfunction
 
-    function void end_symbol(longint cycle);
+    // Skip the current symbol, and past its choice point drop the latest set if it was updated in place
+    function void skip_symbol(longint cycle);
+      if (!in_symbol || !averaging || symbol_skipped)
+        return;
+      symbol_skipped = 1;
+      skipped_symbols = (skipped_symbols + 1) & 16'hFFFF;
+      if (choice_passed) begin
+        skipped_after_choice[count] = 1;
+        settle_choice(count, cycle);
+      end
+    endfunction
+
+    // The bench's reading of the report's bank at the choice point of symbol symbol_count
+    function void judge_choice(int symbol_count, choice_state_t state, longint cycle);
+      choice_state[symbol_count] = state;
+      settle_choice(symbol_count, cycle);
+    endfunction
+
+    function void settle_choice(int symbol_count, longint cycle);
+      if (!skipped_after_choice.exists(symbol_count) || !choice_state.exists(symbol_count))
+        return;
+      if (choice_state[symbol_count] == CHOICE_OLDER_HELD)
+        drop_latest(cycle);
+      else if (choice_state[symbol_count] == CHOICE_UNKNOWN)
+        blocked_choices++;
+    endfunction
+
+    // The latest set was overwritten in place, so no report carries it and the next set loads
+    function void drop_latest(longint cycle);
+      if (latest_average_count < 0)
+        return;
+      average_sets[latest_average_count].dropped_cycle = cycle;
+      latest_average_count = -1;
+      error_load = 1;
+      dropped_sets++;
+    endfunction
+
+    function void end_symbol(longint cycle, bit cut);
       eia_error_set result;
       eia_error_set average;
 
+      if (cut)
+        skip_symbol(cycle);
       in_symbol = 0;
       if (!processing)
         return;
@@ -574,8 +642,8 @@ package eia_model_pkg;
         result.value[g] = sat32u(group_sum[g]);
       symbol_sets[count] = result;
 
-      // Error averages
-      if (!averaging)
+      // Error averages of a complete symbol only
+      if (!averaging || symbol_skipped)
         return;
       for (int g = 0; g < derived.groups; g++) begin
         if (error_load)
@@ -594,7 +662,7 @@ package eia_model_pkg;
         average.value[g] = error_average[g];
       average_sets[count] = average;
       latest_average_count = count;
-      averaged_symbols++;
+      averaged_symbols = (averaged_symbols + 1) & 16'hFFFF;
     endfunction
 
     // Process one accepted cell
@@ -611,24 +679,32 @@ package eia_model_pkg;
       n = cell_number;
       cell_number++;
       sign = prbs_table[n & 8191] ^ pn_bit;
-      if (carrier != n)
+      if (carrier != n || carrier > derived.k_max) begin
         carrier_error = 1;
-      if (carrier > derived.k_max) begin
-        carrier_error = 1;
-        return;
+        skip_symbol(cycle);
       end
+      if (carrier > derived.k_max)
+        return;
       if (!in_symbol)
         return;
 
       if (processing) begin
-        if (carrier % (derived.dx * derived.dy) == derived.dx * phase)
+        if (carrier % (derived.dx * derived.dy) == derived.dx * phase) begin
           pilot(carrier, value_i, value_q, sign, cycle);
-        else
+        end else begin
           data(carrier, value_i, value_q);
+
+          // The averager takes the first group sum 27 cycles after the first data cell past group 0
+          if (carrier >= 32 && averaging && !symbol_skipped && !choice_passed) begin
+            choice_passed = 1;
+            choice_count.push_back(count);
+            choice_at.push_back(cycle + 27);
+          end
+        end
       end
 
       if (carrier == derived.k_max)
-        end_symbol(cycle);
+        end_symbol(cycle, 0);
     endfunction
 
     function void pilot(int carrier, int value_i, int value_q, bit sign, longint cycle);
