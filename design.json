@@ -59,15 +59,15 @@
       "+test=workload",
       "+test=extended",
       "+test=patterns",
-      "+test=qam",
+      "+test=qam,latency",
       "+test=backpressure",
-      "+test=apb",
+      "+test=apb,resync",
       "+test=frames",
       "+test=restart",
       "+test=echo",
-      "+test=resync",
       "+test=resets",
-      "+test=latency"
+      "+test=cut_symbol,cut_few,skips,short_symbols",
+      "+test=bank_hold,in_place_cut,cutoff,restart_end,reset_set"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,6 +15,7 @@ module eia_tb;
   localparam int ADDR_SYMBOL = 12'h014;
   localparam int ADDR_COUNTS = 12'h018;
   localparam int ADDR_ERROR = 12'h01C;
+  localparam int ADDR_SETS = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h45494101;
 
   // A status snapshot is at most 2 us old, so reads wait this long after a change
@@ -145,6 +146,9 @@ module eia_tb;
   string test_name;
   longint cycle;
   longint cycle_limit;
+  longint test_start_cycle;
+  bit bad_expect;
+  bit bad_expect_done;
   bit failed;
   bit finished;
   logic [31:0] reg_config;
@@ -161,6 +165,7 @@ module eia_tb;
       return;
     failed = 1;
     $display("BENCH FAIL %s: %s", test_name, reason);
+    $error("test %s failed", test_name);
     $finish;
   endfunction
 
@@ -173,6 +178,7 @@ module eia_tb;
     int error_from;
     int error_value;
     int wrong_carrier_cell;
+    bit skip_planned;
   } plan_entry_t;
 
   plan_entry_t plan[$];
@@ -198,6 +204,7 @@ module eia_tb;
   longint start_log[int];
   int default_strobe_cell;
   bit strobe_vary;
+  bit streaming;
 
   function automatic plan_entry_t symbol_entry(int cells);
     plan_entry_t e;
@@ -207,6 +214,7 @@ module eia_tb;
     e.error_from = -1;
     e.error_value = 0;
     e.wrong_carrier_cell = -1;
+    e.skip_planned = 0;
     return e;
   endfunction
 
@@ -241,18 +249,34 @@ module eia_tb;
     if (symbol_active && next_cell >= symbol_cells)
       symbol_active = 0;
     if (!symbol_active) begin
+      if (plan.size() == 0 && streaming)
+        plan.push_back(symbol_entry(-1));
       if (plan.size() == 0) begin
         present_idle();
         return;
       end
-      current = plan.pop_front();
+      current = plan[0];
       if (current.cells == 0) begin
+        void'(plan.pop_front());
         idle_left = current.idle - 1;
         present_idle();
         return;
       end
       model.preview_start(symbol_index, symbol_config);
       symbol_derived = derive(symbol_config);
+
+      // Start a symbol that will be skipped past its choice point only where the report's bank is known
+      if (skip_may_drop(current, symbol_derived)) begin
+        guard_wanted = 1;
+        if (!bank_state_settled()) begin
+          guard_waits++;
+          present_idle();
+          return;
+        end
+        guard_symbol = model.count + 1;
+        guard_until = cycle + 80;
+      end
+      void'(plan.pop_front());
       stimulus.prepare(symbol_derived);
       symbol_cells = (current.cells < 0) ? symbol_derived.k_max + 1 : current.cells;
       next_cell = 0;
@@ -295,10 +319,55 @@ module eia_tb;
     presented_start = (n == 0);
   endtask
 
+  // A planned skip needs the report's bank settled at its choice point
+
+  localparam int DROP_SLACK = 64;
+  bit guard_wanted;
+  bit hold_at_error;
+  int guard_symbol;
+  longint guard_until;
+  int guard_waits;
+
+  function automatic bit skip_may_drop(plan_entry_t e, eia_derived_t d);
+    int cells;
+    cells = (e.cells < 0) ? d.k_max + 1 : e.cells;
+    if (cells <= 32 && e.wrong_carrier_cell < 0 && !e.skip_planned)
+      return 0;
+    return cells <= d.k_max || e.wrong_carrier_cell >= 0 || e.skip_planned;
+  endfunction
+
+  // The bank of a report in progress is certain when it is held before its error words or done with them
+  function automatic bit bank_state_settled();
+    int groups;
+    if (!report_offered)
+      return 1;
+    if (words.size() == 0 && hold_before_next)
+      return 1;
+    if (words.size() == 2 && guard_wanted)
+      return 1;
+    groups = (words.size() >= 2) ? int'(words[1][31:24]) : model.derived.groups;
+    return words.size() >= 2 + groups && word_cycle[1 + groups] + 16 <= cycle;
+  endfunction
+
+  // Release the guard once the symbol's choice is judged, or some time after it ended without one
+  always @(posedge bench_clk) begin
+    if (guard_wanted && guard_symbol > 0) begin
+      if (model.choice_state.exists(guard_symbol)) begin
+        guard_wanted = 0;
+        guard_symbol = 0;
+      end else if (model.count == guard_symbol && model.in_symbol && !model.symbol_skipped) begin
+        guard_until = cycle + 80;
+      end else if (cycle > guard_until) begin
+        guard_wanted = 0;
+        guard_symbol = 0;
+      end
+    end
+  end
+
   always @(posedge bench_clk) begin
     cycle++;
-    if (cycle > cycle_limit && !finished)
-      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+    if (cycle - test_start_cycle > cycle_limit && !finished)
+      fail($sformatf("watchdog: the test passed %0d cycles", cycle_limit));
 
     // End the core reset at the first edge that saw rst_n released
     if (core_in_reset && rst_n && sampled_rst_n) begin
@@ -499,6 +568,7 @@ module eia_tb;
 
   // Report collector and checker
 
+  logic [63:0] offered_header;
   logic [63:0] words[$];
   longint word_cycle[$];
   longint report_start;
@@ -569,6 +639,7 @@ module eia_tb;
       if (sampled_res_valid && words.size() == 0 && !report_offered) begin
         report_offered = 1;
         report_start = cycle;
+        offered_header = sampled_res_data;
         if (reports_forbidden)
           fail("a report started while the core should be discarding");
       end
@@ -593,10 +664,14 @@ module eia_tb;
     end
 
     // Drive res_ready
-    if (hold_left > 0) begin
+    if (guard_wanted && report_offered && words.size() == 2) begin
+      res_ready <= 1'b0;
+    end else if (hold_left > 0) begin
       hold_left--;
       res_ready <= 1'b0;
     end else if (hold_before_next && words.size() == 0) begin
+      res_ready <= 1'b0;
+    end else if (hold_at_error && report_offered && words.size() == 2) begin
       res_ready <= 1'b0;
     end else if (hold_word >= 0 && words.size() == hold_word && sampled_res_valid) begin
       note($sformatf("holding res_ready for %0d cycles at report word %0d", hold_cycles, hold_word));
@@ -657,6 +732,8 @@ module eia_tb;
       word[47:40] = g[7:0];
       if (set != null)
         word[31:0] = set.value[g][31:0];
+      if (bad_expect && !bad_expect_done && set != null && g == 3)
+        word[0] = !word[0];
       expected.push_back(word);
     end
 
@@ -719,6 +796,9 @@ module eia_tb;
                        report_start, count, set.end_cycle));
       if (set != null && set.end_cycle < last_set_end)
         fail($sformatf("report %0d carries symbol %0d, older than the previous report's set", number, count));
+      if (set != null && set.dropped_cycle >= 0 && set.dropped_cycle + DROP_SLACK <= report_start)
+        fail($sformatf("report %0d at cycle %0d carries the set of symbol %0d, which a skipped in-place update dropped at cycle %0d",
+                       number, report_start, count, set.dropped_cycle));
     end else if (header[31:0] != 0) begin
       fail($sformatf("report %0d has no valid errors but names symbol %0d tag %0d", number, count,
                      header[15:0]));
@@ -729,6 +809,8 @@ module eia_tb;
     newest_end = -1;
     newest_count = -1;
     foreach (model.average_sets[c]) begin
+      if (model.average_sets[c].dropped_cycle >= 0 && model.average_sets[c].dropped_cycle <= report_start)
+        continue;
       if (model.average_sets[c].end_cycle + bound <= report_start &&
           model.average_sets[c].end_cycle > newest_end) begin
         newest_end = model.average_sets[c].end_cycle;
@@ -798,6 +880,8 @@ module eia_tb;
       end
     end
     if (chosen == null) begin
+      if (bad_expect && !bad_expect_done && set != null)
+        note("the report was checked against one inverted expected error word");
       if (best_difference == -2)
         fail($sformatf("report %0d has %0d words, expected %0d", number, words.size(), expected.size()));
       else
@@ -806,6 +890,8 @@ module eia_tb;
       return;
     end
 
+    if (set != null)
+      bad_expect_done = 1;
     if (!mixed_next)
       model.accept_report(chosen);
     last_chosen = chosen;
@@ -860,6 +946,73 @@ module eia_tb;
     return e;
   endfunction
 
+  // Judge the report's bank at each choice point from what the ports showed, once the header is surely out
+  int held_choices;
+  int last_held_symbol;
+  string unknown_choice;
+
+  always @(posedge bench_clk) begin
+    while (model.choice_at.size() > 0 && cycle >= model.choice_at[0] + 40)
+      judge_choice(model.choice_count.pop_front(), model.choice_at.pop_front());
+    if (model.blocked_choices != 0)
+      fail($sformatf("bench error: a symbol was skipped past its choice point while the bench could not tell the report's bank (%s)",
+                     unknown_choice));
+  end
+
+  function automatic void judge_choice(int symbol_count, longint choice);
+    choice_state_t state;
+    state = bank_at(choice);
+    if (state == CHOICE_OLDER_HELD) begin
+      held_choices++;
+      last_held_symbol = symbol_count;
+      note($sformatf("symbol %0d is written in place: report %0d holds the set of symbol %0d, the latest is symbol %0d",
+                     symbol_count, int'(offered_header[47:32]), int'(offered_header[31:16]), model.latest_average_count));
+    end else if (state == CHOICE_UNKNOWN) begin
+      unknown_choice = $sformatf("symbol %0d, choice point at cycle %0d, report %0d offered at cycle %0d with the set of symbol %0d and %0d words taken, latest set %0d",
+                                 symbol_count, choice, int'(offered_header[47:32]), report_start,
+                                 int'(offered_header[31:16]), words.size(), model.latest_average_count);
+    end
+    model.judge_choice(symbol_count, state, cycle);
+  endfunction
+
+  // A report holds its bank from its start until it issues the read of its last error word, which may run
+  // up to 12 words ahead of the transfers
+  function automatic choice_state_t bank_at(longint choice);
+    int latest;
+    int carried;
+    int groups;
+    int transferred;
+    latest = model.latest_average_count;
+    if (latest < 0 || !report_offered)
+      return CHOICE_FREE;
+    carried = (offered_header[31:0] != 0) ? int'(offered_header[31:16]) : -1;
+    if (carried == latest)
+      return CHOICE_FREE;
+    if (carried >= 0 && !model.average_sets.exists(carried)) begin
+      if (!allow_symbol_sets)
+        fail($sformatf("report %0d offered at cycle %0d names the set of symbol %0d, which was not averaged",
+                       int'(offered_header[47:32]), report_start, carried));
+      return CHOICE_UNKNOWN;
+    end
+    if (report_start > choice || carried < 0)
+      return CHOICE_UNKNOWN;
+    groups = (words.size() >= 2) ? int'(words[1][31:24]) : model.derived.groups;
+    if (word_cycle.size() > 1 + groups && word_cycle[1 + groups] + 16 <= choice)
+      return CHOICE_FREE;
+    transferred = 0;
+    foreach (word_cycle[i])
+      transferred += int'(word_cycle[i] <= choice + 2);
+    if (transferred + 12 < 2 + groups)
+      return CHOICE_OLDER_HELD;
+    return CHOICE_UNKNOWN;
+  endfunction
+
+  // Compare SETS with the model's counts, once the caller has let the last symbol settle
+  task automatic check_sets(string what);
+    read_expect(ADDR_SETS, {model.skipped_symbols[15:0], model.averaged_symbols[15:0]}, 32'hFFFFFFFF, what);
+    note($sformatf("%s: SETS reads %0d averaged and %0d skipped", what, model.averaged_symbols, model.skipped_symbols));
+  endtask
+
   task automatic wait_reports(int target, longint timeout);
     longint start;
     start = cycle;
@@ -893,7 +1046,7 @@ module eia_tb;
   task automatic assert_apb_reset();
     #0.7;
     presetn = 1'b0;
-    model.reset_apb();
+    model.reset_apb(cycle);
     reg_config = CONFIG_RESET;
     reg_analysis = ANALYSIS_RESET;
   endtask
@@ -959,6 +1112,11 @@ module eia_tb;
     bring_up(c, 2);
     note(extended ? "8K extended PP1 1/128 256-QAM with pilots at full scale, cells back to back" :
                     "8K PP1 1/4 256-QAM, cells back to back");
+    if (extended) begin
+      stream_until_reports(1, 200);
+      note("a symbol of 3,000 cells, cut by the next start");
+      plan.push_back(symbol_entry(3000));
+    end
     stream_until_reports(2, 200);
     response_cycles = report_starts[1] - report_starts[0];
     if (extended) begin
@@ -974,6 +1132,11 @@ module eia_tb;
     end
     if (stall_cycles != 0)
       fail($sformatf("fft_ready was low for %0d cycles with a cell waiting", stall_cycles));
+    if (extended) begin
+      wait_driver_idle();
+      wait_ns(SETTLE_NS);
+      check_sets("SETS after the cut symbol");
+    end
   endtask
 
   task automatic run_patterns();
@@ -1193,7 +1356,7 @@ module eia_tb;
   task automatic run_apb();
     logic [31:0] data;
     eia_config_t c;
-    int unmapped[5] = '{12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC};
+    int unmapped[5] = '{12'h024, 12'h028, 12'h100, 12'h800, 12'hFFC};
     cycle_limit = 300000;
 
     // Reset values
@@ -1208,6 +1371,7 @@ module eia_tb;
     read_expect(ADDR_STATUS, 32'h0000_0003, 32'hFFFFFFFF, "STATUS after reset");
     read_expect(ADDR_SYMBOL, 32'h0002_0000, 32'hFFFFFFFF, "SYMBOL after reset");
     read_expect(ADDR_COUNTS, 32'h0, 32'hFFFFFFFF, "COUNTS after reset");
+    read_expect(ADDR_SETS, 32'h0, 32'hFFFFFFFF, "SETS after reset");
 
     // Readback and unused bits
     note("readback");
@@ -1228,6 +1392,7 @@ module eia_tb;
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1);
     apb_write(ADDR_SYMBOL, 32'hFFFF_FFFF, 1);
     apb_write(ADDR_COUNTS, 32'hFFFF_FFFF, 1);
+    apb_write(ADDR_SETS, 32'hFFFF_FFFF, 1);
     read_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID after a write");
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], data, 1);
@@ -1315,6 +1480,7 @@ module eia_tb;
     wait_ns(SETTLE_NS);
     read_expect(ADDR_STATUS, 32'h0000_0004, 32'h0000_001F, "STATUS running");
     read_expect(ADDR_COUNTS, 32'h0002_0003, 32'hFFFF_FFFF, "COUNTS with three responses and two reports sent");
+    check_sets("SETS while running");
     hold_before_next = 0;
     wait_reports(3, 20000);
     check_symbol_register("SYMBOL while running");
@@ -1483,6 +1649,7 @@ module eia_tb;
                        model.history_ready()));
     end
     stream_until_context_report(200);
+    settle_sets("SETS after the frames, whose short symbols are skipped");
   endtask
 
   // Stream until a report of the current context has been checked
@@ -1922,7 +2089,9 @@ module eia_tb;
 
     // APB reset alone in mid-traffic, an access in its first cycle after
     note("presetn alone for 160 ns in mid-traffic");
-    queue_symbols(2, -1);
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(-1));
+    plan[1].skip_planned = 1;
     repeat (1500) @(posedge bench_clk);
     #(period_ns * 0.61);
     assert_apb_reset();
@@ -1946,6 +2115,7 @@ module eia_tb;
     wait_ns(SETTLE_NS);
     read_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS after presetn alone");
     read_expect(ADDR_COUNTS, {16'(next_report_number - 1), 16'h0}, 32'hFFFF0000, "COUNTS kept after presetn alone");
+    check_sets("SETS after presetn alone, with the symbol that it cut into skipped");
     send_symbols(2, 40);
     reconfigure(c, 16);
     reports_forbidden = 0;
@@ -1995,6 +2165,7 @@ module eia_tb;
     longint period;
     int offsets[14] = '{-3, 0, 2, 5, 8, 12, 16, 20, 24, 28, 32, 48, 80, 160};
     int ended;
+    int previous;
     int carried;
     int cells;
     int earliest_new;
@@ -2020,10 +2191,12 @@ module eia_tb;
       while (predicted - offsets[i] - 900 < cycle + 2000)
         predicted += period;
 
-      // End a symbol with large errors on its last data cells offsets[i] cycles before that report
-      cells = (i % 3 == 2) ? 600 : 853;
+      // End a full symbol with large errors on its last data cells offsets[i] cycles before that report, then
+      // cut the next one, which is skipped
+      cells = 853;
       stream_until_cycle(predicted - offsets[i] - cells, -1);
       ended = model.count + 1;
+      previous = model.latest_average_count;
       e = symbol_entry(cells);
       e.error_from = cells - 3 - (i % 2) * 40;
       e.error_value = 150 + 20 * i;
@@ -2041,8 +2214,8 @@ module eia_tb;
       note($sformatf("symbol %0d ended %0d cycles before report %0d, which carries symbol %0d", ended,
                      report_starts[report_starts.size() - 1] - model.symbol_sets[ended].end_cycle,
                      next_report_number - 1, carried));
-      if (carried != ended && carried != ended - 1)
-        fail($sformatf("the report carries symbol %0d, expected %0d or %0d", carried, ended - 1, ended));
+      if (carried != ended && carried != previous)
+        fail($sformatf("the report carries symbol %0d, expected %0d or %0d", carried, previous, ended));
       if (carried == ended && (earliest_new < 0 ||
           report_starts[report_starts.size() - 1] - model.symbol_sets[ended].end_cycle < earliest_new))
         earliest_new = int'(report_starts[report_starts.size() - 1] - model.symbol_sets[ended].end_cycle);
@@ -2055,6 +2228,375 @@ module eia_tb;
     $display("FIGURE error_set_latency_cycles %0d", earliest_new);
   endtask
 
+
+  // Symbols that end early
+
+  task automatic use_short_response_channel();
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.3);
+    stimulus.channel.add(17.0, 0.3, -0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 6.0;
+  endtask
+
+  // 1K PP6 with a 1/32 guard responds every 3,096 cycles, 4K PP6 every 12,298
+  function automatic eia_config_t short_response_config(int fft_size, int err_shift);
+    eia_config_t c;
+    c = make_config(fft_size, 0, 5, 1, 2, 62);
+    c.bin_shift = 1;
+    c.err_shift = err_shift;
+    c.split = 900;
+    return c;
+  endfunction
+
+  task automatic settle_sets(string what);
+    streaming = 0;
+    wait_driver_idle();
+    wait_ns(SETTLE_NS);
+    check_sets(what);
+  endtask
+
+  task automatic wait_symbol_start(int count);
+    while (model.count < count)
+      @(posedge bench_clk);
+  endtask
+
+  task automatic run_cut_symbol();
+    eia_config_t c;
+    int cut_cells[3] = '{1000, 2000, 3300};
+    cycle_limit = 400000;
+    use_short_response_channel();
+    c = short_response_config(2, 1);
+    bring_up(c, 4);
+    note("4K PP6, 107 groups, error shift 1");
+    stream_until_reports(1, 100);
+    foreach (cut_cells[i]) begin
+      wait_driver_idle();
+      note($sformatf("symbol %0d of %0d cells with %0d groups unsent, cut by the first of three full symbols",
+                     model.count + 1, cut_cells[i], model.derived.groups - 1 - (cut_cells[i] - 1) / 32));
+      plan.push_back(symbol_entry(cut_cells[i]));
+      queue_symbols(3, -1);
+    end
+    stream_until_reports(reports_checked + 2, 100);
+    settle_sets("SETS after three cut symbols");
+  endtask
+
+  // A full symbol, up to three cut ones (0 for none) and a full one
+  task automatic cut_run(int first, int second, int third, string what);
+    wait_driver_idle();
+    note($sformatf("%s from symbol %0d", what, model.count + 2));
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(first));
+    if (second > 0)
+      plan.push_back(symbol_entry(second));
+    if (third > 0)
+      plan.push_back(symbol_entry(third));
+    plan.push_back(symbol_entry(-1));
+  endtask
+
+  task automatic run_cut_few();
+    eia_config_t c;
+    int cuts[4] = '{1, 3, 22, 30};
+    cycle_limit = 500000;
+    use_short_response_channel();
+    c = short_response_config(2, 1);
+    bring_up(c, 4);
+    note("4K PP6, 107 groups, error shift 1");
+    stream_until_reports(1, 100);
+    foreach (cuts[i])
+      cut_run(cuts[i], 0, 0, $sformatf("a full symbol, one of %0d cells, a full symbol", cuts[i]));
+    cut_run(30, 30, 0, "two cuts of 30 cells in a row");
+    cut_run(30, 100, 0, "cuts of 30 and 100 cells in a row");
+    cut_run(5, 40, 2000, "three cuts of 5, 40 and 2,000 cells in a row");
+    queue_symbols(2, -1);
+    stream_until_reports(reports_checked + 2, 100);
+    settle_sets("SETS after the cuts");
+  endtask
+
+  // Carrier errors, cells past K_max and cuts right after a restart
+  task automatic run_skips();
+    eia_config_t c;
+    cycle_limit = 300000;
+    use_short_response_channel();
+    c = short_response_config(0, 2);
+    bring_up(c, 16);
+    note("1K PP6, 27 groups, error shift 2");
+    stream_until_reports(1, 100);
+
+    wait_driver_idle();
+    note("carrier errors at cells 400 and 10, then a full symbol with five cells past K_max");
+    plan.push_back(symbol_entry(-1));
+    plan[plan.size() - 1].wrong_carrier_cell = 400;
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(-1));
+    plan[plan.size() - 1].wrong_carrier_cell = 10;
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(model.derived.k_max + 6));
+    plan.push_back(symbol_entry(-1));
+    stream_until_reports(reports_checked + 1, 100);
+    settle_sets("SETS after the carrier errors");
+    read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after the carrier errors");
+
+    // The first symbol after a restart writes history only; the first one averaged would load
+    restart_in_place();
+    note("restart; its first symbol cut at 500 cells, then the first averaged symbol cut at 500 cells");
+    plan.push_back(symbol_entry(500));
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(500));
+    wait_driver_idle();
+    if (!model.error_load)
+      fail("bench error: the cut symbol was not the first to load after the restart");
+    note("the next averaged symbol must load");
+    stream_until_reports(reports_checked + 2, 100);
+    settle_sets("SETS after the cuts around the restart");
+  endtask
+
+  // Runs of symbols shorter than the number of groups
+  task automatic short_burst(int count, int cells);
+    wait_driver_idle();
+    note($sformatf("%0d symbols of %0d cells back to back from symbol %0d", count, cells, model.count + 1));
+    for (int s = 0; s < count; s++)
+      plan.push_back(symbol_entry(cells));
+    plan.push_back(symbol_entry(-1));
+    wait_driver_idle();
+  endtask
+
+  task automatic run_short_symbols();
+    eia_config_t c;
+    cycle_limit = 500000;
+    use_short_response_channel();
+    c = short_response_config(0, 1);
+    bring_up(c, 16);
+    note("1K PP6, 27 groups, error shift 1");
+    stream_until_reports(1, 100);
+    short_burst(150, 8);
+    short_burst(100, 20);
+    stream_until_reports(reports_checked + 2, 100);
+    settle_sets("SETS after the 1K bursts");
+
+    c = short_response_config(2, 1);
+    reconfigure(c, 4);
+    note("4K PP6, 107 groups, error shift 1");
+    stream_until_context_report(100);
+    short_burst(120, 40);
+    short_burst(120, 70);
+    stream_until_reports(reports_checked + 2, 100);
+    settle_sets("SETS after the 4K bursts");
+  endtask
+
+  // Reports held at their first error word while the averager writes the other bank in place
+  int held_symbol;
+
+  task automatic hold_next_report();
+    hold_at_error = 1;
+    while (!(report_offered && words.size() == 2))
+      @(posedge bench_clk);
+    repeat (2) @(posedge bench_clk);
+  endtask
+
+  task automatic release_report();
+    hold_at_error = 0;
+    wait_reports(reports_checked + 1, 20000);
+  endtask
+
+  task automatic run_bank_hold();
+    int release_after[10] = '{1, 8, 16, 24, 32, 45, 60, 300, 845, 870};
+    int choices;
+    int in_place;
+    longint held_at;
+    longint symbol_end;
+    cycle_limit = 400000;
+    use_short_response_channel();
+    bring_up(short_response_config(0, 2), 16);
+    note("1K PP6, 27 groups, error shift 2, full symbols back to back");
+    streaming = 1;
+    wait_reports(2, 60000);
+    foreach (release_after[i]) begin
+      hold_next_report();
+      held_at = cycle;
+      choices = held_choices;
+      while (held_choices == choices) begin
+        @(posedge bench_clk);
+        if (cycle - held_at > 6000)
+          fail("no set was written in place within 6,000 cycles of the hold");
+      end
+      in_place = last_held_symbol;
+      while (!model.symbol_sets.exists(in_place))
+        @(posedge bench_clk);
+      symbol_end = model.symbol_sets[in_place].end_cycle;
+      while (cycle < symbol_end + release_after[i])
+        @(posedge bench_clk);
+      note($sformatf("report %0d held %0d cycles on the set of symbol %0d, released %0d cycles after symbol %0d ended",
+                     next_report_number, cycle - held_at, int'(offered_header[31:16]), release_after[i], in_place));
+      release_report();
+    end
+    wait_reports(reports_checked + 2, 20000);
+    note($sformatf("%0d symbols written in place", held_choices));
+    settle_sets("SETS after the held reports");
+  endtask
+
+  // Cut an in-place update before and after its first group sum
+  task automatic run_in_place_cut();
+    int cut_cells[2] = '{20, 400};
+    int drops;
+    cycle_limit = 300000;
+    use_short_response_channel();
+    bring_up(short_response_config(0, 2), 16);
+    note("1K PP6, 27 groups, error shift 2");
+    stream_until_reports(2, 100);
+    foreach (cut_cells[i]) begin
+      stream_until_reports(reports_checked + 1, 100);
+      hold_next_report();
+      wait_driver_idle();
+      drops = model.dropped_sets;
+      note($sformatf("report %0d held at its first error word on the set of symbol %0d; symbol %0d full, symbol %0d of %0d cells",
+                     next_report_number, int'(offered_header[31:16]), model.count + 1, model.count + 2, cut_cells[i]));
+      send_symbols(1, -1);
+      plan.push_back(symbol_entry(cut_cells[i]));
+
+      // A start must end the cut symbol, and one of 10 cells ends it without adding a set
+      plan.push_back(symbol_entry((i == 0) ? -1 : 10));
+      wait_driver_idle();
+      repeat (60) @(posedge bench_clk);
+      if (model.dropped_sets != drops + i)
+        fail($sformatf("bench error: %0d sets dropped by the cut of %0d cells, expected %0d", model.dropped_sets - drops,
+                       cut_cells[i], i));
+      release_report();
+      if (i == 1) begin
+        note("the latest set was dropped, so the next report carries none");
+        wait_reports(reports_checked + 1, 20000);
+        if (last_summary[58] != 0)
+          fail("the report after the dropped set carries an error set");
+        note("the next averaged symbol must load");
+      end
+      stream_until_reports(reports_checked + 2, 100);
+    end
+    settle_sets("SETS after the cut in-place updates");
+  endtask
+
+  // Cut a symbol as a report starts, which must carry the set before it
+  task automatic run_cutoff();
+    int offsets[6] = '{-20, -3, 0, 3, 8, 30};
+    longint period;
+    longint predicted;
+    int previous;
+    int cut;
+    int carried;
+    cycle_limit = 300000;
+    use_short_response_channel();
+    bring_up(short_response_config(0, 2), 16);
+    note("1K PP6, symbols of 700 cells cut around a report's start");
+    stream_until_reports(2, 100);
+    period = report_starts[1] - report_starts[0];
+    foreach (offsets[i]) begin
+      predicted = report_starts[report_starts.size() - 1] + period;
+      while (predicted - offsets[i] - 700 < cycle + 2000)
+        predicted += period;
+      stream_until_cycle(predicted - offsets[i] - 700, -1);
+      previous = model.latest_average_count;
+      cut = model.count + 1;
+      plan.push_back(symbol_entry(700));
+      plan.push_back(symbol_entry(-1));
+      while (report_starts[report_starts.size() - 1] < predicted - 200 || words.size() != 0) begin
+        @(posedge bench_clk);
+        if (cycle > predicted + 20000)
+          fail("no report near the predicted start");
+      end
+      carried = report_sets[report_sets.size() - 1];
+      note($sformatf("cut %0d cycles before report %0d started, which carries symbol %0d",
+                     report_starts[report_starts.size() - 1] - start_log[cut + 1], next_report_number - 1, carried));
+      if (carried != previous)
+        fail($sformatf("the report carries symbol %0d, expected %0d, the last averaged before the cut", carried, previous));
+      wait_driver_idle();
+    end
+    settle_sets("SETS after the cuts at report starts");
+  endtask
+
+  // Restart while the set of a blending symbol is still being written
+  task automatic run_restart_end();
+    int gaps[8] = '{1, 2, 5, 12, 18, 23, 1, 6};
+    int blend;
+    int restart;
+    int cells;
+    cycle_limit = 300000;
+    use_short_response_channel();
+    bring_up(short_response_config(0, 2), 16);
+    note("1K PP6, 27 groups, error shift 2");
+    stream_until_reports(1, 100);
+    foreach (gaps[i]) begin
+      wait_driver_idle();
+      while (model.error_load || !model.history_ready())
+        send_symbols(1, -1);
+
+      // Name the next start in a resync while the blending symbol runs
+      cells = (i < 6) ? -1 : 600;
+      blend = model.count + 1;
+      restart = blend + 1;
+      plan.push_back(symbol_entry(cells));
+      wait_symbol_start(blend);
+      write_resync(restart, index_after(model.index, 1));
+      if (!symbol_active || next_cell > symbol_cells - 220)
+        fail("bench error: the resync was written too late in the blending symbol");
+      if (gaps[i] > 1)
+        plan.push_back(idle_entry(gaps[i] - 1));
+      plan.push_back(symbol_entry(-1));
+      plan.push_back(symbol_entry(-1));
+      wait_driver_idle();
+      if (cells < 0 && start_log[restart] - model.symbol_sets[blend].end_cycle != gaps[i])
+        fail($sformatf("bench error: the restart came %0d cycles after the blending symbol ended, not %0d",
+                       start_log[restart] - model.symbol_sets[blend].end_cycle, gaps[i]));
+
+      // No symbol is averaged until the first report after the restart, which carries the blending symbol's set
+      wait_reports(reports_checked + 1, 20000);
+      while (report_starts[report_starts.size() - 1] < start_log[restart + 1])
+        wait_reports(reports_checked + 1, 20000);
+      note($sformatf("symbol %0d of %0d cells, restart %0d cycles after its last cell; report %0d carries symbol %0d",
+                     blend, (cells < 0) ? model.derived.k_max + 1 : cells, gaps[i], next_report_number - 1,
+                     report_sets[report_sets.size() - 1]));
+      if (report_sets[report_sets.size() - 1] != model.latest_average_count)
+        fail($sformatf("the report carries symbol %0d, expected %0d", report_sets[report_sets.size() - 1],
+                       model.latest_average_count));
+    end
+    stream_until_reports(reports_checked + 2, 100);
+    settle_sets("SETS after the restarts");
+  endtask
+
+  // Core reset while a set is being written
+  task automatic run_reset_set();
+    int gaps[4] = '{2, 9, 17, 26};
+    eia_config_t c;
+    int blend;
+    cycle_limit = 300000;
+    use_short_response_channel();
+    c = short_response_config(0, 2);
+    bring_up(c, 16);
+    note("1K PP6, 27 groups, error shift 2");
+    stream_until_reports(1, 100);
+    foreach (gaps[i]) begin
+      wait_driver_idle();
+      while (model.error_load || !model.history_ready())
+        send_symbols(1, -1);
+      blend = model.count + 1;
+      plan.push_back(symbol_entry(-1));
+      while (!model.symbol_sets.exists(blend))
+        @(posedge bench_clk);
+      while (cycle < model.symbol_sets[blend].end_cycle + gaps[i])
+        @(posedge bench_clk);
+      note($sformatf("rst_n for 160 ns from %0d cycles after symbol %0d ended", gaps[i], blend));
+      assert_core_reset();
+      wait_ns(RESET_NS);
+      plan.delete();
+      symbol_active = 0;
+      release_core_reset();
+      wait_ns(SETTLE_NS);
+      model.post_config(reg_config, reg_analysis);
+      check_sets("SETS after the core reset");
+      write_resync(1, 16);
+      wait_ns(SETTLE_NS);
+      stream_until_reports(reports_checked + 1, 100);
+      settle_sets("SETS after the first report");
+    end
+  endtask
 
   // Main
 
@@ -2092,30 +2634,97 @@ module eia_tb;
     ready_random_source = new(32'h0000_BEEF);
     collector_reset();
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    note($sformatf("start, clk period %0.3f ns", period_ns));
-    case (test_name)
-      "workload": run_workload(0);
-      "extended": run_workload(1);
-      "patterns": run_patterns();
-      "qam": run_qam();
-      "backpressure": run_backpressure();
-      "apb": run_apb();
-      "frames": run_frames();
-      "restart": run_restart();
-      "echo": run_echo();
-      "resync": run_resync();
-      "resets": run_resets();
-      "latency": run_latency();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    bad_expect = $test$plusargs("bad_expect");
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+
+    // Run the tests of a comma-separated list one after the other, each from a fresh model
+    first_test = 1;
+    while (test_list.len() > 0 && !failed) begin
+      split = 0;
+      while (split < test_list.len() && test_list[split] != ",")
+        split++;
+      start_test(test_list.substr(0, split - 1), first_test);
+      test_list = (split < test_list.len()) ? test_list.substr(split + 1, test_list.len() - 1) : "";
+      first_test = 0;
+      note($sformatf("start, clk period %0.3f ns%s", period_ns, bad_expect ? ", one expected error word inverted" : ""));
+      case (test_name)
+        "workload": run_workload(0);
+        "extended": run_workload(1);
+        "patterns": run_patterns();
+        "qam": run_qam();
+        "backpressure": run_backpressure();
+        "apb": run_apb();
+        "frames": run_frames();
+        "restart": run_restart();
+        "echo": run_echo();
+        "resync": run_resync();
+        "resets": run_resets();
+        "latency": run_latency();
+        "cut_symbol": run_cut_symbol();
+        "cut_few": run_cut_few();
+        "skips": run_skips();
+        "short_symbols": run_short_symbols();
+        "bank_hold": run_bank_hold();
+        "in_place_cut": run_in_place_cut();
+        "cutoff": run_cutoff();
+        "restart_end": run_restart_end();
+        "reset_set": run_reset_set();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      if (!failed)
+        note($sformatf("done, %0d reports checked, %0d symbols written in place, %0d cycles waited for a settled bank, %0d cycles",
+                       reports_checked, held_choices, guard_waits, cycle - test_start_cycle));
+    end
     if (!failed) begin
-      note($sformatf("done, %0d reports checked", reports_checked));
       finished = 1;
       $display("BENCH PASS");
     end
     $finish;
   end
+
+  // Fresh bench state for the next test of a list
+  string test_list;
+  bit first_test;
+  int split;
+
+  task automatic start_test(string name, bit first);
+    test_name = name;
+    test_start_cycle = cycle;
+    cycle_limit = 1000000;
+    if (first)
+      return;
+    plan.delete();
+    symbol_active = 0;
+    streaming = 0;
+    reports_checked = 0;
+    report_starts.delete();
+    report_ends.delete();
+    report_contexts.delete();
+    report_sets.delete();
+    hold_word = -1;
+    second_hold_word = -1;
+    hold_left = 0;
+    hold_before_next = 0;
+    hold_at_error = 0;
+    ready_random = 0;
+    reports_forbidden = 0;
+    allow_symbol_sets = 0;
+    stale_slack = 0;
+    mixed_next = 0;
+    forced_next = null;
+    strobe_vary = 0;
+    stall_cycles = 0;
+    first_start_seen = 0;
+    guard_wanted = 0;
+    guard_symbol = 0;
+    held_choices = 0;
+    guard_waits = 0;
+    bad_expect_done = 0;
+    cached_expect = null;
+    model = new();
+    stimulus = new(32'h5EED_0001);
+    collector_reset();
+  endtask
 
 endmodule
