@@ -101,6 +101,5 @@ XCHECK_SEED ?= 1
 SCAN_SIMULATE = $(SIMULATOR) sim -f $(1) -nospecify -DFUNCTIONAL -DUNIT_DELAY= --threads 4 --top scan_shift_tb --seed 1
 XCHECK_SIMULATE = $(SIMULATOR) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY= --threads 4 --top xcheck_tb --seed $(XCHECK_SEED)
 
-# Directed review runs of the RTL against the reference model, one case a call, with build threads held to
-# the same four
-REVIEW_SIMULATE = $(SIMULATOR) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY= --threads 4 --build-threads 4 --top review_tb --seed 1
+# Directed runs of the testbench, one test a call, with build threads held to the same four
+REVIEW_SIMULATE = $(SIMULATOR) sim -f $(1) -DFUNCTIONAL -DUNIT_DELAY= --threads 4 --build-threads 4 --top eia_tb --seed 1
