@@ -178,12 +178,12 @@ signoff:
 	$(MAKE) eco_equivalence || status=1; \
 	exit $$status
 
-# Directed review runs of the error averaging, each case a simulation of its own checked against the
-# reference model and at port 0 of the error banks
+# Directed runs of the testbench on symbols that end early, one test a call through the simulator, each
+# checked at the block's ports against the reference model
 REVIEW_DIR = $(CHECKS_DIR)/review
 REVIEW_LOG = $(REVIEW_DIR)/review_cases.log
-REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol cut_few
-REVIEW_SOURCES = $(KIT_VERILOG) $(SRAM_MODELS) $(RTL_FILES) model/eia_model.sv tb/eia_tb_pkg.sv tests/review/review_tb.sv
+REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol cut_few skips in_place_cut cutoff reset_set
+REVIEW_SOURCES = $(KIT_VERILOG) $(SRAM_MODELS) $(RTL_FILES) model/eia_model.sv tb/eia_tb_pkg.sv tb/eia_tb.sv
 REVIEW_TIMEOUT_S ?= 300
 
 .PHONY: review_cases review_cases_bad review_list
@@ -195,22 +195,23 @@ review_list:
 	done
 	@printf '%s\n' $(REVIEW_SOURCES) > $(REVIEW_DIR)/files.f
 
-# Run every case on to the end, one at a time, and fail if any missed
+# Run every case on to the end, one at a time, and fail if any missed. The verdict is the bench's own last
+# line, so a run that ends without one, crashes or passes the time-out fails.
 review_cases: review_list
 	@rm -f $(REVIEW_LOG)
 	@failed=""; \
 	for name in $(REVIEW_CASES); do \
 	  echo "review: case $$name" | tee -a $(REVIEW_LOG); \
 	  start=$$(date +%s); \
-	  timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(REVIEW_DIR)/files.f) +case=$$name > $(REVIEW_DIR)/$$name.log 2>&1; \
+	  timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(REVIEW_DIR)/files.f) +test=$$name > $(REVIEW_DIR)/$$name.log 2>&1; \
 	  status=$$?; \
-	  grep "^review: $$name " $(REVIEW_DIR)/$$name.log > $(REVIEW_DIR)/$$name.verdict || true; \
-	  if [ $$status -eq 124 ]; then echo "review: $$name FAIL, the run passed $(REVIEW_TIMEOUT_S) s" >> $(REVIEW_DIR)/$$name.verdict; fi; \
-	  if ! grep -qE "^review: $$name (PASS|FAIL)" $(REVIEW_DIR)/$$name.verdict; then \
-	    echo "review: $$name FAIL, no verdict in $(REVIEW_DIR)/$$name.log, exit code $$status" >> $(REVIEW_DIR)/$$name.verdict; \
-	  fi; \
-	  tee -a $(REVIEW_LOG) < $(REVIEW_DIR)/$$name.verdict; \
-	  if [ $$status -ne 0 ] || ! grep -q "^review: $$name PASS" $(REVIEW_DIR)/$$name.verdict; then failed="$$failed $$name"; fi; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(REVIEW_DIR)/$$name.log | head -1); \
+	  if [ $$status -eq 124 ]; then verdict="FAIL, the run passed $(REVIEW_TIMEOUT_S) s"; \
+	  elif [ -z "$$verdict" ]; then verdict="FAIL, no verdict in $(REVIEW_DIR)/$$name.log, exit code $$status"; \
+	  elif [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ]; then verdict="PASS"; \
+	  else verdict="FAIL, $${verdict#BENCH FAIL $$name: }"; fi; \
+	  echo "review: $$name $$verdict" | tee -a $(REVIEW_LOG); \
+	  case "$$verdict" in PASS) ;; *) failed="$$failed $$name";; esac; \
 	  echo "review: $$name took $$(( $$(date +%s) - start )) s, exit code $$status, log $(REVIEW_DIR)/$$name.log" | tee -a $(REVIEW_LOG); \
 	done; \
 	if [ -n "$$failed" ]; then echo "review_cases: FAIL:$$failed" | tee -a $(REVIEW_LOG); exit 1; fi; \
@@ -219,17 +220,16 @@ review_cases: review_list
 # Hold the report check to one inverted expected error word, which the held-report case must fail
 review_cases_bad: review_list
 	@echo "check: held-report case with one expected error word inverted"
-	@timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(REVIEW_DIR)/files.f) +case=bank_hold +bad_expect \
+	@timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(REVIEW_DIR)/files.f) +test=bank_hold +bad_expect \
 	  > $(REVIEW_DIR)/bank_hold_bad.log 2>&1; test $$? -eq 1
-	@grep -q "^review: bank_hold FAIL, 1 misses, the first at cycle [0-9]*, report [0-9]* error word 5 (group 3)" \
+	@grep -q "^BENCH FAIL bank_hold: report [0-9]* (started cycle [0-9]*) word 5 at cycle [0-9]*: expected" \
 	  $(REVIEW_DIR)/bank_hold_bad.log || { echo "check: no miss on the inverted error word"; exit 1; }
-	@grep "^review: bank_hold FAIL" $(REVIEW_DIR)/bank_hold_bad.log
+	@grep "^BENCH FAIL bank_hold" $(REVIEW_DIR)/bank_hold_bad.log
 	@echo "check: the held-report case failed its wrong expected value"
 
-# Run the review cases and hold their misses to the listed ones. The cases of REVIEW_MISSES fail on a
-# known fault of the error averaging with symbols that end early (design review row 27), so this target
-# passes only while exactly those cases fail and every other case passes.
-REVIEW_MISSES ?= short_symbols cut_symbol cut_few
+# Run the review cases and hold their misses to the listed ones, so that this target passes only while
+# exactly the cases of REVIEW_MISSES fail and every other case passes
+REVIEW_MISSES ?=
 
 .PHONY: review_listed
 review_listed:
@@ -237,16 +237,16 @@ review_listed:
 	@test -f $(REVIEW_LOG) || { echo "review_listed: FAIL, no log $(REVIEW_LOG)"; exit 1; }
 	@grep -qE "^review_cases: (PASS|FAIL)" $(REVIEW_LOG) || { echo "review_listed: FAIL, no verdict in $(REVIEW_LOG)"; exit 1; }
 	@failed=$$(sed -n 's/^review_cases: FAIL://p' $(REVIEW_LOG) | tr ' ' '\n' | sed '/^$$/d' | sort | tr '\n' ' '); \
-	listed=$$(printf '%s\n' $(REVIEW_MISSES) | sort | tr '\n' ' '); \
+	listed=$$(printf '%s\n' $(REVIEW_MISSES) | sed '/^$$/d' | sort | tr '\n' ' '); \
 	if [ "$$failed" != "$$listed" ]; then \
 	  echo "review_listed: FAIL, cases failing: $${failed:-none}; listed misses: $${listed:-none}"; exit 1; \
 	fi; \
-	echo "review_listed: PASS, only the listed misses fail: $$failed"
+	echo "review_listed: PASS, only the listed misses fail: $${failed:-none}"
 
-# Hold the listed misses to one case too few, which must fail
+# Hold the misses to a list that names a case which must pass, which must fail
 .PHONY: review_listed_bad
 review_listed_bad:
-	@echo "check: review misses held to a list without cut_symbol"
-	@! $(MAKE) --no-print-directory review_listed REVIEW_MISSES=short_symbols > $(REVIEW_DIR)/review_listed_bad.log 2>&1 || \
-	  { echo "check: a list without cut_symbol passed"; exit 1; }
+	@echo "check: review misses held to a list that names cut_symbol alone"
+	@! $(MAKE) --no-print-directory review_listed REVIEW_MISSES=cut_symbol > $(REVIEW_DIR)/review_listed_bad.log 2>&1 || \
+	  { echo "check: a list with cut_symbol alone passed"; exit 1; }
 	@grep "^review_listed: FAIL" $(REVIEW_DIR)/review_listed_bad.log
