@@ -28,7 +28,9 @@ module eia_apb_regs (
   input  logic [7:0]  stat_index,
   input  logic [7:0]  stat_carrier_errors,
   input  logic [15:0] stat_responses,
-  input  logic [15:0] stat_reports
+  input  logic [15:0] stat_reports,
+  input  logic [15:0] stat_sets_averaged,
+  input  logic [15:0] stat_sets_skipped
 );
 
   // Keep only the defined fields, so that no register holds a constant bit
@@ -64,6 +66,7 @@ module eia_apb_regs (
   localparam logic [9:0] ADDR_SYMBOL   = 10'd5;
   localparam logic [9:0] ADDR_COUNTS   = 10'd6;
   localparam logic [9:0] ADDR_ERROR    = 10'd7;
+  localparam logic [9:0] ADDR_SETS     = 10'd8;
 
   // Registers
   logic [9:0]  word_address;
@@ -90,6 +93,8 @@ module eia_apb_regs (
   logic [7:0]  apb_index;
   logic [15:0] apb_responses;
   logic [15:0] apb_reports;
+  logic [15:0] apb_sets_averaged;
+  logic [15:0] apb_sets_skipped;
 
   logic [31:0] read_data;
   logic        access_error;
@@ -128,6 +133,8 @@ module eia_apb_regs (
   logic [7:0]  held_carrier_errors;
   logic [15:0] held_responses;
   logic [15:0] held_reports;
+  logic [15:0] held_sets_averaged;
+  logic [15:0] held_sets_skipped;
 
   assign word_address   = apb_paddr[11:2];
   assign write_access   = apb_psel && apb_penable && apb_pwrite;
@@ -203,6 +210,10 @@ module eia_apb_regs (
       end
       ADDR_ERROR:
         read_data = {31'd0, error_flag};
+      ADDR_SETS: begin
+        read_data    = {apb_sets_skipped, apb_sets_averaged};
+        access_error = apb_pwrite;
+      end
       default:
         access_error = 1'b1;
     endcase
@@ -389,6 +400,8 @@ module eia_apb_regs (
       held_carrier_errors <= stat_carrier_errors;
       held_responses      <= stat_responses;
       held_reports        <= stat_reports;
+      held_sets_averaged  <= stat_sets_averaged;
+      held_sets_skipped   <= stat_sets_skipped;
     end
   end
 
@@ -421,6 +434,8 @@ module eia_apb_regs (
       apb_index         <= CORE_RESET_INDEX;
       apb_responses     <= '0;
       apb_reports       <= '0;
+      apb_sets_averaged <= '0;
+      apb_sets_skipped  <= '0;
     end else if (!core_running_seen) begin
       apb_discarding    <= 1'b1;
       apb_history_ready <= 1'b0;
@@ -429,6 +444,8 @@ module eia_apb_regs (
       apb_index         <= CORE_RESET_INDEX;
       apb_responses     <= '0;
       apb_reports       <= '0;
+      apb_sets_averaged <= '0;
+      apb_sets_skipped  <= '0;
     end else if (status_arrive) begin
       apb_discarding    <= held_discarding;
       apb_history_ready <= held_history_ready;
@@ -437,6 +454,8 @@ module eia_apb_regs (
       apb_index         <= held_index;
       apb_responses     <= held_responses;
       apb_reports       <= held_reports;
+      apb_sets_averaged <= held_sets_averaged;
+      apb_sets_skipped  <= held_sets_skipped;
     end
   end
 

@@ -30,6 +30,7 @@ module eia_avg (
   input  logic [15:0] group_count,
   input  logic [15:0] group_tag,
   input  logic        group_load,
+  input  logic        group_abort,
 
   output logic        resp_pending,
   output logic [15:0] resp_number,
@@ -131,6 +132,9 @@ module eia_avg (
   logic        group_stage_load [1:GROUP_WRITE-1];
   logic [31:0] group_stage_sum [1:GROUP_WRITE-1];
   logic        group_stage_last [1:2];
+  logic        group_stage_abort [1:2];
+  logic        stage_one_load;
+  logic        set_forced_load;
   logic [15:0] symbol_count;
   logic [15:0] symbol_tag;
   logic [7:0]  symbol_groups;
@@ -150,6 +154,7 @@ module eia_avg (
   logic        held_valid;
   logic        held_bank;
   logic        completing;
+  logic        aborting;
   logic        latest_valid_now;
   logic        latest_bank_now;
   logic        keep_bank;
@@ -168,10 +173,13 @@ module eia_avg (
   logic        average_error_read;
   logic        average_error_bank;
   logic        read_error_pipe [1:3];
+  logic [7:0]  expected_index;
+  logic        pipeline_busy;
   logic        read_bank_pipe [1:3];
 
   // Wake for an input's trip through the bin pipeline, the longest one, and the memory write after it
-  assign event_seen = restart || bin_valid || group_valid || report_start || report_err_release || report_read;
+  assign event_seen = restart || bin_valid || group_valid || group_abort || report_start || report_err_release
+                      || report_read;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,22 +380,28 @@ module eia_avg (
   assign stat_responses = responses;
 
   // Group sums: pick the banks at group 0 of each symbol
-  // A report that holds the older bank forces an in-place update of the latest set.
+  // The target is never the bank that a report holds. A report that holds the older bank therefore
+  // forces an in-place update of the latest set, and that set is dropped if its symbol is dropped.
   assign completing = group_stage_valid[2] && group_stage_last[2];
-  assign latest_valid_now = latest_valid || completing;
+  assign aborting = group_stage_abort[2];
+  assign latest_valid_now = (latest_valid && !(aborting && in_place)) || completing;
   assign latest_bank_now = completing ? target_bank : latest_bank;
   assign hold_now = held_valid || (report_start && latest_valid);
   assign hold_bank_now = held_valid ? held_bank : latest_bank;
-  assign keep_bank = hold_now && latest_valid_now && hold_bank_now != latest_bank_now;
+  assign keep_bank = hold_now && hold_bank_now != latest_bank_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 1; s < GROUP_WRITE; s++)
         group_stage_valid[s] <= 1'b0;
+      group_stage_abort[1] <= 1'b0;
+      group_stage_abort[2] <= 1'b0;
     end else begin
       group_stage_valid[1] <= group_valid;
       for (int s = 2; s < GROUP_WRITE; s++)
         group_stage_valid[s] <= group_stage_valid[s-1];
+      group_stage_abort[1] <= group_abort;
+      group_stage_abort[2] <= group_stage_abort[1];
     end
   end
 
@@ -396,11 +410,15 @@ module eia_avg (
     group_stage_load[1] <= group_load;
     group_stage_sum[1] <= group_sum;
     group_stage_last[1] <= group_last;
+    group_stage_load[2] <= stage_one_load;
     for (int s = 2; s < GROUP_WRITE; s++) begin
       group_stage_index[s] <= group_stage_index[s-1];
-      group_stage_load[s] <= group_stage_load[s-1];
       group_stage_sum[s] <= group_stage_sum[s-1];
     end
+    for (int s = 3; s < GROUP_WRITE; s++)
+      group_stage_load[s] <= group_stage_load[s-1];
+    if (group_stage_valid[1] && group_stage_index[1] == 8'd0)
+      set_forced_load <= !latest_valid_now;
     group_stage_last[2] <= group_stage_last[1];
     if (group_valid && group_index == 8'd0) begin
       symbol_alpha <= app_alpha_e;
@@ -423,12 +441,12 @@ module eia_avg (
     end else begin
       latest_valid <= latest_valid_now;
       latest_bank <= latest_bank_now;
-      if (completing)
+      if (completing || aborting)
         in_place <= 1'b0;
       if (group_stage_valid[1] && group_stage_index[1] == 8'd0) begin
         source_bank <= latest_bank_now;
         target_bank <= keep_bank ? latest_bank_now : !latest_bank_now;
-        in_place <= keep_bank;
+        in_place <= keep_bank && latest_valid_now;
       end
       if (report_start) begin
         held_valid <= latest_valid;
@@ -483,7 +501,9 @@ module eia_avg (
   // Read ports: the averages have priority, and the report waits for a free cycle
   assign average_bin_read = bin_stage_valid[BIN_READ];
   assign average_bin_bank = bin_stage_index[BIN_READ][0];
-  assign average_error_read = group_stage_valid[GROUP_READ] && !group_stage_load[GROUP_READ];
+  // A set loads when its symbol does, or when no latest set is left to blend with
+  assign stage_one_load = group_stage_load[1] || (group_stage_index[1] == 8'd0 ? !latest_valid_now : set_forced_load);
+  assign average_error_read = group_stage_valid[GROUP_READ] && !stage_one_load;
   assign average_error_bank = (group_stage_index[GROUP_READ] == 8'd0) ? latest_bank_now : source_bank;
   assign report_bank = report_read_error ? held_bank : report_read_index[0];
   assign report_bin_read = report_read && !report_read_error;
@@ -531,5 +551,48 @@ module eia_avg (
   end
 
   assign report_data = read_error_pipe[3] ? err_capture[read_bank_pipe[3]] : chan_capture[read_bank_pipe[3]];
+
+  // Error set checks
+  // A set's groups arrive in order from 0, and its first group finds the pipeline empty, so the banks,
+  // count and shift picked at group 0 hold for every write of the set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      expected_index <= 8'd0;
+    else if (group_valid)
+      expected_index <= group_last ? 8'd0 : group_index + 8'd1;
+    else if (group_abort)
+      expected_index <= 8'd0;
+  end
+
+  always_comb begin
+    pipeline_busy = group_stage_abort[1] || group_stage_abort[2];
+    for (int s = 1; s < GROUP_WRITE; s++)
+      pipeline_busy = pipeline_busy || group_stage_valid[s];
+  end
+
+  property groups_in_order;
+    @(posedge clk) disable iff (!rst_n)
+    group_valid |-> group_index == expected_index;
+  endproperty
+
+  property set_starts_alone;
+    @(posedge clk) disable iff (!rst_n)
+    group_valid && group_index == 8'd0 |-> !pipeline_busy;
+  endproperty
+
+  property held_bank_kept;
+    @(posedge clk) disable iff (!rst_n)
+    held_valid |-> err_select0_n[held_bank];
+  endproperty
+
+  property known_error_write;
+    @(posedge clk) disable iff (!rst_n)
+    !err_select0_n[0] || !err_select0_n[1] |-> !$isunknown({err_address0, err_data0});
+  endproperty
+
+  assert property (groups_in_order);
+  assert property (set_starts_alone);
+  assert property (held_bank_kept);
+  assert property (known_error_write);
 
 endmodule

@@ -29,6 +29,8 @@ module eia_input (
   output logic [15:0] stat_count,
   output logic [7:0]  stat_index,
   output logic [7:0]  stat_carrier_errors,
+  output logic [15:0] stat_sets_averaged,
+  output logic [15:0] stat_sets_skipped,
 
   // Applied configuration
   output logic        restart,
@@ -72,7 +74,9 @@ module eia_input (
   output logic [15:0] sym_tag,
   output logic        sym_err_on,
   output logic        sym_err_load,
-  output logic        sym_end
+  output logic        sym_end,
+  output logic        sym_end_cut,
+  output logic        sym_skip
 );
 
   localparam logic [31:0] CONFIG_RESET = 32'h003E3603;
@@ -234,6 +238,9 @@ module eia_input (
   logic [15:0] written;
   logic        error_loaded;
   logic [7:0]  carrier_errors;
+  logic        symbol_clean;
+  logic [15:0] sets_averaged;
+  logic [15:0] sets_skipped;
 
   logic [3:0]  phase;
   logic [15:0] phase_valid_bits;
@@ -252,6 +259,11 @@ module eia_input (
   logic        error_on;
   logic        error_load;
   logic        end_delayed;
+  logic        error_on_now;
+  logic        clean_now;
+  logic        cut_now;
+  logic        skip_now;
+  logic        complete_now;
 
   // Cell handshake
   always_ff @(posedge clk or negedge rst_n) begin
@@ -465,6 +477,15 @@ module eia_input (
   assign error_on = processed_symbol && ready_at_start;
   assign error_load = !error_loaded || stage_restart;
 
+  // Averaged or skipped
+  // A symbol with averaging on is averaged only when it reaches K_max with every carrier in sequence.
+  // A start that cuts it, a carrier error or the start of an APB reset skips it.
+  assign error_on_now = stage_start ? error_on : symbol_error_on;
+  assign clean_now = stage_start || symbol_clean;
+  assign cut_now = stage_valid && stage_start && symbol_open && symbol_error_on && symbol_clean;
+  assign skip_now = open_now && error_on_now && clean_now && ((stage_valid && (sequence_error || beyond)) || apb_reset_begin);
+  assign complete_now = end_cell && error_on_now && clean_now && !skip_now;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_open     <= 1'b0;
@@ -475,7 +496,19 @@ module eia_input (
       error_loaded    <= 1'b0;
       carrier_errors  <= 8'd0;
       history_ready   <= 1'b0;
+      symbol_clean    <= 1'b0;
+      sets_averaged   <= 16'd0;
+      sets_skipped    <= 16'd0;
     end else begin
+      if (stage_valid || apb_reset_begin) begin
+        symbol_clean <= clean_now && !skip_now;
+      end
+      if (complete_now) begin
+        sets_averaged <= sets_averaged + 16'd1;
+      end
+      if (cut_now || skip_now) begin
+        sets_skipped <= sets_skipped + 16'(cut_now) + 16'(skip_now);
+      end
       if (stage_valid) begin
         if (stage_start) begin
           open_processed  <= processed_symbol;
@@ -488,8 +521,8 @@ module eia_input (
         end
       end
       if (stage_valid && stage_start && stage_restart) begin
-        error_loaded <= error_on;
-      end else if (stage_valid && stage_start && error_on) begin
+        error_loaded <= 1'b0;
+      end else if (complete_now) begin
         error_loaded <= 1'b1;
       end
       if (apb_in_reset) begin
@@ -522,6 +555,8 @@ module eia_input (
       sym_err_on     <= 1'b0;
       sym_err_load   <= 1'b0;
       sym_end        <= 1'b0;
+      sym_end_cut    <= 1'b0;
+      sym_skip       <= 1'b0;
       end_delayed    <= 1'b0;
       restart        <= 1'b0;
       apb_reset_seen <= 1'b0;
@@ -533,6 +568,8 @@ module eia_input (
       sym_err_load   <= error_on && error_load;
       end_delayed    <= end_cell;
       sym_end        <= end_delayed || (stage_valid && stage_start && symbol_open);
+      sym_end_cut    <= stage_valid && stage_start && symbol_open;
+      sym_skip       <= skip_now;
       restart        <= (stage_valid && stage_start && stage_restart) || apb_reset_begin;
       apb_reset_seen <= apb_in_reset;
     end
@@ -596,5 +633,7 @@ module eia_input (
   assign stat_count          = count;
   assign stat_index          = index;
   assign stat_carrier_errors = carrier_errors;
+  assign stat_sets_averaged  = sets_averaged;
+  assign stat_sets_skipped   = sets_skipped;
 
 endmodule

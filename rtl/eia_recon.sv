@@ -25,6 +25,8 @@ module eia_recon
   input  logic         sym_err_on,
   input  logic         sym_err_load,
   input  logic         sym_end,
+  input  logic         sym_end_cut,
+  input  logic         sym_skip,
 
   output logic         recon_read,
   output logic [11:0]  recon_center,
@@ -36,7 +38,8 @@ module eia_recon
   output logic         group_last,
   output logic [15:0]  group_count,
   output logic [15:0]  group_tag,
-  output logic         group_load
+  output logic         group_load,
+  output logic         group_abort
 );
 
   // A cell in cycle 0 with data_valid is in the group sum register after edge 22
@@ -58,7 +61,8 @@ module eia_recon
   logic [9:0]         theta_pipe [2:8];
   logic               start_pipe [1:LATENCY-1];
   logic               end_pipe [1:LATENCY-1];
-  logic               slot_pipe [1:LATENCY-1];
+  logic               cut_pipe [1:LATENCY-1];
+  logic               skip_pipe [1:LATENCY-1];
 
   // Stage 1
   logic [1:0]         dx_shift;
@@ -157,13 +161,14 @@ module eia_recon
   logic signed [24:0] square_low;
   logic [32:0]        cell_error;
 
-  // Symbol attributes, two slots between entry and accumulator
+  // Symbol attributes between entry and accumulator
+  // An averaged symbol has hundreds of cells, so no later start overwrites its attributes before its
+  // own start reaches the accumulator. A skipped symbol may read the next one's, which are not used.
   logic               entry_open;
-  logic               entry_slot;
-  logic [15:0]        slot_count [2];
-  logic [15:0]        slot_tag [2];
-  logic               slot_load [2];
-  logic [7:0]         slot_groups [2];
+  logic [15:0]        slot_count;
+  logic [15:0]        slot_tag;
+  logic               slot_load;
+  logic [7:0]         slot_groups;
 
   // Accumulator
   logic               symbol_active;
@@ -208,6 +213,7 @@ module eia_recon
   logic               final_valid;
   logic [7:0]         final_group;
   logic [31:0]        final_sum;
+  logic               stop;
 
   function automatic logic signed [15:0] saturate16(input logic signed [37:0] value);
     if (value > 38'sd32767)
@@ -233,7 +239,7 @@ module eia_recon
 
   // Wake for a cell's or a symbol event's trip through the pipeline, and while the emitter sends groups
   // The last group's valid bit falls in the cycle after the emitter goes idle.
-  assign event_seen = data_valid || sym_start || sym_end;
+  assign event_seen = data_valid || sym_start || sym_end || sym_skip;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,15 +262,18 @@ module eia_recon
         valid[s] <= 1'b0;
         start_pipe[s] <= 1'b0;
         end_pipe[s] <= 1'b0;
+        skip_pipe[s] <= 1'b0;
       end
     end else begin
       valid[1] <= data_valid;
       start_pipe[1] <= sym_start && sym_err_on;
       end_pipe[1] <= sym_end && entry_open;
+      skip_pipe[1] <= sym_skip;
       for (int s = 2; s < LATENCY; s++) begin
         valid[s] <= valid[s-1];
         start_pipe[s] <= start_pipe[s-1];
         end_pipe[s] <= end_pipe[s-1];
+        skip_pipe[s] <= skip_pipe[s-1];
       end
     end
   end
@@ -275,10 +284,10 @@ module eia_recon
     y_i_pipe[1] <= data_i;
     y_q_pipe[1] <= data_q;
     qam_pipe[1] <= app_qam;
-    slot_pipe[1] <= entry_slot;
+    cut_pipe[1] <= sym_end_cut;
     for (int s = 2; s < LATENCY; s++) begin
       group_pipe[s] <= group_pipe[s-1];
-      slot_pipe[s] <= slot_pipe[s-1];
+      cut_pipe[s] <= cut_pipe[s-1];
     end
     for (int s = 2; s <= 18; s++) begin
       y_i_pipe[s] <= y_i_pipe[s-1];
@@ -296,23 +305,20 @@ module eia_recon
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_open <= 1'b0;
-      entry_slot <= 1'b0;
     end else begin
       if (sym_start)
         entry_open <= sym_err_on;
       else if (sym_end)
         entry_open <= 1'b0;
-      if (sym_start && sym_err_on)
-        entry_slot <= !entry_slot;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sym_start && sym_err_on) begin
-      slot_count[entry_slot] <= sym_count;
-      slot_tag[entry_slot] <= sym_tag;
-      slot_load[entry_slot] <= sym_err_load;
-      slot_groups[entry_slot] <= app_groups;
+      slot_count <= sym_count;
+      slot_tag <= sym_tag;
+      slot_load <= sym_err_load;
+      slot_groups <= app_groups;
     end
   end
 
@@ -580,6 +586,7 @@ module eia_recon
     open_new = 1'b0;
     close_pending = 1'b0;
     add_cell = 1'b0;
+    stop = 1'b0;
 
     // Send the next group: zeros up to the next closed or open group, then the closed group
     if (pending_valid) begin
@@ -613,19 +620,12 @@ module eia_recon
         finishing_next = 1'b0;
       end
     end
-    send_last = send && (emit_next == emit_groups - 8'd1);
-    if (send)
-      next_index = emit_next + 8'd1;
-    if (send_last) begin
-      busy_next = 1'b0;
-      finishing_next = 1'b0;
-      pending_next = 1'b0;
-      final_next = 1'b0;
-    end
 
-    // Close the symbol at its end; a symbol that the emitter never took is dropped
+    // Close a complete symbol at its end, drop a cut one
     if (end_pipe[LATENCY-1] && symbol_active) begin
-      if (symbol_owned) begin
+      if (cut_pipe[LATENCY-1]) begin
+        stop = symbol_owned;
+      end else begin
         finishing_next = 1'b1;
         if (open_valid) begin
           final_next = 1'b1;
@@ -644,6 +644,33 @@ module eia_recon
       open_next = 1'b0;
     end
 
+    // Drop a symbol that is skipped from this cell on
+    if (skip_pipe[LATENCY-1] && active_next) begin
+      stop = owned_next;
+      active_next = 1'b0;
+      owned_next = 1'b0;
+      open_next = 1'b0;
+    end
+
+    // Stop the emitter on a dropped symbol that it owns, and tell the averager
+    if (stop) begin
+      send = 1'b0;
+      busy_next = 1'b0;
+      finishing_next = 1'b0;
+      pending_next = 1'b0;
+      final_next = 1'b0;
+    end
+
+    send_last = send && (emit_next == emit_groups - 8'd1);
+    if (send)
+      next_index = emit_next + 8'd1;
+    if (send_last) begin
+      busy_next = 1'b0;
+      finishing_next = 1'b0;
+      pending_next = 1'b0;
+      final_next = 1'b0;
+    end
+
     // Hand the open symbol to an idle emitter
     if (active_next && !owned_next && !busy_next) begin
       take = 1'b1;
@@ -653,13 +680,12 @@ module eia_recon
       next_index = '0;
     end
 
-    // Add the cell; a cell out of carrier order, or one that arrives while the last
-    // closed group still waits, joins the open group
+    // Add the cell, or close the open group when the cell starts a later one
     if (valid[LATENCY-1] && active_next) begin
       if (!open_next) begin
         open_next = 1'b1;
         open_new = 1'b1;
-      end else if (group_pipe[LATENCY-1] > open_group && owned_next && !pending_next) begin
+      end else if (group_pipe[LATENCY-1] != open_group) begin
         pending_next = 1'b1;
         close_pending = 1'b1;
         open_new = 1'b1;
@@ -668,7 +694,6 @@ module eia_recon
       end
     end
   end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_active <= 1'b0;
@@ -679,6 +704,7 @@ module eia_recon
       pending_valid <= 1'b0;
       final_valid <= 1'b0;
       group_valid <= 1'b0;
+      group_abort <= 1'b0;
     end else begin
       symbol_active <= active_next;
       symbol_owned <= owned_next;
@@ -688,6 +714,7 @@ module eia_recon
       pending_valid <= pending_next;
       final_valid <= final_next;
       group_valid <= send;
+      group_abort <= stop;
     end
   end
 
@@ -707,17 +734,17 @@ module eia_recon
     group_tag <= emit_tag;
     group_load <= emit_load;
     if (start_pipe[LATENCY-1]) begin
-      symbol_count <= slot_count[slot_pipe[LATENCY-1]];
-      symbol_tag <= slot_tag[slot_pipe[LATENCY-1]];
-      symbol_load <= slot_load[slot_pipe[LATENCY-1]];
-      symbol_groups <= slot_groups[slot_pipe[LATENCY-1]];
+      symbol_count <= slot_count;
+      symbol_tag <= slot_tag;
+      symbol_load <= slot_load;
+      symbol_groups <= slot_groups;
     end
     if (take) begin
       if (start_pipe[LATENCY-1]) begin
-        emit_count <= slot_count[slot_pipe[LATENCY-1]];
-        emit_tag <= slot_tag[slot_pipe[LATENCY-1]];
-        emit_load <= slot_load[slot_pipe[LATENCY-1]];
-        emit_groups <= slot_groups[slot_pipe[LATENCY-1]];
+        emit_count <= slot_count;
+        emit_tag <= slot_tag;
+        emit_load <= slot_load;
+        emit_groups <= slot_groups;
       end else begin
         emit_count <= symbol_count;
         emit_tag <= symbol_tag;
@@ -749,13 +776,34 @@ module eia_recon
     $past(data_valid, MIDDLE) |-> valid[MIDDLE] && group_pipe[MIDDLE] == $past(data_k[12:5], MIDDLE);
   endproperty
 
-  property error_lands;
+  property error_reaches_accumulator;
     @(posedge clk) disable iff (!rst_n)
-    $past(valid[MIDDLE], LATENCY-1-MIDDLE) |-> valid[LATENCY-1] && (symbol_active || start_pipe[LATENCY-1])
+    $past(valid[MIDDLE], LATENCY-1-MIDDLE) |-> valid[LATENCY-1]
                                                && group_pipe[LATENCY-1] == $past(group_pipe[MIDDLE], LATENCY-1-MIDDLE);
   endproperty
 
+  // A cell of a symbol that is not dropped lands in the open group, which is its own group
+  property error_lands_in_group;
+    @(posedge clk) disable iff (!rst_n)
+    valid[LATENCY-1] && active_next |=> open_valid && open_group == $past(group_pipe[LATENCY-1]);
+  endproperty
+
+  // Cells of an averaged symbol come in carrier order, so a closing group never finds the held sum
+  // waiting, and the emitter owns the symbol by then
+  property close_finds_room;
+    @(posedge clk) disable iff (!rst_n)
+    close_pending |-> !pending_valid && symbol_owned && group_pipe[LATENCY-1] > open_group;
+  endproperty
+
+  property complete_symbol_owned;
+    @(posedge clk) disable iff (!rst_n)
+    end_pipe[LATENCY-1] && symbol_active && !cut_pipe[LATENCY-1] |-> symbol_owned;
+  endproperty
+
   assert property (error_reaches_middle);
-  assert property (error_lands);
+  assert property (error_reaches_accumulator);
+  assert property (error_lands_in_group);
+  assert property (close_finds_room);
+  assert property (complete_symbol_owned);
 
 endmodule

@@ -152,6 +152,8 @@ module eia_top #(
   logic [7:0]  stat_carrier_errors;
   logic [15:0] stat_responses;
   logic [15:0] stat_reports;
+  logic [15:0] stat_sets_averaged;
+  logic [15:0] stat_sets_skipped;
 
   eia_apb_regs u_regs (
     .pclk                (pclk),
@@ -180,7 +182,9 @@ module eia_top #(
     .stat_index          (stat_index),
     .stat_carrier_errors (stat_carrier_errors),
     .stat_responses      (stat_responses),
-    .stat_reports        (stat_reports)
+    .stat_reports        (stat_reports),
+    .stat_sets_averaged  (stat_sets_averaged),
+    .stat_sets_skipped   (stat_sets_skipped)
   );
 
   // Input stage
@@ -221,6 +225,8 @@ module eia_top #(
   logic        sym_err_on;
   logic        sym_err_load;
   logic        sym_end;
+  logic        sym_end_cut;
+  logic        sym_skip;
 
   eia_input u_input (
     .clk                 (clk),
@@ -244,6 +250,8 @@ module eia_top #(
     .stat_flags_valid    (stat_flags_valid),
     .stat_count          (stat_count),
     .stat_index          (stat_index),
+    .stat_sets_averaged  (stat_sets_averaged),
+    .stat_sets_skipped   (stat_sets_skipped),
     .stat_carrier_errors (stat_carrier_errors),
     .restart             (restart),
     .discarding          (),
@@ -282,7 +290,9 @@ module eia_top #(
     .sym_tag             (sym_tag),
     .sym_err_on          (sym_err_on),
     .sym_err_load        (sym_err_load),
-    .sym_end             (sym_end)
+    .sym_end             (sym_end),
+    .sym_end_cut         (sym_end_cut),
+    .sym_skip            (sym_skip)
   );
 
   // Pilot unit and its clock gate
@@ -465,6 +475,7 @@ module eia_top #(
   logic [15:0] group_count;
   logic [15:0] group_tag;
   logic        group_load;
+  logic        group_abort;
 
   eia_recon u_recon (
     .clk           (recon_clk),
@@ -486,6 +497,8 @@ module eia_top #(
     .sym_err_on    (sym_err_on),
     .sym_err_load  (sym_err_load),
     .sym_end       (sym_end),
+    .sym_end_cut   (sym_end_cut),
+    .sym_skip      (sym_skip),
     .recon_read    (recon_read),
     .recon_center  (recon_center),
     .recon_taps    (recon_taps),
@@ -495,7 +508,8 @@ module eia_top #(
     .group_last    (group_last),
     .group_count   (group_count),
     .group_tag     (group_tag),
-    .group_load    (group_load)
+    .group_load    (group_load),
+    .group_abort   (group_abort)
   );
 
   // Averaging and its clock gate
@@ -557,6 +571,7 @@ module eia_top #(
     .group_count        (group_count),
     .group_tag          (group_tag),
     .group_load         (group_load),
+    .group_abort        (group_abort),
     .resp_pending       (resp_pending),
     .resp_number        (resp_number),
     .resp_main          (resp_main),
