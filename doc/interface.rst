@@ -160,10 +160,12 @@ Send the cells of a symbol in carrier order, k = 0 up to K_max, with
 the result stream, so the FFT block needs no buffer for this block. A cell whose
 ``fft_carrier`` differs from its position in the symbol, or exceeds K_max, sets
 the carrier error flag (see the specification, section Cell classification).
-The error set of a symbol is averaged only when the symbol is complete. A
-symbol that the next start ends before its cell K_max, one with a carrier
-error, and one during which an APB reset begins are skipped and counted in
-SETS (see the specification, section Error averages).
+The error set of a symbol is averaged only when the symbol is complete: cells
+k = 0 to K_max, each with ``fft_carrier`` equal to its position. A symbol that
+the next start ends before its cell K_max, one with a carrier error before its
+end, and one during which an APB reset begins are skipped and counted in SETS
+(see the specification, section Error averages). Cells after K_max set the
+carrier error flag but do not skip the symbol before them.
 
 ``tu_symbol_strobe`` is counted in 16 bits from the core reset. A symbol's
 strobe tag is the count in its start cycle, a strobe in that same cycle
@@ -515,12 +517,16 @@ Where requests meet
        correlator stalls at its next pass hand-off.
    * - Error average update and the report's read of an error set
      - The report carries one complete set. While it holds a bank, the
-       averager updates the other bank in place, and a set finished meanwhile
-       goes to the next report.
+       averager writes the other bank only, so the sets alternate until one
+       set is finished while the report still holds the older bank. The next
+       symbol then updates the latest set in place, and the next report waits
+       until that set is complete. If that symbol is skipped, its set is
+       dropped and the set that the report held becomes the latest again.
    * - A set completing close to a report's start
-     - The report carries the latest set that was complete when it started. W0
-       gives the count C of that set, so check the error words against the set
-       of that symbol.
+     - The report carries the latest set that was complete when it started,
+       which the specification gives to the cycle (section Error averages).
+       W0 gives the count C of that set, so check the error words against the
+       set of that symbol.
    * - APB access while the core is in reset
      - Served with no wait state. Writes to CONFIG and ANALYSIS are kept and
        sent when the core leaves reset. A RESYNC written while core_in_reset is

@@ -289,7 +289,9 @@ Reconstruction pipeline
 
 The reconstruction takes one data cell per cycle and never stalls. Stage s
 registers its results on the s-th rising edge after the cycle in which
-``data_valid`` is high, so the cell's error is in its group sum after edge 22.
+``data_valid`` is high, so the cell's error is in its group sum 22 edges
+after that cycle. Counted from the cell's acceptance, as in Error latency,
+that is edge 25.
 No stage holds more than one wide carry-propagate add behind its products.
 The kernel weights are held in two copies, one for the I and one for the Q
 products, so that each weight bit drives the partial products of one
@@ -601,9 +603,15 @@ The pilot phase of a symbol is phase = l mod Dy. A symbol is a closing symbol
 when the closing field is 1 and l == L_F - 1, and every cell of a closing symbol
 is dropped. A cell is a pilot when ``k mod (Dx*Dy) == Dx * phase``, and every
 other cell is a data cell. While the core is discarding, cells are dropped after
-classification, with no history write and no error. Cells that come after a symbol's
-cell K_max and before the next symbol start belong to no symbol. They set the
-carrier error flag and change no history entry and no error sum.
+classification, with no history write and no error. 
+
+A symbol ends with its cell whose ``fft_carrier`` is K_max, or at the next
+accepted symbol start if that cell never came. It is complete when it ends with
+that cell at position n = K_max and every one of its cells carried
+``fft_carrier`` equal to its position. Cells that come after a symbol's end
+and before the next symbol start belong to no symbol. They set the carrier
+error flag and change no history entry and no error sum, and they do not make
+the symbol before them incomplete.
 
 Pilot unit
 ----------
@@ -637,9 +645,10 @@ j >> 3, as the word {hQ[15:0], hI[15:0]}.
 
 The history holds a written flag for each pilot phase (a Dy-bit mask), cleared
 at every restart. When a processed symbol (not discarded and not closing) that
-started at or after the last restart ends, the bit of its phase is set.
-history_ready is 1 when all Dy bits are set. A symbol ends with its cell
-k = K_max, or at the next symbol start if that cell never came.
+started at or after the last restart ends complete, the bit of its phase is set.
+history_ready is 1 when all Dy bits are set. The bit is set only by a
+complete symbol (see Cell classification), because a symbol that ends early
+has not written all its pilots.
 
 Correlator
 ----------
@@ -762,10 +771,10 @@ Error averages
 
 Error averaging is on for a symbol when, at its start, the core is not
 discarding, history_ready = 1 and the symbol is not a closing symbol. Such a
-symbol is averaged when it is complete, which means that it ends with its cell
-k = K_max and that every one of its cells carried ``fft_carrier`` equal to its
-position n. The first averaged symbol after a core reset or a restart loads,
-and later ones blend. When an averaged symbol ends, for every g in 0 .. NG-1::
+symbol is averaged when it is complete (see Cell classification) and no APB
+reset began during it. The first averaged symbol after a core reset or a
+restart loads, and later ones blend. When an averaged symbol ends, for every g
+in 0 .. NG-1::
 
    Ebar_g = load ? S_g : Ebar_g + ((S_g - Ebar_g) >>> alpha_e)
 
@@ -779,46 +788,61 @@ Every other symbol with error averaging on is skipped. These are:
 - a cut symbol, which the next accepted symbol start ends before its cell
   K_max, whatever the length of either symbol and however many cut symbols
   follow one another;
-- a symbol with a cell whose ``fft_carrier`` differs from its position n or
-  exceeds K_max, from that cell on;
-- a symbol in which the core starts discarding, because an APB reset began.
+- a symbol with a carrier error, a cell whose ``fft_carrier`` differs from its
+  position n or exceeds K_max, from that cell on;
+- a symbol during which an APB reset begins.
 
-A skipped symbol changes no average. Its set never becomes the latest set, no
-report carries it, and the next averaged symbol blends with the set that was
-latest before it, or loads if the skipped symbol was to load. Each skipped
-symbol adds 1 to ``skipped`` in the SETS register, and each averaged symbol
-adds 1 to ``averaged``.
+Apart from the in-place case below, a skipped symbol changes no average. Its
+set never becomes the latest set, no report carries it, and the next averaged
+symbol blends with the latest set, or loads if the skipped symbol was to load.
+Each skipped symbol adds 1 to ``skipped`` in the SETS register, and each
+averaged symbol adds 1 to ``averaged`` when it ends.
 
-One case also loses the latest set. While a report reads the bank of an older
-set, the averager updates the latest set in place (see Memories). The choice
-is made when the averager takes the symbol's first group sum, 27 cycles after
-the cycle in which the symbol's first data cell with k >= 32 is accepted. A
-symbol that is skipped after that point has overwritten part of the latest
-set, so the averager drops that set as well. The next report then carries no
-error set (errors_valid = 0) unless another symbol is averaged before it
-starts, and the next averaged symbol loads. A symbol that is skipped before
-its first group sum is taken has written nothing and loses nothing.
+While a report holds the bank of an older set, the averager updates the latest
+set in place (see Memories). It chooses the bank when it takes a symbol's first
+group sum, in cycle a + 27, where a is the cycle in which the symbol's first
+data cell with k >= 32 is accepted. A symbol has started to write its set when
+the start or the cell that makes it skipped is accepted in cycle a + 2 or
+later. One skipped earlier has written nothing. A symbol that updates the
+latest set in place and is skipped after it started to write has overwritten
+part of that set, so the averager drops it. The older set, which the report
+held and which nothing has written since, then becomes the latest set again,
+and the next averaged symbol blends with it. The dropped set was counted in
+``averaged`` when its own symbol ended.
+
+An averaged symbol's set becomes the latest set at edge 30 after the acceptance
+of its cell K_max, or at edge 31 when its last group holds no data cell. A
+report that starts in cycle 30 (or 31) after that acceptance or later carries
+it or a newer set, and a report that starts earlier carries an older one.
 
 Group sums leave the reconstruction one at a time, in group order, and port 0
 of the error banks writes one group a cycle. In a complete symbol the cells
 come in carrier order, so a group closes only when the first data cell of a
-later group arrives, at least 32 cycles after the group before it closed.
-Every group of 32 carriers holds data cells, except that the last group can
-hold a single pilot. The reconstruction therefore holds at most one closed
-group sum beside the open one, and when a symbol ends at most three sums
-remain to be sent (the held one, the open one and an empty last group). They
-are sent within 3 cycles, before the next symbol can close its first group.
-A skipped symbol's remaining sums are dropped, not sent. No set ever waits
-for another, so there is no queue of sets and no case of a full queue. A cell
-is never added into a sum other than that of its own group in its own symbol.
+later group arrives, at least 31 cycles after the group before it closed (a
+pilot can take the first carrier of a group). Every group of 32 carriers holds
+data cells, except that the last group can hold a single pilot. The
+reconstruction therefore holds at most one closed group sum beside the open
+one, and when a symbol ends at most three sums remain to be sent (the held
+one, the open one and an empty last group). They are sent within 3 cycles,
+before the next symbol can close its first group. A skipped symbol's remaining
+sums are dropped, not sent. No set ever waits for another, so there is no
+queue of sets and no case of a full queue. A cell is never added into a sum
+other than that of its own group in its own symbol.
+
 Reports
 -------
 
 Report n is sent for response n. Responses are numbered from 1 after a core
 reset, and a dropped response gets no number. Report n starts once response n
-has completed and report n-1 has finished. It carries the latest complete
-error-average set at its start (or none), then the bins of response n. Reports
-are never mixed. A report has 2 + NG + 1024 + 1 words, in this order:
+has completed, report n-1 has issued its last word and no set is being updated
+in place. A report that is due while the latest set is updated in place waits
+until that set is complete or dropped, which takes at most one symbol. A
+report starts at least 7 cycles before its W0 is first valid on ``res_data``,
+and exactly 7 when every word of the report before it has been transferred.
+It carries the latest complete error-average set at its start (or none), then
+the bins of response n. NG in a report is that of its error set, which can
+come from before a restart, or that of the configuration under which its
+response ran when it carries no set. Reports are never mixed. A report has 2 + NG + 1024 + 1 words, in this order:
 
 .. list-table:: Report words
    :header-rows: 1
@@ -1007,10 +1031,16 @@ error sets alternate between the two ``err`` banks. While a report reads one
 bank, the averager writes the other bank only, updating it in place (read on
 port 1, write on port 0 a few cycles later, never in the same cycle), and it
 returns to alternating once the report has released its bank. If the symbol
-whose set is being written in place is skipped, the latest set is dropped (see
-Error averages). A report
-releases its bank in the cycle in which it issues the read of its last error
-word. The averager's and the report's reads share port 1 by arbitration.
+whose set is being written in place is skipped, that set is dropped and the
+older set becomes the latest again (see Error averages).
+
+A report holds the bank of its error set from its start until it issues the
+read of its last error word. It keeps at most eight words between that read
+and the port (in flight, queued and in the ``res_data`` register), so the
+release comes at least 6 cycles before the last error word is first valid on
+``res_data``, and after the transfer of the ninth word before it. The
+averager's and the report's reads share port 1. The averager's read wins, and
+the report's read waits for a free cycle, so the averager never waits.
 
 Clocks, resets and modes
 ========================

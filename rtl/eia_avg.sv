@@ -133,8 +133,6 @@ module eia_avg (
   logic [31:0] group_stage_sum [1:GROUP_WRITE-1];
   logic        group_stage_last [1:2];
   logic        group_stage_abort [1:2];
-  logic        stage_one_load;
-  logic        set_forced_load;
   logic [15:0] symbol_count;
   logic [15:0] symbol_tag;
   logic [7:0]  symbol_groups;
@@ -381,11 +379,12 @@ module eia_avg (
 
   // Group sums: pick the banks at group 0 of each symbol
   // The target is never the bank that a report holds. A report that holds the older bank therefore
-  // forces an in-place update of the latest set, and that set is dropped if its symbol is dropped.
+  // forces an in-place update of the latest set. If that symbol is dropped, the older set, which
+  // nothing has written since, becomes the latest again.
   assign completing = group_stage_valid[2] && group_stage_last[2];
   assign aborting = group_stage_abort[2];
-  assign latest_valid_now = (latest_valid && !(aborting && in_place)) || completing;
-  assign latest_bank_now = completing ? target_bank : latest_bank;
+  assign latest_valid_now = latest_valid || completing;
+  assign latest_bank_now = completing ? target_bank : (aborting && in_place) ? !latest_bank : latest_bank;
   assign hold_now = held_valid || (report_start && latest_valid);
   assign hold_bank_now = held_valid ? held_bank : latest_bank;
   assign keep_bank = hold_now && hold_bank_now != latest_bank_now;
@@ -410,15 +409,11 @@ module eia_avg (
     group_stage_load[1] <= group_load;
     group_stage_sum[1] <= group_sum;
     group_stage_last[1] <= group_last;
-    group_stage_load[2] <= stage_one_load;
     for (int s = 2; s < GROUP_WRITE; s++) begin
       group_stage_index[s] <= group_stage_index[s-1];
+      group_stage_load[s] <= group_stage_load[s-1];
       group_stage_sum[s] <= group_stage_sum[s-1];
     end
-    for (int s = 3; s < GROUP_WRITE; s++)
-      group_stage_load[s] <= group_stage_load[s-1];
-    if (group_stage_valid[1] && group_stage_index[1] == 8'd0)
-      set_forced_load <= !latest_valid_now;
     group_stage_last[2] <= group_stage_last[1];
     if (group_valid && group_index == 8'd0) begin
       symbol_alpha <= app_alpha_e;
@@ -501,9 +496,7 @@ module eia_avg (
   // Read ports: the averages have priority, and the report waits for a free cycle
   assign average_bin_read = bin_stage_valid[BIN_READ];
   assign average_bin_bank = bin_stage_index[BIN_READ][0];
-  // A set loads when its symbol does, or when no latest set is left to blend with
-  assign stage_one_load = group_stage_load[1] || (group_stage_index[1] == 8'd0 ? !latest_valid_now : set_forced_load);
-  assign average_error_read = group_stage_valid[GROUP_READ] && !stage_one_load;
+  assign average_error_read = group_stage_valid[GROUP_READ] && !group_stage_load[GROUP_READ];
   assign average_error_bank = (group_stage_index[GROUP_READ] == 8'd0) ? latest_bank_now : source_bank;
   assign report_bank = report_read_error ? held_bank : report_read_index[0];
   assign report_bin_read = report_read && !report_read_error;

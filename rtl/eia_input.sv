@@ -232,8 +232,8 @@ module eia_input (
   logic [9:0]  theta_config;
   logic [4:0]  input_digit_sum;
   logic        symbol_open;
-  logic        open_processed;
-  logic [3:0]  open_phase;
+  logic        symbol_in_sequence;
+  logic        in_sequence_now;
   logic        symbol_error_on;
   logic [15:0] written;
   logic        error_loaded;
@@ -457,18 +457,16 @@ module eia_input (
   assign end_cell = stage_valid && open_now && stage_k == settings.kmax;
 
   // Written flags
-  // A symbol that never saw K_max ends at the next start, unless that start restarts.
+  // Only a symbol that reaches K_max with every carrier in sequence has written all its pilots.
+  assign in_sequence_now = (stage_start || symbol_in_sequence) && !sequence_error && !beyond;
+
   always_comb begin
     written_at_start = written;
-    if (stage_valid && stage_start) begin
-      if (stage_restart) begin
-        written_at_start = 16'd0;
-      end else if (symbol_open && open_processed) begin
-        written_at_start[open_phase] = 1'b1;
-      end
+    if (stage_valid && stage_start && stage_restart) begin
+      written_at_start = 16'd0;
     end
     written_next = written_at_start;
-    if (end_cell && processed_symbol) begin
+    if (end_cell && processed_symbol && in_sequence_now) begin
       written_next[phase] = 1'b1;
     end
   end
@@ -489,8 +487,7 @@ module eia_input (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_open     <= 1'b0;
-      open_processed  <= 1'b0;
-      open_phase      <= 4'd0;
+      symbol_in_sequence <= 1'b0;
       symbol_error_on <= 1'b0;
       written         <= 16'd0;
       error_loaded    <= 1'b0;
@@ -511,10 +508,9 @@ module eia_input (
       end
       if (stage_valid) begin
         if (stage_start) begin
-          open_processed  <= processed_symbol;
-          open_phase      <= phase;
           symbol_error_on <= error_on;
         end
+        symbol_in_sequence <= in_sequence_now;
         symbol_open <= open_now && !end_cell;
         if (sequence_error || beyond) begin
           carrier_errors <= carrier_errors + 8'd1;
