@@ -62,15 +62,14 @@ core reset.
 After either reset the core discards cells until software has sent a
 configuration and a resynchronization, as the interface description explains.
 
-Note that releases 1.0 and 1.1 carry a fault in the error averages. If a symbol
-ends early, because the FFT block starts the next symbol before the last
-carrier, or if several symbols shorter than the number of carrier groups follow
-one another, an error set can be split across the two error banks and hold
-unknown values. In the runs that show it, the header and bin words of every
-report matched the reference model, and only error words differed. After such
-an event, send a resynchronization before you rely on the error words of the
-reports again, since every set after a restart matched the model. Run record *Error sets of symbols that end early* gives the
-cases.
+Only complete symbols are averaged. A symbol that the FFT block ends early by
+starting the next one, a symbol with a carrier error and a symbol during which
+the APB side is reset are skipped, and SETS counts them, so you can tell from
+SETS whether the error words of a report rest on every symbol. Symbols cut at
+acquisition, after a restart of the FFT block or at a mode change therefore
+need no action on your side. Releases 1.0 and 1.1 did not follow this rule and
+could split an error set across the two banks after such a symbol (run record
+*Error sets of symbols that end early*).
 
 Port timing
 ===========
