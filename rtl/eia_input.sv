@@ -29,6 +29,8 @@ module eia_input (
   output logic [15:0] stat_count,
   output logic [7:0]  stat_index,
   output logic [7:0]  stat_carrier_errors,
+  output logic [15:0] stat_sets_averaged,
+  output logic [15:0] stat_sets_skipped,
 
   // Applied configuration
   output logic        restart,
@@ -72,7 +74,9 @@ module eia_input (
   output logic [15:0] sym_tag,
   output logic        sym_err_on,
   output logic        sym_err_load,
-  output logic        sym_end
+  output logic        sym_end,
+  output logic        sym_end_cut,
+  output logic        sym_skip
 );
 
   localparam logic [31:0] CONFIG_RESET = 32'h003E3603;
@@ -228,12 +232,15 @@ module eia_input (
   logic [9:0]  theta_config;
   logic [4:0]  input_digit_sum;
   logic        symbol_open;
-  logic        open_processed;
-  logic [3:0]  open_phase;
+  logic        symbol_in_sequence;
+  logic        in_sequence_now;
   logic        symbol_error_on;
   logic [15:0] written;
   logic        error_loaded;
   logic [7:0]  carrier_errors;
+  logic        symbol_clean;
+  logic [15:0] sets_averaged;
+  logic [15:0] sets_skipped;
 
   logic [3:0]  phase;
   logic [15:0] phase_valid_bits;
@@ -252,6 +259,11 @@ module eia_input (
   logic        error_on;
   logic        error_load;
   logic        end_delayed;
+  logic        error_on_now;
+  logic        clean_now;
+  logic        cut_now;
+  logic        skip_now;
+  logic        complete_now;
 
   // Cell handshake
   always_ff @(posedge clk or negedge rst_n) begin
@@ -445,18 +457,16 @@ module eia_input (
   assign end_cell = stage_valid && open_now && stage_k == settings.kmax;
 
   // Written flags
-  // A symbol that never saw K_max ends at the next start, unless that start restarts.
+  // Only a symbol that reaches K_max with every carrier in sequence has written all its pilots.
+  assign in_sequence_now = (stage_start || symbol_in_sequence) && !sequence_error && !beyond;
+
   always_comb begin
     written_at_start = written;
-    if (stage_valid && stage_start) begin
-      if (stage_restart) begin
-        written_at_start = 16'd0;
-      end else if (symbol_open && open_processed) begin
-        written_at_start[open_phase] = 1'b1;
-      end
+    if (stage_valid && stage_start && stage_restart) begin
+      written_at_start = 16'd0;
     end
     written_next = written_at_start;
-    if (end_cell && processed_symbol) begin
+    if (end_cell && processed_symbol && in_sequence_now) begin
       written_next[phase] = 1'b1;
     end
   end
@@ -465,31 +475,50 @@ module eia_input (
   assign error_on = processed_symbol && ready_at_start;
   assign error_load = !error_loaded || stage_restart;
 
+  // Averaged or skipped
+  // A symbol with averaging on is averaged only when it reaches K_max with every carrier in sequence.
+  // A start that cuts it, a carrier error or the start of an APB reset skips it.
+  assign error_on_now = stage_start ? error_on : symbol_error_on;
+  assign clean_now = stage_start || symbol_clean;
+  assign cut_now = stage_valid && stage_start && symbol_open && symbol_error_on && symbol_clean;
+  assign skip_now = open_now && error_on_now && clean_now && ((stage_valid && (sequence_error || beyond)) || apb_reset_begin);
+  assign complete_now = end_cell && error_on_now && clean_now && !skip_now;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_open     <= 1'b0;
-      open_processed  <= 1'b0;
-      open_phase      <= 4'd0;
+      symbol_in_sequence <= 1'b0;
       symbol_error_on <= 1'b0;
       written         <= 16'd0;
       error_loaded    <= 1'b0;
       carrier_errors  <= 8'd0;
       history_ready   <= 1'b0;
+      symbol_clean    <= 1'b0;
+      sets_averaged   <= 16'd0;
+      sets_skipped    <= 16'd0;
     end else begin
+      if (stage_valid || apb_reset_begin) begin
+        symbol_clean <= clean_now && !skip_now;
+      end
+      if (complete_now) begin
+        sets_averaged <= sets_averaged + 16'd1;
+      end
+      if (cut_now || skip_now) begin
+        sets_skipped <= sets_skipped + 16'(cut_now) + 16'(skip_now);
+      end
       if (stage_valid) begin
         if (stage_start) begin
-          open_processed  <= processed_symbol;
-          open_phase      <= phase;
           symbol_error_on <= error_on;
         end
+        symbol_in_sequence <= in_sequence_now;
         symbol_open <= open_now && !end_cell;
         if (sequence_error || beyond) begin
           carrier_errors <= carrier_errors + 8'd1;
         end
       end
       if (stage_valid && stage_start && stage_restart) begin
-        error_loaded <= error_on;
-      end else if (stage_valid && stage_start && error_on) begin
+        error_loaded <= 1'b0;
+      end else if (complete_now) begin
         error_loaded <= 1'b1;
       end
       if (apb_in_reset) begin
@@ -522,6 +551,8 @@ module eia_input (
       sym_err_on     <= 1'b0;
       sym_err_load   <= 1'b0;
       sym_end        <= 1'b0;
+      sym_end_cut    <= 1'b0;
+      sym_skip       <= 1'b0;
       end_delayed    <= 1'b0;
       restart        <= 1'b0;
       apb_reset_seen <= 1'b0;
@@ -533,6 +564,8 @@ module eia_input (
       sym_err_load   <= error_on && error_load;
       end_delayed    <= end_cell;
       sym_end        <= end_delayed || (stage_valid && stage_start && symbol_open);
+      sym_end_cut    <= stage_valid && stage_start && symbol_open;
+      sym_skip       <= skip_now;
       restart        <= (stage_valid && stage_start && stage_restart) || apb_reset_begin;
       apb_reset_seen <= apb_in_reset;
     end
@@ -596,5 +629,7 @@ module eia_input (
   assign stat_count          = count;
   assign stat_index          = index;
   assign stat_carrier_errors = carrier_errors;
+  assign stat_sets_averaged  = sets_averaged;
+  assign stat_sets_skipped   = sets_skipped;
 
 endmodule
