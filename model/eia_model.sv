@@ -280,7 +280,9 @@ package eia_model_pkg;
     int groups;
     longint value[MAX_GROUPS];
     longint end_cycle;
+    longint latest_cycle;
     longint dropped_cycle = -1;
+    int epoch;
     bit known;
   endclass
 
@@ -387,13 +389,16 @@ package eia_model_pkg;
     int blocked_choices;
 
     // Skip state of the current symbol
+    bit symbol_complete;
     bit symbol_skipped;
     bit choice_passed;
+    longint choice_accept;
 
     // Choice points by symbol count, for the bench to judge the report's bank
     int choice_count[$];
     longint choice_at[$];
     choice_state_t choice_state[int];
+    int choice_held[int];
     bit skipped_after_choice[int];
 
     // Bin averages of the current context
@@ -444,6 +449,7 @@ package eia_model_pkg;
       choice_count.delete();
       choice_at.delete();
       choice_state.delete();
+      choice_held.delete();
       skipped_after_choice.delete();
       new_context(0);
     endfunction
@@ -575,26 +581,29 @@ package eia_model_pkg;
       for (int g = 0; g < MAX_GROUPS; g++)
         group_sum[g] = 0;
       cell_number = 0;
+      symbol_complete = 1;
       symbol_skipped = 0;
       choice_passed = 0;
       in_symbol = 1;
     endfunction
 
-    // Skip the current symbol, and past its choice point drop the latest set if it was updated in place
+    // Skip the current symbol, and drop the latest set if the symbol had started to update it in place
     function void skip_symbol(longint cycle);
       if (!in_symbol || !averaging || symbol_skipped)
         return;
       symbol_skipped = 1;
       skipped_symbols = (skipped_symbols + 1) & 16'hFFFF;
-      if (choice_passed) begin
+      if (choice_passed && cycle >= choice_accept + 2) begin
         skipped_after_choice[count] = 1;
         settle_choice(count, cycle);
       end
     endfunction
 
-    // The bench's reading of the report's bank at the choice point of symbol symbol_count
-    function void judge_choice(int symbol_count, choice_state_t state, longint cycle);
+    // The bench's reading of the report's bank at the choice point of symbol symbol_count, and the set
+    // that the report holds
+    function void judge_choice(int symbol_count, choice_state_t state, int held_count, longint cycle);
       choice_state[symbol_count] = state;
+      choice_held[symbol_count] = held_count;
       settle_choice(symbol_count, cycle);
     endfunction
 
@@ -602,18 +611,27 @@ package eia_model_pkg;
       if (!skipped_after_choice.exists(symbol_count) || !choice_state.exists(symbol_count))
         return;
       if (choice_state[symbol_count] == CHOICE_OLDER_HELD)
-        drop_latest(cycle);
+        drop_latest(choice_held[symbol_count], cycle);
       else if (choice_state[symbol_count] == CHOICE_UNKNOWN)
         blocked_choices++;
     endfunction
 
-    // The latest set was overwritten in place, so no report carries it and the next set loads
-    function void drop_latest(longint cycle);
-      if (latest_average_count < 0)
+    // The latest set was overwritten in place, so the set that the report held is the latest again
+    function void drop_latest(int held_count, longint cycle);
+      eia_error_set held;
+      if (latest_average_count < 0 || !average_sets.exists(held_count))
         return;
-      average_sets[latest_average_count].dropped_cycle = cycle;
-      latest_average_count = -1;
-      error_load = 1;
+      held = average_sets[held_count];
+
+      // Every set since the held one went to the other bank, which the dropped update has overwritten
+      foreach (average_sets[c]) begin
+        if (average_sets[c].latest_cycle > held.latest_cycle && average_sets[c].dropped_cycle < 0)
+          average_sets[c].dropped_cycle = cycle;
+      end
+      latest_average_count = held_count;
+      for (int g = 0; g < held.groups; g++)
+        error_average[g] = held.value[g];
+      error_load = (held.epoch != restart_epoch);
       dropped_sets++;
     endfunction
 
@@ -621,12 +639,14 @@ package eia_model_pkg;
       eia_error_set result;
       eia_error_set average;
 
-      if (cut)
+      if (cut) begin
+        symbol_complete = 0;
         skip_symbol(cycle);
+      end
       in_symbol = 0;
       if (!processing)
         return;
-      if (symbol_epoch == restart_epoch)
+      if (symbol_epoch == restart_epoch && symbol_complete)
         written_mask |= (1 << phase);
       if (history_ready() && ready_cycle < 0)
         ready_cycle = cycle;
@@ -657,7 +677,14 @@ package eia_model_pkg;
       average.tag = symbol_tag;
       average.groups = derived.groups;
       average.end_cycle = cycle;
+      average.epoch = restart_epoch;
       average.known = symbol_known;
+
+      // The set is the latest for a report that starts 30 cycles after the last cell, or 31 when the last
+      // group holds a pilot alone
+      average.latest_cycle = cycle + 30;
+      if (derived.k_max % 32 == 0 && derived.k_max % (derived.dx * derived.dy) == derived.dx * phase)
+        average.latest_cycle++;
       for (int g = 0; g < derived.groups; g++)
         average.value[g] = error_average[g];
       average_sets[count] = average;
@@ -681,6 +708,8 @@ package eia_model_pkg;
       sign = prbs_table[n & 8191] ^ pn_bit;
       if (carrier != n || carrier > derived.k_max) begin
         carrier_error = 1;
+        if (in_symbol)
+          symbol_complete = 0;
         skip_symbol(cycle);
       end
       if (carrier > derived.k_max)
@@ -697,6 +726,7 @@ package eia_model_pkg;
           // The averager takes the first group sum 27 cycles after the first data cell past group 0
           if (carrier >= 32 && averaging && !symbol_skipped && !choice_passed) begin
             choice_passed = 1;
+            choice_accept = cycle;
             choice_count.push_back(count);
             choice_at.push_back(cycle + 27);
           end
