@@ -321,7 +321,6 @@ module eia_tb;
 
   // A planned skip needs the report's bank settled at its choice point
 
-  localparam int DROP_SLACK = 64;
   bit guard_wanted;
   bit hold_at_error;
   int guard_symbol;
@@ -569,6 +568,7 @@ module eia_tb;
   // Report collector and checker
 
   logic [63:0] offered_header;
+  longint previous_word_cycle[$];
   logic [63:0] words[$];
   longint word_cycle[$];
   longint report_start;
@@ -614,6 +614,7 @@ module eia_tb;
     prior_valid = 0;
     next_report_number = 1;
     last_set_end = -1;
+    previous_word_cycle.delete();
     cached_context = -1;
   endfunction
 
@@ -653,6 +654,7 @@ module eia_tb;
           report_total = 2 + int'(sampled_res_data[31:24]) + BINS + 1;
         if (words.size() > 2 && words.size() == report_total) begin
           check_report();
+          previous_word_cycle = word_cycle;
           words.delete();
           word_cycle.delete();
           report_offered = 0;
@@ -700,9 +702,12 @@ module eia_tb;
     return cached_expect;
   endfunction
 
+  // NG of a report is that of its error set, which may come from before a restart
   function automatic void build_words(eia_report_expect e, int number, eia_error_set set,
                                       ref logic [63:0] expected[$]);
     logic [63:0] word;
+    int groups;
+    groups = (set != null) ? set.groups : e.derived.groups;
     expected.delete();
 
     // Header
@@ -722,11 +727,11 @@ module eia_tb;
     word[58] = (set != null);
     word[57:48] = e.main_bin[9:0];
     word[44:32] = e.derived.guard_bins[12:0];
-    word[31:24] = e.derived.groups[7:0];
+    word[31:24] = groups[7:0];
     expected.push_back(word);
 
     // Error section
-    for (int g = 0; g < e.derived.groups; g++) begin
+    for (int g = 0; g < groups; g++) begin
       word = '0;
       word[63:60] = 4'h2;
       word[47:40] = g[7:0];
@@ -796,21 +801,22 @@ module eia_tb;
                        report_start, count, set.end_cycle));
       if (set != null && set.end_cycle < last_set_end)
         fail($sformatf("report %0d carries symbol %0d, older than the previous report's set", number, count));
-      if (set != null && set.dropped_cycle >= 0 && set.dropped_cycle + DROP_SLACK <= report_start)
-        fail($sformatf("report %0d at cycle %0d carries the set of symbol %0d, which a skipped in-place update dropped at cycle %0d",
-                       number, report_start, count, set.dropped_cycle));
     end else if (header[31:0] != 0) begin
       fail($sformatf("report %0d has no valid errors but names symbol %0d tag %0d", number, count,
                      header[15:0]));
     end
+    if (!allow_symbol_sets) begin
+      check_latest(number, set);
+      if (set != null)
+        last_set_end = set.end_cycle;
+      return set;
+    end
 
-    // The averager must finish a set within a symbol at the full cell rate
+    // Where the model cannot time the sets, the averager must finish one within a symbol at the full cell rate
     bound = model.derived.k_max + 1 + 64 + longint'(stale_slack);
     newest_end = -1;
     newest_count = -1;
     foreach (model.average_sets[c]) begin
-      if (model.average_sets[c].dropped_cycle >= 0 && model.average_sets[c].dropped_cycle <= report_start)
-        continue;
       if (model.average_sets[c].end_cycle + bound <= report_start &&
           model.average_sets[c].end_cycle > newest_end) begin
         newest_end = model.average_sets[c].end_cycle;
@@ -823,6 +829,50 @@ module eia_tb;
     if (set != null)
       last_set_end = set.end_cycle;
     return set;
+  endfunction
+
+  // The latest set at a cycle, by the cycle from which each set is the latest and leaving out dropped sets
+  function automatic int latest_at(longint when);
+    int best;
+    longint best_cycle;
+    best = -1;
+    best_cycle = -1;
+    foreach (model.average_sets[c]) begin
+      if (model.average_sets[c].latest_cycle > when || model.average_sets[c].latest_cycle <= best_cycle)
+        continue;
+      if (model.average_sets[c].dropped_cycle >= 0 && model.average_sets[c].dropped_cycle <= when)
+        continue;
+      best = c;
+      best_cycle = model.average_sets[c].latest_cycle;
+    end
+    return best;
+  endfunction
+
+  // A report starts 7 cycles before its W0 is first valid, or earlier while the report before it still had
+  // words to send, though not before that report issued its last word
+  function automatic void check_latest(int number, eia_error_set set);
+    longint latest_start;
+    longint earliest_start;
+    int carried;
+    int expected[$];
+    string names;
+    latest_start = report_start - 7;
+    earliest_start = latest_start;
+    if (previous_word_cycle.size() >= 10 && previous_word_cycle[previous_word_cycle.size() - 1] + 1 >= latest_start)
+      earliest_start = previous_word_cycle[previous_word_cycle.size() - 10];
+    expected.push_back(latest_at(earliest_start));
+    foreach (model.average_sets[c]) begin
+      if (model.average_sets[c].latest_cycle > earliest_start && model.average_sets[c].latest_cycle <= latest_start)
+        expected.push_back(c);
+    end
+    carried = (set == null) ? -1 : set.count;
+    foreach (expected[i]) begin
+      if (expected[i] == carried)
+        return;
+      names = {names, (i == 0) ? "" : " or ", (expected[i] < 0) ? "none" : $sformatf("%0d", expected[i])};
+    end
+    fail($sformatf("report %0d, W0 first valid at cycle %0d, carries the set of symbol %0d where the latest at its start is %s",
+                   number, report_start, carried, names));
   endfunction
 
   function automatic void check_report();
@@ -972,7 +1022,7 @@ module eia_tb;
                                  symbol_count, choice, int'(offered_header[47:32]), report_start,
                                  int'(offered_header[31:16]), words.size(), model.latest_average_count);
     end
-    model.judge_choice(symbol_count, state, cycle);
+    model.judge_choice(symbol_count, state, int'(offered_header[31:16]), cycle);
   endfunction
 
   // A report holds its bank from its start until it issues the read of its last error word, which may run
@@ -2337,13 +2387,13 @@ module eia_tb;
     settle_sets("SETS after the carrier errors");
     read_expect(ADDR_ERROR, 32'h1, 32'h1, "ERROR after the carrier errors");
 
-    // The first symbol after a restart writes history only; the first one averaged would load
+    // A cut symbol sets no history phase, and the first symbol averaged after a restart would load
     restart_in_place();
-    note("restart; its first symbol cut at 500 cells, then the first averaged symbol cut at 500 cells");
-    plan.push_back(symbol_entry(500));
-    plan.push_back(symbol_entry(-1));
-    plan.push_back(symbol_entry(500));
-    wait_driver_idle();
+    note("restart with its first symbol cut at 500 cells, full symbols until the history is ready, then the first averaged symbol cut at 500 cells");
+    send_symbols(1, 500);
+    while (!model.history_ready())
+      send_symbols(1, -1);
+    send_symbols(1, 500);
     if (!model.error_load)
       fail("bench error: the cut symbol was not the first to load after the restart");
     note("the next averaged symbol must load");
@@ -2439,6 +2489,7 @@ module eia_tb;
   task automatic run_in_place_cut();
     int cut_cells[2] = '{20, 400};
     int drops;
+    int held;
     cycle_limit = 300000;
     use_short_response_channel();
     bring_up(short_response_config(0, 2), 16);
@@ -2449,6 +2500,7 @@ module eia_tb;
       hold_next_report();
       wait_driver_idle();
       drops = model.dropped_sets;
+      held = int'(offered_header[31:16]);
       note($sformatf("report %0d held at its first error word on the set of symbol %0d; symbol %0d full, symbol %0d of %0d cells",
                      next_report_number, int'(offered_header[31:16]), model.count + 1, model.count + 2, cut_cells[i]));
       send_symbols(1, -1);
@@ -2463,11 +2515,12 @@ module eia_tb;
                        cut_cells[i], i));
       release_report();
       if (i == 1) begin
-        note("the latest set was dropped, so the next report carries none");
+        note($sformatf("the set updated in place was dropped, so the next report carries the set of symbol %0d again", held));
         wait_reports(reports_checked + 1, 20000);
-        if (last_summary[58] != 0)
-          fail("the report after the dropped set carries an error set");
-        note("the next averaged symbol must load");
+        if (report_sets[report_sets.size() - 1] != held)
+          fail($sformatf("the report after the dropped set carries the set of symbol %0d, not %0d",
+                         report_sets[report_sets.size() - 1], held));
+        note("the next averaged symbol blends with that set");
       end
       stream_until_reports(reports_checked + 2, 100);
     end
