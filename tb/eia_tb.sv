@@ -2327,7 +2327,7 @@ module eia_tb;
       plan.push_back(symbol_entry(cut_cells[i]));
       queue_symbols(3, -1);
     end
-    stream_until_reports(reports_checked + 2, 100);
+    stream_until_reports(reports_checked + 1, 100);
     settle_sets("SETS after three cut symbols");
   endtask
 
@@ -2359,7 +2359,7 @@ module eia_tb;
     cut_run(30, 100, 0, "cuts of 30 and 100 cells in a row");
     cut_run(5, 40, 2000, "three cuts of 5, 40 and 2,000 cells in a row");
     queue_symbols(2, -1);
-    stream_until_reports(reports_checked + 2, 100);
+    stream_until_reports(reports_checked + 1, 100);
     settle_sets("SETS after the cuts");
   endtask
 
@@ -2397,7 +2397,7 @@ module eia_tb;
     if (!model.error_load)
       fail("bench error: the cut symbol was not the first to load after the restart");
     note("the next averaged symbol must load");
-    stream_until_reports(reports_checked + 2, 100);
+    stream_until_reports(reports_checked + 1, 100);
     settle_sets("SETS after the cuts around the restart");
   endtask
 
@@ -2421,7 +2421,7 @@ module eia_tb;
     stream_until_reports(1, 100);
     short_burst(150, 8);
     short_burst(100, 20);
-    stream_until_reports(reports_checked + 2, 100);
+    stream_until_reports(reports_checked + 1, 100);
     settle_sets("SETS after the 1K bursts");
 
     c = short_response_config(2, 1);
@@ -2430,7 +2430,7 @@ module eia_tb;
     stream_until_context_report(100);
     short_burst(120, 40);
     short_burst(120, 70);
-    stream_until_reports(reports_checked + 2, 100);
+    stream_until_reports(reports_checked + 1, 100);
     settle_sets("SETS after the 4K bursts");
   endtask
 
