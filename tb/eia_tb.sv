@@ -1025,8 +1025,8 @@ module eia_tb;
     model.judge_choice(symbol_count, state, int'(offered_header[31:16]), cycle);
   endfunction
 
-  // A report holds its bank from its start until it issues the read of its last error word, which may run
-  // up to 12 words ahead of the transfers
+  // A report holds its bank from its start, at least 7 cycles before W0, until it issues the read of its
+  // last error word, which runs at most 8 words ahead of the transfers (12 taken here)
   function automatic choice_state_t bank_at(longint choice);
     int latest;
     int carried;
@@ -1044,7 +1044,7 @@ module eia_tb;
                        int'(offered_header[47:32]), report_start, carried));
       return CHOICE_UNKNOWN;
     end
-    if (report_start > choice || carried < 0)
+    if (report_start - 7 > choice || carried < 0)
       return CHOICE_UNKNOWN;
     groups = (words.size() >= 2) ? int'(words[1][31:24]) : model.derived.groups;
     if (word_cycle.size() > 1 + groups && word_cycle[1 + groups] + 16 <= choice)
