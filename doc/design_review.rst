@@ -9,8 +9,10 @@ margin (rows 23 to 28) by one more reviewer with only the requirements and
 the specification. Each row below is a fault that a review showed with
 a failing case, the fix that the specification now carries, the test or run
 that covers it, and what that run gave. Tests are the testbench runs, named by
-their arguments. Review runs are the cases of the directed testbench in
-``tests/review``, which ``make review_cases`` runs, named ``case=`` and the case.
+their arguments. Review runs are the tests of the testbench on symbols that end
+early, which ``make review_cases`` runs one at a time, named ``test=`` and the
+test. Until commit 2ee3663 they were the cases of a separate directed bench,
+named ``case=``.
 A row whose run has not been made says so, and every row is judged again by the
 whole sign-off run.
 
@@ -283,15 +285,18 @@ whole sign-off run.
      - medium
      - None in this change, which leaves the error averaging as it was. The
        specification's bank rules are unchanged.
-     - Review run ``case=bank_hold``. Ten reports are held at their first
+     - Review run ``test=bank_hold``. Ten reports are held at their first
        error word across a whole symbol that the averager writes in place, and
-       released from 1 to 870 cycles after that symbol's last cell. Every set
-       is also checked where port 0 writes it.
+       released from 1 to 870 cycles after that symbol's last cell, checked at
+       the ports. Until commit 2ee3663 every set was also checked where port 0
+       writes it, which assertions in the RTL now do.
      - Passes (``make review_cases``, commit 8a79394). 14 reports (14,756
        words) and 70 sets, 15 of them written in place, equal the model, and
        port 0 never writes a held bank. The RTL releases the bank when the
        report issues the read of its last error word, and the specification's
-       *Memories* section now says so.
+       *Memories* section now says so. On the merged RTL of commit 2ee3663
+       the test passes with 14 reports and 14 symbols written in place (run
+       record *Testbench runs for symbols that end early*).
    * - 26
      - The specification says that symbol starts and ends travel through the 22
        stages, but not that the restart's load marker travels with them.
@@ -299,25 +304,30 @@ whole sign-off run.
      - The specification's *Error latency* section now says that the marker
        is kept in one of two attribute slots, whose index travels with the
        flags.
-     - Review run ``case=restart_end``. Full blending symbols end 1 to 23
+     - Review run ``test=restart_end``. Full blending symbols end 1 to 23
        cycles before the restart's first cell, and two symbols of 600 cells
-       end at the restart's start.
+       end at the restart's start. The first report after the restart carries
+       the blending set. ``test=reset_set`` resets the core 2 to 26 cycles
+       after an averaged symbol ends.
      - Passes (``make review_cases``, commit 8a79394). The blending symbol's
        end reaches the group sums from 21 cycles after to 1 cycle before the
        restart pulse. All 25 blending sets, the 26 sets that load after a
        restart or the bring-up, and 27 reports (28,458 words) equal the model.
+       Both tests pass on the merged RTL of commit 2ee3663.
    * - 27
      - Symbols shorter than the number of error groups, back to back, would
        need more error-average writes than port 0 can take, and the
        specification gives no outcome.
      - low
      - None in this change.
-     - Review run ``case=short_symbols``, with 150 symbols of 8 cells and 100
-       of 20 cells at 1K, 120 of 40 cells at 2K and 120 of 70 cells at 4K,
-       then a restart. Review run ``case=cut_symbol``, with a 4K symbol of
-       1,000, 2,000 or 3,300 cells that a full symbol ends. Review run
-       ``case=cut_few``, with 4K symbols of 3 and of 22 cells after a full one,
-       and two of 30 cells in a row, each followed by full symbols.
+     - Review runs ``test=short_symbols``, with 150 symbols of 8 cells and
+       100 of 20 cells at 1K, and 120 of 40 and 120 of 70 cells at 4K, and
+       ``test=cut_symbol``, with a 4K symbol of 1,000, 2,000 or 3,300 cells
+       that a full symbol ends. ``test=cut_few`` cuts single 4K symbols at 1,
+       3, 22 and 30 cells and runs two and three cuts in a row. ``test=skips``
+       has carrier errors and cuts after a restart, ``test=in_place_cut`` cuts
+       an in-place update before and after its first group sum, and
+       ``test=cutoff`` cuts symbols at a report's start.
      - Fails (``make review_cases``, commit 8a79394). The averages of a burst
        are compared with the model but not judged, because the specification
        gives none. Every set must still go whole into one bank, and no output
@@ -349,7 +359,10 @@ whole sign-off run.
        record *Error sets of symbols that end early*). Open, listed in
        ``signoff/pending`` as ``review_cases``,
        and ``make review_listed`` in continuous integration fails if any
-       other case fails or a listed one passes.
+       other case fails or a listed one passes. The specification now skips
+       every symbol that is not complete. On the merged RTL of commit 2ee3663
+       all nine review runs pass, against the model and at the ports only,
+       and no miss is listed.
    * - 28
      - With the measured pass overhead of zero, 11 lanes would meet the report
        rate, which contradicted the stated reason for the lower bound of 12.
