@@ -120,8 +120,8 @@ Results
 -------
 
 On the RTL before the rule (commit b7be983), all nine tests of the bench of commit 60cb2b2 failed at
-``make review_cases``. SETS read
-with ``apb_pslverr`` set, and reports carried the sets of cut symbols, for example:
+``make review_cases``. SETS read with ``apb_pslverr`` set, and reports carried the sets of cut symbols,
+for example:
 
 .. code-block:: text
 

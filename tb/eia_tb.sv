@@ -2289,7 +2289,7 @@ module eia_tb;
     stimulus.noise = 6.0;
   endtask
 
-  // 1K PP6 with a 1/32 guard responds every 3,096 cycles, 4K PP6 every 12,298
+  // 1K PP6 with a 1/32 guard reports every 3,281 cycles, 4K PP6 every 12,298
   function automatic eia_config_t short_response_config(int fft_size, int err_shift);
     eia_config_t c;
     c = make_config(fft_size, 0, 5, 1, 2, 62);
