@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=extended",
       "+test=patterns",
-      "+test=qam,latency",
+      "+test=qam,latency,rounding",
       "+test=backpressure",
       "+test=apb,resync",
       "+test=frames",
