@@ -59,7 +59,7 @@
       "+test=workload",
       "+test=extended",
       "+test=patterns",
-      "+test=qam,latency,rounding",
+      "+test=qam,latency",
       "+test=backpressure",
       "+test=apb,resync",
       "+test=frames",

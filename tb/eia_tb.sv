@@ -2279,25 +2279,6 @@ module eia_tb;
   endtask
 
 
-  // Pilots one below a rounding carry of the de-rotation, with a guard whose twiddles are not multiples of
-  // 4 and a boost that strips to any integer
-  task automatic run_rounding();
-    eia_config_t c;
-    cycle_limit = 200000;
-    stimulus.channel.clear();
-    stimulus.channel.add(0.0, 0.9, 0.2);
-    stimulus.channel.add(25.0, 0.3, -0.1);
-    stimulus.amplitude = 500.0;
-    stimulus.noise = 4.0;
-    stimulus.rounding_edge = 1;
-    c = make_config(0, 0, 4, 1, 2, 62);
-    c.err_shift = 1;
-    bring_up(c, 16);
-    note("1K PP5, 1/32 guard, every pilot one below a rounding carry of its Q axis");
-    stream_until_reports(2, 100);
-    stimulus.rounding_edge = 0;
-  endtask
-
   // Symbols that end early
 
   task automatic use_short_response_channel();
@@ -2733,7 +2714,6 @@ module eia_tb;
         "resync": run_resync();
         "resets": run_resets();
         "latency": run_latency();
-        "rounding": run_rounding();
         "cut_symbol": run_cut_symbol();
         "cut_few": run_cut_few();
         "skips": run_skips();

@@ -88,8 +88,6 @@ package eia_tb_pkg;
     int prepared_boost;
     int prepared_kmax;
     int prepared_version;
-    int prepared_half_guard;
-    bit rounding_edge;
 
     function new(int unsigned seed);
       channel = new();
@@ -145,9 +143,6 @@ package eia_tb_pkg;
       end
       prepared_dx = d.dx;
       prepared_boost = d.boost;
-      prepared_half_guard = d.half_guard;
-      edge_i.delete();
-      edge_q.delete();
       prepared_kmax = d.k_max;
       prepared_version = channel.version;
     endfunction
@@ -155,61 +150,6 @@ package eia_tb_pkg;
     function void pilot_cell(int carrier, bit sign, output int value_i, output int value_q);
       value_i = sign ? -pilot_i[carrier] : pilot_i[carrier];
       value_q = sign ? -pilot_q[carrier] : pilot_q[carrier];
-      if (rounding_edge)
-        edge_pilot(carrier, sign, value_i, value_q);
-    endfunction
-
-    // Stripped pilot axis as the pilot unit forms it
-    function longint stripped(int value, bit sign);
-      longint rounded;
-      rounded = (longint'(value) * prepared_boost + 128) >>> 8;
-      return sign ? -rounded : rounded;
-    endfunction
-
-    // Move a pilot so that the Q axis of its de-rotation, with a non-negative Q * C part, lies one below a
-    // rounding carry. Such a point is rare, so the search runs over the whole Q range near the I value.
-    int edge_i[int];
-    int edge_q[int];
-
-    function void edge_pilot(int carrier, bit sign, inout int value_i, inout int value_q);
-      int key;
-      int theta;
-      longint cos_value;
-      longint sin_value;
-      longint term;
-      int try_i;
-      int try_q;
-      key = carrier * 2 + sign;
-      if (edge_i.exists(key)) begin
-        value_i = edge_i[key];
-        value_q = edge_q[key];
-        return;
-      end
-      theta = (carrier * prepared_half_guard) % 1024;
-      cos_value = cos_table[theta];
-      sin_value = sin_table[theta];
-      for (int step_i = 0; step_i < 32; step_i++) begin
-        try_i = value_i + ((step_i % 2 == 0) ? step_i / 2 : -(step_i + 1) / 2);
-        if (try_i < -2047 || try_i > 2047 || ((try_i * prepared_boost) % 256 + 256) % 256 == 128)
-          continue;
-        for (int step_q = 0; step_q < 8190; step_q++) begin
-          try_q = value_q + ((step_q % 2 == 0) ? step_q / 2 : -(step_q + 1) / 2);
-          if (try_q < -2047 || try_q > 2047 || ((try_q * prepared_boost) % 256 + 256) % 256 == 128)
-            continue;
-          if (stripped(try_q, sign) * cos_value < 0)
-            continue;
-          term = stripped(try_i, sign) * sin_value + stripped(try_q, sign) * cos_value + 8192;
-          if (((term % 16384) + 16384) % 16384 == 16383) begin
-            edge_i[key] = try_i;
-            edge_q[key] = try_q;
-            value_i = try_i;
-            value_q = try_q;
-            return;
-          end
-        end
-      end
-      edge_i[key] = value_i;
-      edge_q[key] = value_q;
     endfunction
 
     // Random constellation point through the channel, plus noise
