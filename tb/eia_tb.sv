@@ -198,6 +198,8 @@ module eia_tb;
   longint start_log[int];
   int default_strobe_cell;
   bit strobe_vary;
+  int pause_cell;
+  int pause_cycles;
 
   function automatic plan_entry_t symbol_entry(int cells);
     plan_entry_t e;
@@ -257,6 +259,14 @@ module eia_tb;
       symbol_cells = (current.cells < 0) ? symbol_derived.k_max + 1 : current.cells;
       next_cell = 0;
       symbol_active = 1;
+    end
+
+    // Stop in mid-symbol for a while, then go on with the same symbol
+    if (next_cell == pause_cell) begin
+      pause_cell = -1;
+      idle_left = pause_cycles - 1;
+      present_idle();
+      return;
     end
 
     // Make the next cell of the symbol
@@ -2056,6 +2066,212 @@ module eia_tb;
   endtask
 
 
+  // Reports while a symbol waits in its middle
+
+  // Pause the next full symbol at one of its cells; call it between two cells of a running symbol
+  task automatic pause_next_symbol(int at_cell, int cycles);
+    while (!(symbol_active && next_cell > at_cell && plan.size() == 0))
+      @(posedge bench_clk);
+    pause_cell = at_cell;
+    pause_cycles = cycles;
+    plan.push_back(symbol_entry(-1));
+  endtask
+
+  // Stream until a report has been checked and two more symbols have ended, then stop the next symbol
+  // halfway for three response periods; the reports of that time must still come, with the last
+  // complete set
+  task automatic reports_in_paused_symbol(longint period, string what);
+    int target;
+    int ended_after;
+    int first_in_pause;
+    int carried;
+    longint pause_start;
+    target = reports_checked + 1;
+    stream_until_reports(target, 200);
+    ended_after = model.count + 2;
+    while (model.count <= ended_after || !symbol_active || next_cell < 100) begin
+      if (plan.size() < 1)
+        plan.push_back(symbol_entry(-1));
+      @(posedge bench_clk);
+    end
+    pause_next_symbol(420, int'(3 * period + 2000));
+    while (pause_cell >= 0 || idle_left == 0)
+      @(posedge bench_clk);
+    pause_start = cycle;
+    first_in_pause = reports_checked + 1;
+    note($sformatf("%s: symbol %0d paused at cell 420 for %0d cycles, set of symbol %0d complete", what,
+                   model.count, idle_left + 1, model.latest_average_count));
+    wait_reports(reports_checked + 2, 3 * period);
+    if (idle_left == 0)
+      fail($sformatf("%s: the symbol resumed before two reports came", what));
+    for (int r = first_in_pause; r <= reports_checked; r++) begin
+      carried = report_sets[r - 1];
+      if (report_starts[r - 1] > pause_start && carried != model.latest_average_count)
+        fail($sformatf("%s: report %0d in the pause carries symbol %0d, expected %0d", what, r, carried,
+                       model.latest_average_count));
+    end
+    note($sformatf("%s: reports %0d to %0d came during the pause with the set of symbol %0d", what,
+                   first_in_pause, reports_checked, model.latest_average_count));
+    wait_driver_idle();
+    stream_until_reports(reports_checked + 2, 200);
+    note($sformatf("%s: reports after the paused symbol matched", what));
+  endtask
+
+  task automatic run_held_bank();
+    eia_config_t c;
+    longint period;
+    int symbol_cycles;
+    cycle_limit = cycle + 400000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.2);
+    stimulus.channel.add(25.0, 0.3, -0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 8.0;
+    c = make_config(0, 0, 5, 1, 2, 40);
+    c.err_shift = 1;
+    bring_up(c, 16);
+    note("1K PP6, symbols paused in their middle after a report has released its error bank");
+    stream_until_reports(reports_checked + 2, 200);
+    period = report_starts[reports_checked - 1] - report_starts[reports_checked - 2];
+    symbol_cycles = derive(c).k_max + 1;
+
+    // Without back-pressure the sets alternate between the banks
+    reports_in_paused_symbol(period, "no hold");
+
+    // Hold the error words across a symbol end, so that the averager updates a set in place, and check
+    // that it alternates again once the report has released its bank
+    hold_word = 2;
+    hold_cycles = symbol_cycles * 3 / 2;
+    reports_in_paused_symbol(period, "error words held for 1.5 symbols");
+    hold_word = 3;
+    hold_cycles = symbol_cycles * 2;
+    reports_in_paused_symbol(period, "error words held for 2 symbols");
+  endtask
+
+  // Pilots at the rounding carry of the de-rotation
+
+  // Move each pilot of the pattern to the nearest value whose hQ product sum lies exactly 1 below the
+  // carry of round14, that is hrI * S + hrQ * C = 8191 mod 16384
+  function automatic int place_pilots_at_carry(eia_derived_t d, ref int pilots);
+    int placed;
+    int theta;
+    int target_i;
+    int target_q;
+    int value_i;
+    int value_q;
+    bit found;
+    longint stripped_i;
+    longint stripped_q;
+    longint sum;
+    placed = 0;
+    pilots = 0;
+    stimulus.prepare(d);
+    for (int k = 0; k <= d.k_max; k += d.dx) begin
+      pilots++;
+      theta = (k * d.half_guard) % 1024;
+      target_i = stimulus.pilot_i[k];
+      target_q = stimulus.pilot_q[k];
+      found = 0;
+      for (int r = 0; r <= 160 && !found; r++) begin
+        for (int di = -r; di <= r && !found; di++) begin
+          for (int dq = -r; dq <= r && !found; dq++) begin
+            if (di != -r && di != r && dq != -r && dq != r)
+              continue;
+            value_i = target_i + di;
+            value_q = target_q + dq;
+            if (value_i < -2047 || value_i > 2047 || value_q < -2047 || value_q > 2047)
+              continue;
+            if ((((value_i * d.boost) % 256 + 256) % 256) == 128 || (((value_q * d.boost) % 256 + 256) % 256) == 128)
+              continue;
+            stripped_i = (longint'(value_i) * d.boost + 128) >>> 8;
+            stripped_q = (longint'(value_q) * d.boost + 128) >>> 8;
+            sum = stripped_i * sin_table[theta] + stripped_q * cos_table[theta];
+            if ((sum & 16383) == 8191) begin
+              found = 1;
+              stimulus.pilot_i[k] = value_i;
+              stimulus.pilot_q[k] = value_q;
+            end
+          end
+        end
+      end
+      if (found)
+        placed++;
+    end
+    return placed;
+  endfunction
+
+  task automatic run_pilot_carry();
+    eia_config_t c;
+    int placed;
+    int pilots;
+    cycle_limit = cycle + 300000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.6, 0.6);
+    stimulus.channel.add(11.0, 0.25, -0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 0.0;
+
+    // 1K PP3 with a 19/256 guard: an odd boost factor and many phases theta = 38 k mod 1024
+    c = make_config(0, 0, 2, 3, 3, 40);
+    c.bin_shift = 0;
+    c.err_shift = 0;
+    bring_up(c, 16);
+    placed = place_pilots_at_carry(derive(c), pilots);
+    note($sformatf("1K PP3 19/256 256-QAM: %0d of %0d pilot carriers placed at the carry of hQ", placed, pilots));
+    if (placed < pilots / 2)
+      fail($sformatf("bench error: only %0d of %0d pilots found a value at the carry", placed, pilots));
+    stream_until_context_report(200);
+    stream_until_reports(reports_checked + 1, 200);
+    note("reports over pilots at the carry of hQ matched");
+  endtask
+
+  // Response count past 4,096
+
+  // Read COUNTS while the next report's header waits, so that both counts stand still
+  task automatic counts_at_report(int reports);
+    while (!(reports_checked == reports - 1 && words.size() > 100))
+      @(posedge bench_clk);
+    hold_before_next = 1;
+    while (!(reports_checked == reports && sampled_res_valid && words.size() == 0))
+      @(posedge bench_clk);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_COUNTS, {16'(reports), 16'(reports + 1)}, 32'hFFFF_FFFF,
+                $sformatf("COUNTS after %0d reports", reports));
+    note($sformatf("COUNTS reads %0d responses and %0d reports", reports + 1, reports));
+    hold_before_next = 0;
+  endtask
+
+  task automatic run_count_wrap();
+    eia_config_t c;
+    longint period;
+    cycle_limit = 200000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, -0.2);
+    stimulus.channel.add(14.0, 0.3, 0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 0.0;
+
+    // 1K PP6 has the fewest positions, 36, so the shortest responses
+    c = make_config(0, 0, 5, 1, 2, 40);
+    c.bin_shift = 2;
+    bring_up(c, 16);
+    send_symbols(derive(c).dy, -1);
+    wait_reports(2, 20000);
+    period = report_starts[1] - report_starts[0];
+    cycle_limit = cycle + longint'(4100) * period * 11 / 10;
+    note($sformatf("1K PP6 with a fixed history, %0d cycles a response", period));
+
+    // Check the report numbers up to 4,098, and COUNTS on both sides of 4,096 responses
+    for (int target = 512; target < 4095; target += 512) begin
+      wait_reports(target, 600 * period);
+      note($sformatf("%0d reports", target));
+    end
+    counts_at_report(4095);
+    counts_at_report(4097);
+    wait_reports(4098, 2 * period);
+  endtask
+
+
   // Main
 
   initial begin
@@ -2085,6 +2301,7 @@ module eia_tb;
     second_hold_word = -1;
     hold_left = 0;
     default_strobe_cell = 0;
+    pause_cell = -1;
     reg_config = CONFIG_RESET;
     reg_analysis = ANALYSIS_RESET;
     model = new();
@@ -2098,9 +2315,15 @@ module eia_tb;
     case (test_name)
       "workload": run_workload(0);
       "extended": run_workload(1);
-      "patterns": run_patterns();
+      "patterns": begin
+        run_patterns();
+        run_pilot_carry();
+      end
       "qam": run_qam();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_backpressure();
+        run_held_bank();
+      end
       "apb": run_apb();
       "frames": run_frames();
       "restart": run_restart();
@@ -2108,6 +2331,7 @@ module eia_tb;
       "resync": run_resync();
       "resets": run_resets();
       "latency": run_latency();
+      "count_wrap": run_count_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) begin
