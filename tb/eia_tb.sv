@@ -1203,7 +1203,7 @@ module eia_tb;
   task automatic run_apb();
     logic [31:0] data;
     eia_config_t c;
-    int unmapped[5] = '{12'h020, 12'h024, 12'h100, 12'h800, 12'hFFC};
+    int unmapped[5] = '{12'h024, 12'h028, 12'h100, 12'h800, 12'hFFC};
     cycle_limit = 300000;
 
     // Reset values
