@@ -67,11 +67,6 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Crossings between clk and pclk, all inside the register file
-
-
-# Registers behind the instantiated clock gates. The proof of the rtl check does not follow them: it lists
-# them as differing, unmatched or undecided, with the SRAM chip selects that they drive.
 # The count past 4,096 responses takes 4,098 responses of 1K PP6, about 13.4 million cycles and three minutes
 # of RTL simulation. It runs here and not among the design's runs, because the gate-level check repeats those
 # eight times on netlists that simulate about 50 times slower.
@@ -81,10 +76,13 @@ files = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/models/sky130_sram
          "model/eia_model.sv", "tb/eia_tb_pkg.sv", "tb/eia_tb.sv"]
 plusargs = ["+test=count_wrap"]
 
+# Registers behind the instantiated clock gates. The proof of the rtl check does not follow them: it lists
+# them as differing, unmatched or undecided, with the SRAM chip selects that they drive.
 [[retimed]]
 registers = ["g_lane*", "u_pilot.*", "u_hist.*", "u_seq.*", "u_recon.*", "u_avg.*", "u_report.*"]
 reason = "the rtl check's proof does not follow the registers of the units behind the instantiated sdlclkp clock gates, which its points.txt lists as differing, unmatched or undecided, with the SRAM chip selects that they drive; they rest on the check's random runs, and the equivalence checker proves the placed netlist equal to the RTL and the routed netlist equal to the placed one in CI"
 
+# Crossings between clk and pclk, all inside the register file
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.config_ack", "u_regs.config_request", "u_regs.status_ack", "u_regs.status_request"]
