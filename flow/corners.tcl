@@ -1,6 +1,7 @@
 # Corners of the stages after placement
 
-set_thread_count 8
+# Take the thread count from LAYOUT_THREADS where runs share the machine
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 source [file join [file dirname [info script]] .. tools router_steps.tcl]
 
 set cell_libraries $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
