@@ -626,6 +626,19 @@ foreach name $tree_cells {
 }
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets $tree_nets]
+
+# Route the nets above the leaves with double spacing on met3 and met4. Their coupling to the data
+# wires beside them, which the estimates do not see, ran from 14% of a net's capacitance in the strips
+# to 53% in the bands, and double spacing took the mean from 36% to 26%.
+create_ndr -name clock_trunk -spacing {met3:met4 *2}
+set trunk_count 0
+foreach name $tree_cells {
+  if {[dict get $level_of $name] ni {leaf pad}} {
+    assign_ndr -ndr clock_trunk -net [[[output_of [$block findInst $name]] getNet] getName]
+    incr trunk_count
+  }
+}
+puts "cts: $trunk_count nets above the leaves take double spacing on met3 and met4"
 global_route -allow_congestion
 estimate_parasitics -global_routing
 report_clock_tree $report_dir/cts_tree.rpt
