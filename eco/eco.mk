@@ -54,7 +54,7 @@ eco_equivalence: $(ECO_DIR)/final.odb
 # hold share with the base's and its own hold repair lists, and the derived extraction rules for the clock report and the port timing
 ECO_CHECK_VARS = CHECK_DATABASE=$(ECO_DIR)/final.odb CHECK_NETLIST=$(ECO_DIR)/final.v CHECKS_DIR=$(ECO_DIR)/checks \
   PORT_SPEF_SS=$(ECO_DIR)/final_ss.spef PORT_SPEF_FF=$(ECO_DIR)/final_ff.spef CLOCK_RULES_DIR=$(abspath $(UPDATE_DIR)) \
-  HOLD_REPORTS="$(REPORT_DIR)/hold_cells_cts.txt $(REPORT_DIR)/hold_cells_route_global.txt $(ECO_REPORT_DIR)/hold_cells_eco.txt"
+  HOLD_REPORTS="$(REPORT_DIR)/hold_cells_cts.txt $(REPORT_DIR)/hold_cells_route_global.txt $(REPORT_DIR)/hold_cells_clock_balance.txt $(ECO_REPORT_DIR)/hold_cells_eco.txt"
 
 eco_checks: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory own_checks $(ECO_CHECK_VARS)

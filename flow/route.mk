@@ -19,7 +19,8 @@ endef
 $(eval $(call route_stage,cts,cts,$(RESULTS_DIR)/place_repair.odb))
 $(eval $(call route_stage,route_global,route_global,$(RESULTS_DIR)/cts.odb))
 $(eval $(call route_stage,route_detail,route_detail,$(RESULTS_DIR)/route_global.odb))
-$(eval $(call route_stage,route_repair,route_repair,$(RESULTS_DIR)/route_detail.odb))
+$(eval $(call route_stage,clock_balance,clock_balance,$(RESULTS_DIR)/route_detail.odb))
+$(eval $(call route_stage,route_repair,route_repair,$(RESULTS_DIR)/clock_balance.odb))
 $(eval $(call route_stage,final,finish,$(RESULTS_DIR)/route_repair.odb))
 
 cts: $(RESULTS_DIR)/cts.odb

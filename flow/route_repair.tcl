@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
-read_stage route_detail
+read_stage clock_balance
 
 set report_dir $::env(REPORT_DIR)
 set report_file $report_dir/route_repair.rpt

@@ -14,7 +14,7 @@ PORT_SPEF_FF ?= $(RESULTS_DIR)/final_ff.spef
 PORT_LATENCY_FF ?=
 FLOORPLAN_DATABASE ?= $(RESULTS_DIR)/macros.odb
 CELLS_REPORT ?= $(SYNTH_DIR)/cells.rpt
-HOLD_REPORTS ?= $(REPORT_DIR)/hold_cells_cts.txt $(REPORT_DIR)/hold_cells_route_global.txt
+HOLD_REPORTS ?= $(REPORT_DIR)/hold_cells_cts.txt $(REPORT_DIR)/hold_cells_route_global.txt $(REPORT_DIR)/hold_cells_clock_balance.txt
 UTILIZATION_TOLERANCE ?=
 
 SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
