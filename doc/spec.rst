@@ -1852,18 +1852,25 @@ distance, so the tree is designed.
   to 90%), and a delay cell goes in front of each leaf whose clock pins are
   still 0.15 ns or more early.
   Macro clock pins are balanced with the flops, not clocked early.
+- The nets above the leaves are routed with double spacing on met3 and met4.
+- After detailed routing, the leaves are balanced again on the extracted
+  routes at ss. Each delay cell in front of a leaf takes the kind that puts
+  its pins closest under the arrival that 99.5% of the clock pins meet, and a
+  leaf without one that is 0.15 ns or more early gets one. Hold is then
+  mended at ff. The estimates price every clock wire at the crowded bands'
+  capacitance, so before this step the branches with the most wire, down to
+  the south strip, arrived up to 0.4 ns early (run record Clock skew on the
+  routed layout).
 
 The tree uses no ``clkbuf_16``, because the kit update removes it and an ECO
 cannot rebuild a tree under a hard insertion cap. The design aims at 3.4 ns
 insertion and 0.45 ns skew, which leaves room for the update's extra wire
 capacitance. A trial of the tree alone with the update's wire capacitance adds
 0.16 to 0.17 ns of insertion (run record Clock tree with copied gates at the
-leaves). On the layout of the pipelined netlist (run route-14) the routed tree
-reads 3.483 ns of insertion and 0.590 ns of skew at ss, and the ECO database
-reads 3.622 ns and 0.596 ns with the update's wires. The 2,105 registers that
-the pipelining added sit mostly in the lanes and the reconstruction, and the
-early capture registers beside the SRAMs set the skew, which misses the aim by
-0.14 ns and keeps the 0.6 ns limit by 0.01 ns or less. Hold buffers must stay
+leaves). On the layout of the pipelined netlist the routed tree
+reads 3.435 ns of insertion and 0.349 ns of skew at ss (run route-17), and the
+ECO database reads 3.586 ns and 0.410 ns with the update's wires (run eco-3).
+Without the balance on the routes it read 3.483 ns and 0.590 ns (run route-14). Hold buffers must stay
 under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
