@@ -80,6 +80,13 @@ A first version chose the delay cells by their median delay instead of the timer
 every other cell locked. The legalizer then took delay cells up to 100 um from their leaves, and the clock
 pins spread from 3.054 to 3.907 ns. Only the overlapping cells move now, and the timer judges each choice.
 
+A tree stage that priced met3 and met4 at 0.19 fF/um, the routed mean of the nets above the leaves with
+double spacing, while it trimmed and padded the tree was tried as run route-18 and not taken. It
+estimated 3.123 ns of insertion and 0.221 ns of skew, and the routes then spread the clock pins from
+2.864 to 3.444 ns, against 2.794 to 3.398 ns on route-17. After the balance it read 0.389 ns of skew,
+setup +0.101 ns and 263 hold cells, all worse than route-17. The scatter from one net to the next, not
+the mean, sets the spread before the balance.
+
 Results
 -------
 
@@ -105,7 +112,23 @@ report. Route-16 was read from the flow's own report only. The port timing check
 (worst hold +0.219 ns at ff on ``fft_ready``, worst setup +0.639 ns at ss on the FFT inputs) and on eco-3
 (+0.288 ns at ff on ``fft_ready``). The hold share counts every delay cell of the tree, and after the
 balance 1,365 of them are ``clkdlybuf4s15_2``, so the share rose from 0.41% to 1.22%, under the 2% limit.
-The balance stage took 175 s.
+The balance stage took 175 s. Route-17 was built twice from its commit and gave the same DEF.
+
+The sign-off command's slack, clocks, electrical, routing and antenna checks were run on route-17
+(``signoff run signoff/eia.toml --only slack,clocks,electrical,routing,antenna -j 6`` with an output
+folder of its own), and all five passed. They read setup +0.349 ns at ss and hold +0.104 ns at ff, 0.376
+ns of clock skew at ss, a clock-pin slew of 125.5 ps at tt and 0.153 ns of port skew. The routing check
+notes that it held the nets with the non-default rule to the LEF's spacing only. Every own check passed
+on route-17: the clock report at ss, ff and tt, the port timing, the hold share, the starting
+utilization, the scan shift through all 16 chains and the four-state reset run.
+
+The same five sign-off checks passed on eco-3 (``signoff/eia_eco.toml``), with setup +0.120 ns at ss and
+hold +0.106 ns at ff on the derived wires, 0.442 ns of clock skew at ss, a clock-pin slew of 135.5 ps at
+tt and 0.165 ns of port skew. The sign-off command reads the skew 0.03 ns higher than the own check on
+both layouts (0.376 against 0.349 ns, 0.442 against 0.410 ns), and its figure was not read on route-14.
+Every own check of the ECO passed (``make eco_checks``). The equivalence checker proved the final
+netlists of route-17 and eco-3 equal to the RTL in the two steps of ``make equivalence_routed`` and
+``make eco_equivalence``.
 
 The ECO (``make eco``, unchanged scripts) ran on route-17. It replaced 358 ``xnor3`` and 112 ``xor3``
 cells, left no banned cell and counts 1,706 cells changed and 2,761 nets rerouted. Its tree needed no
@@ -119,10 +142,9 @@ was not settled.
 Not checked
 -----------
 
-The sign-off command was not run on these layouts, neither whole nor in part. The equivalence checker was
-not run on the netlists with the new delay and hold cells, and the scan shift and four-state simulations
-of the own checks were not run on route-17 or eco-3. The estimate's capacitance was not changed at the
-tree stage, so that stage still reports about 0.29 ns of skew and balances on wires that routing makes
-faster, and the balance stage changes 1,291 delay cells in its first round. The record does not show how
-the balance behaves on a resynthesized netlist, and the setup margin of the ECO (+0.072 ns) is the
-smallest figure left.
+No whole sign-off run was made on route-17 or eco-3, only the five checks above, so function, logic,
+power, IR drop, DRC and LVS were not judged on these layouts. The tree stage still balances on the layer
+values of the max rules and reports about 0.23 ns of skew, which the routes turn into 0.60 ns before the
+balance, and the balance then changes 1,291 delay cells and adds 533 in its first round. The record does
+not show how the balance behaves on a resynthesized netlist. The setup margin of the ECO (+0.072 ns in
+its own report, +0.120 ns at sign-off) is the smallest figure left.
