@@ -75,3 +75,93 @@ What was not run
 
 The attempt had no gate-level simulation, equivalence proof, ECO or sign-off run. No review case fills
 the attempt's queue or cuts an 8K extended symbol.
+
+The averaging rule
+------------------
+
+The specification now says which symbols are averaged (*EIA specification*, section Error averages). Only
+a complete symbol is averaged: cells k = 0 to K_max in sequence, ending with its cell K_max. A cut
+symbol, a symbol with a carrier error and a symbol during which an APB reset begins are skipped, change no
+average and are counted in the new SETS register. The reconstruction drops a skipped symbol's remaining
+group sums instead of sending them, so no set ever waits for another and there is no queue of sets. Closed
+group sums of a complete symbol arrive at least 31 cycles apart, so one held sum beside the open one is
+enough. The only set that a skip can damage is one that the averager updates in place while a report holds
+the older bank. That set is dropped and the older set becomes the latest again.
+
+A review of the rule, with the requirements and the specification only, worked the cases of the fix
+attempt and the cuts of 1, 3, 22 and 30 cells, two and three cuts in a row, a cut 8K extended symbol, the
+report cut-off, restarts and resets in a set, and in-place updates. It found eight faults, which are rows
+29 to 36 of the design review: a report that could start while a set was updated in place, a skip
+boundary that the ports could not show, the report's NG after a restart, no stated cycle at which a set
+becomes the latest, the priority on port 1, history phase bits set by cut symbols, two readings of "cell
+K_max", and wording. The specification was fixed for all of them before the bench was written against it.
+
+The RTL of commit 1a3ac5a follows the rule. The input stage marks a cut, the first carrier error or the
+start of an APB reset as a skip and counts averaged and skipped symbols. The reconstruction carries the skip
+through its 22 stages with the cells, stops the group emitter on a dropped symbol that it owns and tells
+the averager, which hands the latest set back to the older bank when the dropped set was written in place.
+One attribute register replaces the two slots, because an averaged symbol has at least 853 cells and no
+other start can enter behind it within 21 cycles. Assertions hold the cell latency and the landing in its
+own group, room for every closing group, group order, a set's first group finding the averager's pipeline
+empty, no port 0 write to the bank that a report holds, and no unknown write.
+
+Synthesis
+~~~~~~~~~
+
+``make synth`` at 0.9 of the period with 4 threads (run synth-2), against the synthesis of release 1.1
+(build of run release-2). Estimate slacks are with ideal clocks at the 1.10 derate over the 2,000 listed
+data endpoints, which stop at +0.429 ns (before) and +0.268 ns (after). Cells and area by unit come from
+``make synth_units`` on both RTLs.
+
+=======================================  ==============================  ==============================
+Figure                                   a89de62 (release 1.1)           1a3ac5a
+=======================================  ==============================  ==============================
+Cells, registers                         132,024, 17,043                 129,879, 17,120
+Cell area (um2)                          1,201,848                       1,181,499
+Estimate at aim 0.9                      met                             met, 0.994 ns unused
+Register file, cells and um2             772, 13,270                     888, 15,481
+Input stage                              2,042, 23,653                   2,126, 24,868
+Pilot unit                               5,837, 48,429                   5,893, 48,568
+Pilot history                            3,455, 39,170                   3,510, 39,365
+Sequencer                                4,527, 48,000                   4,420, 47,260
+Lane (one of 12)                         5,543, 48,632                   5,543, 48,632
+Reconstruction                           33,318, 287,628                 32,395, 282,784
+Averaging                                5,993, 73,527                   6,064, 73,851
+Report                                   2,131, 33,523                   2,099, 33,142
+Worst data slack: lanes                  -0.658 (324 below 0)            -0.734 (579)
+Reconstruction                           -0.790 (307)                    -1.070 (432)
+Pilot unit                               -0.154 (7)                      -0.535 (67)
+Input stage                              above +0.429                    -0.466 (24)
+Sequencer, averaging, report             -0.037, -0.101, -0.110          -0.171, -0.004, above +0.268
+=======================================  ==============================  ==============================
+
+The register file grows by the SETS register and its snapshot, and the input stage by the skip and count
+logic. The averaging unit is nearly unchanged, and the reconstruction lost the second attribute slot. The
+estimate's worst paths moved in logic that the change did not touch (the tap products of the
+reconstruction, the lanes' twiddle products, the pilot strip behind the input stage's settings), so they
+come from the synthesis mapping the whole netlist differently, and the layout repairs them: placement ends
+at +0.703 ns.
+
+Layout
+~~~~~~
+
+Route-19 took the new netlist through the flow as it stood (placement +0.703 ns at 60.9%). A
+``signoff run --only`` of 20 checks (size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions)
+passed on it, with setup +0.659 ns and hold +0.084 ns. Route-20 is the same netlist with the clock balance
+on the routed wires (run record *Clock skew on the routed layout*), and eco-4 its kit-update ECO. Every own check passes
+on both.
+
+=======================================  ======================  ======================  ======================
+Figure                                   route-19                route-20                eco-4
+=======================================  ======================  ======================  ======================
+Setup, hold (flow report, ns)            +0.510, +0.091          +0.535, +0.090          +0.273, +0.094
+Clock insertion, skew at ss (ns)         3.396, 0.480            3.331, 0.285            3.466, 0.306
+Clock-pin slew at tt (ps)                129.9                   124.5                   134.1
+Hold cells, share of cell area           not read                0.850%                  0.851%
+Router, antenna, DRC                     0, 0, 0                 0, 0, 0                 0, 0, 0
+=======================================  ======================  ======================  ======================
+
+The ECO replaced 38 xor3 and 190 xnor3 cells and changed 851 instances by its own count (617 added, 228
+removed, 6 resized), rerouting 1,768 nets. No whole sign-off run was made on route-20 or eco-4 in this
+record.

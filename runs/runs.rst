@@ -338,3 +338,83 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,800,090 (ECO 1,798,341)
      - `release_1_1.rst <release_1_1.rst>`_
+   * - route-16
+     - 7ae037d (RTL b7be983, aim 0.9)
+     - final, double spacing on the clock nets above the leaves; flow report only: clock skew 0.614 ns at ss
+     - +0.288
+     - 0
+     - +0.058
+     - 0
+     - 0 router, 0 DRC
+     - 
+     - `clock_routing.rst <clock_routing.rst>`_
+   * - route-17
+     - 9b2e610 (RTL b7be983, aim 0.9)
+     - GDS, tree balanced on the routes; own checks and equivalence pass; sign-off --only slack,clocks,electrical,routing,antenna PASS; clock skew 0.349 ns, insertion 3.435 ns at ss
+     - +0.282 (sign-off +0.349)
+     - 0
+     - +0.092 (sign-off +0.104)
+     - 0
+     - 0 router, 0 DRC
+     - 
+     - `clock_routing.rst <clock_routing.rst>`_
+   * - route-18
+     - 9b2e610 with the tree stage pricing met3 and met4 at 0.19 fF/um, not taken
+     - final: clock skew 0.389 ns at ss
+     - +0.101
+     - 0
+     - +0.109
+     - 0
+     - 0 router, 0 DRC
+     - 
+     - `clock_routing.rst <clock_routing.rst>`_
+   * - eco-3
+     - 9b2e610 (ECO on route-17)
+     - ECO to GDS on the derived wires; own checks and equivalence pass; sign-off --only slack,clocks,electrical,routing,antenna PASS; clock skew 0.410 ns, insertion 3.586 ns at ss
+     - +0.072 (sign-off +0.120)
+     - 0
+     - +0.093 (sign-off +0.106)
+     - not read
+     - 0 router, 0 DRC
+     - 
+     - `clock_routing.rst <clock_routing.rst>`_
+   * - synth-2
+     - 1a3ac5a (RTL that averages only complete symbols, aim 0.9)
+     - synthesis, 129,879 cells, 17,120 registers, estimate met with 0.994 ns unused
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,181,499
+     - `error_sets.rst <error_sets.rst>`_
+   * - route-19
+     - 1a3ac5a (flow before the routed clock balance)
+     - GDS; sign-off --only with 20 layout, logic and timing checks PASS; own clock report: skew 0.480 ns, insertion 3.396 ns at ss, 129.9 ps clock-pin slew at tt
+     - +0.510 (sign-off +0.659)
+     - 0
+     - +0.091 (sign-off +0.084)
+     - 0
+     - 0 router, 0 DRC
+     - 60.9% placed
+     - `error_sets.rst <error_sets.rst>`_
+   * - route-20
+     - 5af06a3 (RTL 1a3ac5a, routed clock balance)
+     - GDS; every own check passes; skew 0.285 ns, insertion 3.331 ns at ss, 124.5 ps clock-pin slew at tt, hold cells 0.850%
+     - +0.535
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 DRC
+     - 
+     - `error_sets.rst <error_sets.rst>`_
+   * - eco-4
+     - 5af06a3 (ECO on route-20)
+     - ECO to GDS on the derived wires, 0 banned cells, 851 instances changed by the own count (617 added, 228 removed, 6 resized), 1,768 nets rerouted; every own check passes; skew 0.306 ns, insertion 3.466 ns at ss, 134.1 ps at tt
+     - +0.273
+     - 0
+     - +0.094
+     - 
+     - 0 router, 0 DRC
+     - 
+     - `error_sets.rst <error_sets.rst>`_
