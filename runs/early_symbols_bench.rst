@@ -15,8 +15,7 @@ symbols that end early one at a time through the simulator, each with its verdic
 Runs
 ----
 
-The cycles and wall times are those of the sign-off run of commit ebad471, with a load average between 2
-and 6 on this machine.
+The cycles and wall times are those of the sign-off run of commit f8c6f66.
 
 .. list-table::
    :header-rows: 1
@@ -29,48 +28,50 @@ and 6 on this machine.
    * - ``test=workload``
      - 8K PP1, 1/4 guard, 256-QAM back to back: ``response_cycles``, input stalls and the +250 us echo
      - 419,890
-     - 8.2
+     - 6.0
    * - ``test=extended``
      - 8K extended at full scale: ``extended_response_cycles``, one symbol of 3,000 cells cut between
        reports 1 and 2, and SETS after it
      - 446,114
-     - 10.0
+     - 6.2
    * - ``test=patterns``
-     - Every pattern at one or more sizes, 8K extended included
-     - 422,466
-     - 6.5
+     - Every pattern at one or more sizes, 8K extended included, then 1K PP3 with its pilots at the rounding
+       carry of hQ
+     - 453,147
+     - 6.4
    * - ``test=qam,latency``
      - Every constellation, clipped cells, an error shift changed in mid-stream, then the error set latency,
        with full symbols that end from 3 cycles after to 160 cycles before a report, each followed by a
        cut one
      - 180,553
-     - 2.7
+     - 2.2
    * - ``test=backpressure``
-     - Held and random ``res_ready``, a correlator stalled behind a report, a short pass held at its end
-     - 192,247
-     - 2.5
+     - Held and random ``res_ready``, a correlator stalled behind a report, a short pass held at its end,
+       then reports while a symbol pauses in its middle
+     - 280,091
+     - 3.2
    * - ``test=apb,resync``
      - Register access, reset values and errors (SETS included), status snapshots, then resynchronization
      - 119,517
-     - 1.8
+     - 1.0
    * - ``test=frames``
      - Frame wraps, closing symbols and a pattern change at l = 59, with short symbols that are skipped,
        and SETS after them
      - 371,536
-     - 5.0
+     - 3.8
    * - ``test=restart``
      - Restarts at chosen passes and positions of a response, and during a held report
      - 299,932
-     - 3.9
+     - 3.2
    * - ``test=echo``
      - Echoes ahead of and behind the main path, a guard of 1,024 bins or more, the error bound without noise
      - 309,078
-     - 5.4
+     - 3.7
    * - ``test=resets``
      - Each reset alone and both together in mid-traffic and in each cycle of a transfer. The APB reset
        cuts into a symbol, which is skipped, and SETS is checked after it
      - 100,631
-     - 1.3
+     - 0.9
    * - ``test=cut_symbol,cut_few,skips,short_symbols``
      - At 4K PP6 (107 groups): symbols of 1,000, 2,000 and 3,300 cells cut by full ones. Single cuts of 1,
        3, 22 and 30 cells between full symbols, two cuts in a row (30 and 30, 30 and 100) and three
@@ -78,7 +79,7 @@ and 6 on this machine.
        a restart whose first symbol is cut, and a cut of the first symbol that would load after it. Bursts
        of 150 symbols of 8 cells and 100 of 20 at 1K, and of 120 of 40 and 120 of 70 at 4K
      - 261,894
-     - 4.0
+     - 3.1
    * - ``test=bank_hold,in_place_cut,cutoff,restart_end,reset_set``
      - At 1K PP6 (27 groups): ten reports held at their first error word across an in-place update and
        released 1 to 870 cycles after its symbol's last cell. An in-place update cut at 20 cells, before
@@ -87,11 +88,12 @@ and 6 on this machine.
        at the start that cuts a symbol of 600 cells. Core resets from 2 to 26 cycles after an averaged
        symbol's last cell
      - 291,566
-     - 4.3
+     - 3.3
 
-The runs took 55 s in all, and the sign-off check notes that this is over the 40 s of ``design.json``.
-The 12 runs before this change took 48 s in the same session. The two runs of symbols that end early add
-8.3 s, and the merged runs take as long as their parts did, since each test keeps its own bring-up.
+The runs took 43 s in all, and the sign-off check notes that this is over the 40 s of ``design.json``.
+The two runs of symbols that end early take 6.4 s of that, and the merged runs take as long as their parts
+did, since each test keeps its own bring-up. The 12 runs before this change took 48 s earlier on the same
+machine.
 
 The report's bank
 -----------------
@@ -140,7 +142,7 @@ as dropped, and the run passes.
 Figure                                          RTL of b7be983             Merged RTL (commit 2ee3663)
 ==============================================  =========================  ===========================
 Tests of symbols that end early passing         0 of 9                     9 of 9
-Sign-off bench (bench of commit ebad471)        not run                    PASS, 12 of 12 runs
+Sign-off bench (bench of commit f8c6f66)        not run                    PASS, 12 of 12 runs
 ``response_cycles``                             195,478 (earlier bench)    195,478
 ``extended_response_cycles``                    198,230 (earlier bench)    198,230
 ``error_set_latency_cycles``                    46 (earlier bench)         46
@@ -159,12 +161,12 @@ Mutants
 
 The sign-off mutant check on the merged RTL with the bench of commit b9dd180 caught 26 of 30 mutants over
 all modules (bar 26) and 16 of 20 in control logic (bar 14), so the listed miss of the mutant bars is
-removed from ``signoff/pending``. Six of the eight survivors are those of run record *Testbench mutant
-survivors* under new numbers: 9 (reset of lane 0), 12 (the APB-running synchronizer), 23 (the report's
-word valid), 93 (bit 12 of the response count), 101 (the sequencer's clock enable) and 105 (``stage_q``
-loaded every cycle). Survivor 8 holds the pilot unit's inverted cosine term at 1 in the carry that
-completes it, which changes a rounding carry only where the low 14 bits lie exactly at the carry boundary,
-and no test of this record reaches it.
+removed from ``signoff/pending``. The same check with the bench of commit f8c6f66, which adds the tests of
+reports in a paused symbol and of pilots at the rounding carry, and the extra run past 4,096 responses,
+caught 27 of 30 and 17 of 20 in 1,650 s (16 of 20 by the design's own runs alone, which is what binds
+at a release). Its survivors are 9, 12, 23, 97, 101 and 105. Five of them are those of run record *Testbench mutant
+survivors*: the reset of lane 0, the APB-running synchronizer, the report's word valid, the sequencer's
+clock enable and ``stage_q`` loaded every cycle.
 
 Survivor 97 loads the reconstruction's symbol attribute register at every start, not only at a start with
 error averaging on. An averaged symbol has at least 853 cells, so no start enters behind it before its own
