@@ -6,7 +6,8 @@ The plan was reviewed twice by reviewers who had no part in it and worked
 concrete cases through it, the floorplan changes of the closure (rows 17
 to 22) once more in the same way, and the pipeline changes for synthesis
 margin (rows 23 to 28) by one more reviewer with only the requirements and
-the specification. Each row below is a fault that a review showed with
+the specification, and the rule for symbols that end early (rows 29 to 36) in
+the same way before its RTL was written. Each row below is a fault that a review showed with
 a failing case, the fix that the specification now carries, the test or run
 that covers it, and what that run gave. Tests are the testbench runs, named by
 their arguments. Review runs are the tests of the testbench on symbols that end
@@ -283,86 +284,55 @@ whole sign-off run.
        error set that the averager updates in place in the other bank, and the
        specification does not say when a report releases its bank.
      - medium
-     - None in this change, which leaves the error averaging as it was. The
-       specification's bank rules are unchanged.
+     - The specification's *Memories* section says that a report releases its
+       bank when it issues the read of its last error word, and how that read
+       lies against the port. The averager never writes the held bank.
      - Review run ``test=bank_hold``. Ten reports are held at their first
        error word across a whole symbol that the averager writes in place, and
        released from 1 to 870 cycles after that symbol's last cell, checked at
-       the ports. Until commit 2ee3663 every set was also checked where port 0
-       writes it, which assertions in the RTL now do.
-     - Passes (``make review_cases``, commit 8a79394). 14 reports (14,756
-       words) and 70 sets, 15 of them written in place, equal the model, and
-       port 0 never writes a held bank. The RTL releases the bank when the
-       report issues the read of its last error word, and the specification's
-       *Memories* section now says so. On the merged RTL of commit 2ee3663
-       the test passes with 14 reports and 14 symbols written in place (run
-       record *Testbench runs for symbols that end early*).
+       the ports. An assertion in ``eia_avg`` holds that port 0 never writes
+       the held bank.
+     - Passes (``make review_cases``, commit 9762df5), with 14 reports and 14
+       symbols written in place equal to the model (run record *Testbench runs
+       for symbols that end early*). It also passed on the RTL of release 1.1
+       (commit 8a79394).
    * - 26
      - The specification says that symbol starts and ends travel through the 22
        stages, but not that the restart's load marker travels with them.
      - low
-     - The specification's *Error latency* section now says that the marker
-       is kept in one of two attribute slots, whose index travels with the
-       flags.
+     - The specification's *Error latency* section says that a symbol's
+       attributes, the load marker among them, are held in one register at the
+       entry and copied when its start reaches stage 22, which no later start
+       can overwrite for an averaged symbol.
      - Review run ``test=restart_end``. Full blending symbols end 1 to 23
        cycles before the restart's first cell, and two symbols of 600 cells
-       end at the restart's start. The first report after the restart carries
-       the blending set. ``test=reset_set`` resets the core 2 to 26 cycles
-       after an averaged symbol ends.
-     - Passes (``make review_cases``, commit 8a79394). The blending symbol's
-       end reaches the group sums from 21 cycles after to 1 cycle before the
-       restart pulse. All 25 blending sets, the 26 sets that load after a
-       restart or the bring-up, and 27 reports (28,458 words) equal the model.
-       Both tests pass on the merged RTL of commit 2ee3663.
+       end at the restart's start. ``test=reset_set`` resets the core 2 to 26
+       cycles after an averaged symbol ends.
+     - Passes (``make review_cases``, commit 9762df5). The first report after
+       each restart carries the blending set, and the two cut symbols are
+       skipped.
    * - 27
-     - Symbols shorter than the number of error groups, back to back, would
-       need more error-average writes than port 0 can take, and the
-       specification gives no outcome.
-     - low
-     - None in this change.
-     - Review runs ``test=short_symbols``, with 150 symbols of 8 cells and
-       100 of 20 cells at 1K, and 120 of 40 and 120 of 70 cells at 4K, and
-       ``test=cut_symbol``, with a 4K symbol of 1,000, 2,000 or 3,300 cells
-       that a full symbol ends. ``test=cut_few`` cuts single 4K symbols at 1,
-       3, 22 and 30 cells and runs two and three cuts in a row. ``test=skips``
-       has carrier errors and cuts after a restart, ``test=in_place_cut`` cuts
-       an in-place update before and after its first group sum, and
-       ``test=cutoff`` cuts symbols at a report's start.
-     - Fails (``make review_cases``, commit 8a79394). The averages of a burst
-       are compared with the model but not judged, because the specification
-       gives none. Every set must still go whole into one bank, and no output
-       may be unknown. The input never stalls and nothing hangs. Every symbol
-       that ends while the reconstruction still sends another's groups is
-       dropped (112 of 150, 50 of 100, 60 of 120 and 60 of 120). With 8
-       cells, 37 of 38 sets carry the count of the symbol two after the one
-       whose sums they hold. At 4K the next set's group 0 reaches the averager
-       one cycle after the last group of the set before, and groups 102 to
-       106 of all 60 sets go to the other bank, 105 and 106 with unknown
-       values. The first is group 102 of symbol 420 at cycle 92,788, written
-       with ``err_select0_n[1]`` low where bank 0 was expected. The finished
-       set then takes the next set's count and bank, so report 13 names
-       symbol 540, which had not ended, and ``res_data`` carries unknown bits
-       (20006900xxxxxxxx at cycle 102,360). A symbol that ends at the next
-       start has an outcome in the specification, and ``case=cut_symbol``
-       shows the same fault. After 1,000 cells, with 75 groups left to write,
-       the set of symbol 7 splits at group 102 (cycle 21,935). The cells of
-       the next full symbol that arrive before the reconstruction takes it go
-       into its group 0 (468,813 where the model gives 421,988), and report 2
-       differs from the model in 8 of 107 error words. After a restart every
-       set equals the model again. The same two cases fail the same way on the
-       RTL of release 1.0 (commit 7233c31, with the bench's probe of the
-       symbol end moved to stage 19 of its 20), so the fault predates the
-       pipelining. ``case=cut_few`` fails too (4 sets split, the first at
-       group 106 of symbol 7, cycle 24,273). A fix that queued group sums and kept each symbol's slot
-       until its last group was sent passed all four cases but skipped a full
-       symbol after a symbol cut within 22 cells, so it was not taken (run
-       record *Error sets of symbols that end early*). Open, listed in
-       ``signoff/pending`` as ``review_cases``,
-       and ``make review_listed`` in continuous integration fails if any
-       other case fails or a listed one passes. The specification now skips
-       every symbol that is not complete. On the merged RTL of commit 2ee3663
-       all nine review runs pass, against the model and at the ports only,
-       and no miss is listed.
+     - Symbols shorter than the number of error groups, back to back, need
+       more error-average writes than port 0 can take. A symbol that the next
+       start ends splits its set across the two banks, writes unknown values
+       and adds the next symbol's cells into its group 0 (runs of release 1.1,
+       run record *Error sets of symbols that end early*).
+     - high
+     - Only complete symbols are averaged. A cut symbol, one with a carrier
+       error and one during which an APB reset begins are skipped, change no
+       average and are counted in SETS. The reconstruction drops a skipped
+       symbol's remaining sums, so no set waits for another and no queue is
+       needed (specification, *Error averages*). A fix attempt that queued sums
+       was not taken.
+     - Review runs ``test=short_symbols`` (bursts of 8 to 70 cells at 1K and
+       4K), ``test=cut_symbol`` (4K symbols of 1,000 to 3,300 cells ended by a
+       full one), ``test=cut_few`` (cuts at 1, 3, 22 and 30 cells, two and
+       three cuts in a row), ``test=skips`` (carrier errors, cuts after a
+       restart), ``test=in_place_cut`` and ``test=cutoff``, all at the ports
+       against the model. Assertions in ``eia_recon`` and ``eia_avg`` hold
+       group order, room for each closing group and no unknown write.
+     - Passes (``make review_cases``, commit 9762df5, RTL of commit 1a3ac5a).
+       On the RTL of release 1.1 all these runs fail.
    * - 28
      - With the measured pass overhead of zero, 11 lanes would meet the report
        rate, which contradicted the stated reason for the lower bound of 12.
@@ -371,4 +341,100 @@ whole sign-off run.
        reason as margin (91 cycles of overhead at 11 lanes), not as a miss.
      - Elaboration assertion on ``LANES``
      - Text corrected.
-
+   * - 29
+     - A report can start while a symbol updates the latest set in place. At
+       1K PP7 with one cell every 11 cycles, report n starts while symbol B has
+       rewritten groups 0 to 12 of the latest set, so the set it must carry no
+       longer exists whole, and B would write the bank that the report holds.
+     - high
+     - A report that is due while a set is updated in place waits until that
+       set is complete or dropped (at most one symbol). If the symbol is
+       skipped after it started to write, the older set, which the report held
+       and nothing has written since, becomes the latest again.
+     - ``test=bank_hold`` (ten held reports across in-place symbols),
+       ``test=in_place_cut`` (in-place symbols cut at 20 and 400 cells, with
+       the held set expected back)
+     - Passes (``make review_cases``, commit 9762df5).
+   * - 30
+     - When a symbol that updates in place has "started to write" could not be
+       told at the ports. At 8K extended a cut at cell 40 comes before the
+       first group sum by acceptance time, but its skip reaches the group sums
+       after that sum was written, so two readings give different results for
+       cuts after 35 to 58 cells. The bank's release had no port event either.
+     - medium
+     - The specification gives the boundary in acceptance cycles (the skip's
+       start or cell accepted in cycle a + 2 or later, where the first data
+       cell with k >= 32 is accepted in cycle a), and places the release
+       between the transfer of the ninth word before the last error word and 6
+       cycles before that word is first valid.
+     - ``test=in_place_cut``. The bench starts a planned skip only where the
+       report's bank is certain by these rules, and fails as a bench error
+       otherwise.
+     - Passes (``make review_cases``, commit 9762df5). The bench-error path
+       has not been seen to trigger.
+   * - 31
+     - After a restart from 2K to 1K the first report's latest complete set is
+       the 2K set, and the specification did not say whether the report has 27
+       or 54 error words.
+     - high
+     - A report takes NG from the set that it carries, which can come from
+       before a restart, or from its response's configuration when it carries
+       none.
+     - ``test=restart`` (restarts of FFT size and pattern at chosen passes),
+       whose reports the bench builds to the NG of their sets
+     - Passes (sign-off bench check, commit 9762df5).
+   * - 32
+     - No cycle was given from which a report carries a finished set, so a
+       design one symbol late would pass.
+     - medium
+     - A set becomes the latest at edge 30 after the acceptance of its cell
+       K_max (edge 31 when its last group holds no data cell), and a report
+       starts 7 cycles before its W0 is first valid, or earlier behind a
+       report still sending.
+     - Every run checks the set of each report to the cycle of its start.
+       ``test=cutoff`` cuts symbols from 20 cycles before to 30 after a
+       report's start, and ``test=latency`` measures the earliest report that
+       carries a symbol just ended.
+     - Passes (commit 9762df5). The earliest report carrying a symbol started
+       46 cycles after its last cell.
+   * - 33
+     - The priority on port 1 of the error banks was not stated. If the
+       report's read won, the averager's last sums would wait, against "one
+       group a cycle" and "no queue".
+     - medium
+     - The averager's read wins, and the report's read waits a cycle.
+     - Every run checks each set to the cycle of its start, which a waiting
+       averager would break. No run puts the two reads into one cycle on
+       purpose.
+     - Passes (commit 9762df5).
+   * - 34
+     - Cut symbols set their history phase bit. After a restart from PP1 to
+       PP2 at 4K, two cut symbols make history_ready = 1 while the history
+       still holds PP1 pilots, and the next response and error set rest on
+       them.
+     - medium
+     - Only a complete symbol sets its phase bit. The RTL's input stage was
+       changed to match.
+     - ``test=skips`` (cuts after a restart, with the next averaged symbol
+       loading) and every run, whose responses start when history_ready does
+     - Passes (commit 9762df5).
+   * - 35
+     - "Cell k = K_max" had two readings. At 8K extended a cell at position 40
+       carrying 6,912 either ends the symbol or not, and the history, bins and
+       history_ready differ between them.
+     - medium
+     - A symbol ends with its cell whose ``fft_carrier`` is K_max. It is
+       complete only if that cell is at position K_max and every cell was in
+       sequence. Cells after the end belong to no symbol.
+     - ``test=skips`` (carrier errors at cells 400 and 10, cells past K_max)
+     - Passes (commit 9762df5).
+   * - 36
+     - Wording: "a skipped symbol changes no average" ignored the in-place
+       case, groups can close 31 cycles apart, not 32, the reconstruction's
+       edges were counted from ``data_valid`` while the latency section counts
+       from acceptance, and the interface called cells after K_max a carrier
+       error that skips the symbol.
+     - low
+     - Text corrected in the specification and the interface description.
+     - None needed
+     - Text corrected.
