@@ -1215,7 +1215,9 @@ The synthesis of commit 8b53a18, after the reconstruction's first added
 pipeline stages and the per-unit reset copies, gave 122,475 cells with a cell
 area of 1,121,706 um2, and the freeze outline below is derived from it. The
 pipelined RTL of commit b7be983, synthesized at 0.9 of the period, gives
-132,024 cells with 17,043 registers and 1,201,848 um2 of cell area.
+132,024 cells with 17,043 registers and 1,201,848 um2 of cell area. The RTL of
+commit 1a3ac5a, which averages only complete symbols, gives 129,879 cells with
+17,120 registers and 1,181,499 um2 (run synth-2).
 
 Size of the reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1539,8 +1541,8 @@ The first outline is the 3,200 x 2,000 um die of the floorplan below, and the
 layout uses it. Its core holds 5,982,375 um2 of rows. The
 macros with their halos (4.6 um in x and 2.0 um in y) take 3,304,049 um2 of
 that, which leaves 2,678,326 um2 for standard cells. The synthesis of the
-pipelined RTL (commit b7be983, at 0.9 of the period) has 1,201,848 um2 of
-cells, which fill 44.9% of it.
+RTL of commit 1a3ac5a (at 0.9 of the period) has 1,181,499 um2 of cells,
+which fill 44.1% of it.
 
 At RTL freeze the outline is derived from the synthesized netlist so that
 standard cells fill 56% of the core area outside the macros and their halos.
