@@ -418,3 +418,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 
      - `error_sets.rst <error_sets.rst>`_
+   * - route-21
+     - 9762df5 (RTL 1a3ac5a, routed clock balance)
+     - GDS, ``make signoff`` with --record on a clean clone, base whole sign-off run: OPEN, 28 checks pass, goals open (listed); own checks pass; DEF equal to route-20; the ECO's sign-off run did not finish
+     - +0.535
+     - 0
+     - +0.090
+     - 0
+     - 0 router, 0 DRC
+     - 1,830,243
+     - `averaging_signoff.rst <averaging_signoff.rst>`_

@@ -1,0 +1,50 @@
+Sign-off of the averaging rule
+==============================
+
+Run route-21 rebuilt the base from a clean clone of commit 9762df5, which holds the RTL that averages only
+complete symbols (commit 1a3ac5a), the clock balance on the routed wires and the testbench runs of symbols
+that end early, and ran the whole sign-off with ``--record``::
+
+   make signoff SIGNOFF_ARGS="--record -j 8"
+
+The base's final DEF is byte for byte that of run route-20, which the same flow made earlier in the
+working build. The sign-off run took 5,699 s, most of it in the rtl check's random cycles, and gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 906 s
+   PASS  coverage     3 of 3 items passed, 910 s
+   PASS  gatesim      24 of 24 items passed, 4262 s
+   PASS  mutants      2 of 2 items passed, 4810 s
+   PASS  rtl          7 of 7 items passed, 5699 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN eia (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The one open item is the die area of the freeze outline, which ``signoff/pending`` lists. The mutant check
+catches 27 of 30 (90%) and 17 of 20 in control logic (85%), over both bars, where release 1.1 caught 25 of
+30. Coverage is 99.6% of lines and 98.1% of branches. Every own check passed after it.
+
+=======================================  ==============================  ==============================
+Figure                                   route-14 (release 1.1)          route-21
+=======================================  ==============================  ==============================
+Synthesized cells                        132,024                         129,879
+Setup at ss, hold at ff (sign-off)       +0.558, +0.085 ns               +0.535, +0.090 ns
+Clock insertion, skew at ss (own)        3.483, 0.590 ns                 3.331, 0.285 ns
+Clock-pin slew at tt (sign-off)          122.6 ps                        114.8 ps
+Static IR drop, VPWR and VGND            2.33%, 2.26%                    2.37%, 2.30%
+Power on the workload at tt              429.0 mW                        438.6 mW
+Hold cells (own, every delay cell)       0.412%                          0.850%
+Routed utilization                       68.9%                           70.0%
+Mutants, all and control                 25 of 30, control over its bar  27 of 30, 17 of 20
+=======================================  ==============================  ==============================
+
+The hold share rose because the clock balance adds delay cells in front of the leaves, which the own
+check counts with the hold cells. ``runs/signoff.csv`` holds the base's figures of this run.
+
+What was not run
+----------------
+
+The same command went on to build the ECO and its sign-off run, which did not finish within this record.
+The ECO's figures in ``runs/signoff.csv`` are therefore still those of run eco-2, and the ECO figures that
+the README gives for this netlist are those of run eco-4 (the flow's own report and the own checks). No
+``--release`` run was made on this commit.
