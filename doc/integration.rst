@@ -33,11 +33,11 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-layout of run route-14 the latest pin sees the clock 3.483 ns after the pin
-and the spread is 0.590 ns at ss (1.275 ns and 0.184 ns at ff), and the SRAM
-clock pins see it from 2.989 to 3.331 ns at ss. On the ECO database of run
-eco-2, with the kit update's wires, the figures are 3.622 ns and 0.596 ns at
-ss and 1.321 ns and 0.181 ns at ff. The FFT and timing blocks hang off the same
+layout of run route-21 the latest pin sees the clock 3.331 ns after the pin
+and the spread is 0.285 ns at ss (1.280 ns and 0.161 ns at ff), and the SRAM
+clock pins see it from 3.154 to 3.285 ns at ss. On the ECO database of run
+eco-4, with the kit update's wires, the figures are 3.466 ns and 0.306 ns at
+ss and 1.317 ns and 0.154 ns at ff. The FFT and timing blocks hang off the same
 root and must be balanced to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
@@ -117,9 +117,9 @@ block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
 figures must stay as agreed for the check to hold. On the routed layout of run
-route-14 the ratio is 1.275 ns over 3.483 ns, which gives 1.465 ns, and every
-slack is positive. The smallest is the hold of ``fft_ready`` at ff, +0.238 ns
-on the base and +0.290 ns on the ECO database.
+route-21 the ratio is 1.280 ns over 3.331 ns, which gives 1.537 ns, and every
+slack is positive. The smallest is the hold of ``fft_ready`` at ff, +0.156 ns
+on the base and +0.225 ns on the ECO database of run eco-4.
 
 .. list-table::
    :header-rows: 1

@@ -1902,7 +1902,9 @@ capacitance. A trial of the tree alone with the update's wire capacitance adds
 leaves). On the layout of the pipelined netlist the routed tree
 reads 3.435 ns of insertion and 0.349 ns of skew at ss (run route-17), and the
 ECO database reads 3.586 ns and 0.410 ns with the update's wires (run eco-3).
-Without the balance on the routes it read 3.483 ns and 0.590 ns (run route-14). Hold buffers must stay
+Without the balance on the routes it read 3.483 ns and 0.590 ns (run route-14).
+The netlist that averages only complete symbols reads 3.331 ns and 0.285 ns
+(run route-21), and 3.466 ns and 0.306 ns after the ECO (run eco-4). Hold buffers must stay
 under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
