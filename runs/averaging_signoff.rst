@@ -44,7 +44,11 @@ check counts with the hold cells. ``runs/signoff.csv`` holds the base's figures 
 What was not run
 ----------------
 
-The same command went on to build the ECO and its sign-off run, which did not finish within this record.
-The ECO's figures in ``runs/signoff.csv`` are therefore still those of run eco-2, and the ECO figures that
-the README gives for this netlist are those of run eco-4 (the flow's own report and the own checks). No
+The same command went on to build the ECO and its sign-off run. After 4,512 s its lock, design, size,
+structure, equiv, crossings, placement, antenna, coverage, frozen, grid, bench, electrical, parasitics,
+slack, corners, macros, power, ir, lvs, constrained, exceptions, clocks, sdc, drc, routing, gatesim and
+mutants checks had passed (28), and the rtl check was still running when the run was stopped. The run
+therefore wrote no ECO figures, the ECO's rows in ``runs/signoff.csv`` are still those of run eco-2, and
+the ECO figures that the README gives for this netlist are those of run eco-4 (the flow's own report and
+the own checks). The ECO's own checks and equivalence proof were not reached in this command. No
 ``--release`` run was made on this commit.
