@@ -49,6 +49,35 @@ structure, equiv, crossings, placement, antenna, coverage, frozen, grid, bench, 
 slack, corners, macros, power, ir, lvs, constrained, exceptions, clocks, sdc, drc, routing, gatesim and
 mutants checks had passed (28), and the rtl check was still running when the run was stopped. The run
 therefore wrote no ECO figures, the ECO's rows in ``runs/signoff.csv`` are still those of run eco-2, and
-the ECO figures that the README gives for this netlist are those of run eco-4 (the flow's own report and
+the ECO figures that the README gave for this netlist were those of run eco-4 (the flow's own report and
 the own checks). The ECO's own checks and equivalence proof were not reached in this command. No
 ``--release`` run was made on this commit.
+
+The ECO's figures
+-----------------
+
+Run eco-5 wrote the ECO's figures. In the same clone, brought to commit 0edc92b (which changes only
+documents and ``runs/signoff.csv`` after 9762df5), ``make eco eco_views`` found the ECO of route-21 up to
+date, and the checks that give the recorded figures ran with ``--record``::
+
+   signoff run signoff/eia_eco.toml --record --only bench,size,placement,routing,power,slack,constrained,exceptions --out build/signoff/eco-record -j 8
+
+It took 20 minutes, and each of the eight checks passed:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 21 s
+   PASS  placement    4 of 4 items passed, 110 s
+   PASS  bench        16 of 16 items passed, 156 s
+   PASS  slack        45 of 45 items passed, 389 s
+   PASS  exceptions   3 of 3 items passed, 657 s
+   PASS  constrained  19 of 19 items passed, 657 s
+   PASS  routing      6 of 6 items passed, 937 s
+   PASS  power        4 of 4 items passed, 1181 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL eia-eco (not signed off): 8 passed; not applicable: record; not run: lock, design, ...
+
+Setup is +0.276 ns at ss and hold +0.098 ns at ff on the kit update's wires, power on the workload at tt
+447.3 mW, cell area 1,829,810 um2 and wire length 7.463 m. The ECO's rows of ``runs/signoff.csv`` now hold
+these figures in place of those of run eco-2. The run is no sign-off: the other checks of the ECO are those
+of the release run.

@@ -428,3 +428,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,830,243
      - `averaging_signoff.rst <averaging_signoff.rst>`_
+   * - eco-5
+     - 0edc92b (ECO of route-21)
+     - sign-off checks size, placement, bench, slack, exceptions, constrained, routing and power with --record (PARTIAL, 8 pass); the ECO's rows of ``runs/signoff.csv``; power 447.3 mW
+     - +0.276
+     - 0
+     - +0.098
+     - 
+     - 
+     - 1,829,810
+     - `averaging_signoff.rst <averaging_signoff.rst>`_
