@@ -250,3 +250,30 @@ review_listed_bad:
 	@! $(MAKE) --no-print-directory review_listed REVIEW_MISSES=cut_symbol > $(REVIEW_DIR)/review_listed_bad.log 2>&1 || \
 	  { echo "check: a list with cut_symbol alone passed"; exit 1; }
 	@grep "^review_listed: FAIL" $(REVIEW_DIR)/review_listed_bad.log
+
+# Hold the bench's guard on skips past a choice point to a copy of the bench whose in_place_cut test skips
+# a symbol while a report sends its error words across the choice point, which must end as a bench error
+GUARD_DIR = $(REVIEW_DIR)/guard
+GUARD_PATCH = tests/cases/bench_unplanned_skip.patch
+
+.PHONY: bench_guard_bad
+bench_guard_bad: review_list
+	@echo "check: in_place_cut on a copy of the bench with skips unplanned and the held report released early"
+	@rm -rf $(GUARD_DIR)
+	@mkdir -p $(GUARD_DIR)/tb
+	@cp tb/eia_tb.sv $(GUARD_DIR)/tb/eia_tb.sv
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(GUARD_DIR) < $(GUARD_PATCH) || \
+	  { echo "check: $(GUARD_PATCH) does not apply to tb/eia_tb.sv"; exit 1; }
+	@sed 's|^tb/eia_tb.sv$$|$(GUARD_DIR)/tb/eia_tb.sv|' $(REVIEW_DIR)/files.f > $(GUARD_DIR)/files.f
+	@grep -qx "$(GUARD_DIR)/tb/eia_tb.sv" $(GUARD_DIR)/files.f || { echo "check: the file list names no copy of the bench"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(GUARD_DIR)/files.f) +test=in_place_cut \
+	  > $(GUARD_DIR)/in_place_cut.log 2>&1; \
+	status=$$?; \
+	echo "check: the run took $$(( $$(date +%s) - start )) s, exit code $$status, log $(GUARD_DIR)/in_place_cut.log"; \
+	if [ $$status -eq 124 ]; then echo "check: the run passed $(REVIEW_TIMEOUT_S) s"; exit 1; fi; \
+	[ $$status -eq 1 ] || { echo "check: exit code $$status, expected 1"; exit 1; }
+	@grep -q "^BENCH FAIL in_place_cut: bench error: a symbol was skipped past its choice point while the bench could not tell the report's bank (symbol [0-9]*, choice point at cycle [0-9]*, report [0-9]* offered at cycle [0-9]* with the set of symbol [0-9]* and [0-9]* words taken, latest set [0-9]*)$$" \
+	  $(GUARD_DIR)/in_place_cut.log || { echo "check: no bench error on the skip past an unknown bank"; exit 1; }
+	@grep "^BENCH FAIL in_place_cut" $(GUARD_DIR)/in_place_cut.log
+	@echo "check: the bench's guard failed the skip past an unknown bank"
