@@ -202,6 +202,22 @@ equivalent, so they count against the bars. The numbers are those of the draw of
        load takes the value that ``stage_q`` already holds. A cell cut off by a core reset is never read,
        because the next accepted cell loads the register again first.
 
+The guard on a skip past an unknown bank
+----------------------------------------
+
+The bench stops a run with a bench error when a symbol is skipped past its choice point while it cannot
+tell the bank of the report in progress (run record *Testbench runs for symbols that end early*, section
+The report's bank). ``make bench_guard_bad`` patches a copy of the bench so that no skip is planned and
+``test=in_place_cut`` releases its held report 30 cycles after the cut of 400 cells starts. The report's
+error words then cross the cut symbol's choice point. At commit 57f8731 the guard fired, and the run took 0.8 s
+with two simulator threads::
+
+   BENCH FAIL in_place_cut: bench error: a symbol was skipped past its choice point while the bench could not tell the report's bank (symbol 37, choice point at cycle 31001, report 8 offered at cycle 29736 with the set of symbol 34 and 60 words taken, latest set 36)
+
+The unpatched copy passes the same test with no bench error, and so does a copy with the early release
+alone, because the planner then holds the report at its first error word until the choice is judged. The
+other bench errors of the testbench have not been seen to fire.
+
 Not run
 -------
 
