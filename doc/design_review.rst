@@ -370,8 +370,8 @@ whole sign-off run.
      - ``test=in_place_cut``. The bench starts a planned skip only where the
        report's bank is certain by these rules, and fails as a bench error
        otherwise.
-     - Passes (``make review_cases``, commit 9762df5). The bench-error path
-       has not been seen to trigger.
+     - Passes (``make review_cases``, commit 9762df5). The bench error
+       fires on the bad input of ``make bench_guard_bad`` (commit 57f8731).
    * - 31
      - After a restart from 2K to 1K the first report's latest complete set is
        the 2K set, and the specification did not say whether the report has 27
