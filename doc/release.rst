@@ -6,6 +6,56 @@ Each release of the EIA hands off two databases: the base, built on the kit as i
 which takes the late kit update on the base's routed layout. Each is rebuilt by one command from a clean
 checkout of its release commit.
 
+Release 1.2
+-----------
+
+Release 1.2 hands off the two databases of the RTL that averages only complete symbols (commit 1a3ac5a).
+A symbol that the next start ends early, a symbol with a carrier error and a symbol during which an APB
+reset begins change no error average, and the SETS register counts the averaged and the skipped sets
+(*EIA specification*, section Error averages). This fixes the fault of function of releases 1.0 and 1.1.
+The clock tree is balanced on the routed wires, which takes the skew at ss to 0.285 ns on the base and
+0.306 ns on the ECO. Both databases stand on the first outline, 3,200 x 2,000 um (6.40 mm2).
+
+The release commit is 1b0f1ce. You rebuild every result of the release from a clean checkout of it with
+one command::
+
+   make signoff SIGNOFF_ARGS="--release -j 8"
+
+Run release-3 of the runs table is that command, from a fresh clone of the release commit with an empty
+home folder. It took 2 hours 55 minutes on 8 cores.
+
+Neither database is signed off. Both fail the release bars on one sign-off item, and on nothing else: the
+die area of the freeze outline, 5.71 mm2. The layout keeps 6.40 mm2, under the die plan's cap of 7 mm2,
+and the 56% starting utilization is missed (44.1%, own key ``start_utilization``). Both items stand in
+``signoff/pending`` with their figures and cause. The mutant check now passes both bars.
+
+Verdicts
+~~~~~~~~
+
+Both sign-off runs of run release-3 were made with ``--release``.
+
+===========  ===================================================  ==================================
+Database     Verdict                                              Record check
+===========  ===================================================  ==================================
+Base         SIGNOFF FAIL eia, 29 passed, failed goals            19 of 19 figures within its bars
+ECO          SIGNOFF FAIL eia-eco, 30 passed, failed goals        19 of 19 figures within its bars
+===========  ===================================================  ==================================
+
+Setup slack is +0.535 ns on the base and +0.276 ns on the ECO at ss, and hold slack +0.090 ns and
++0.098 ns at ff. The mutant check catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14)
+with the design's own bench. The README's targets table gives the other figures.
+
+The own checks pass on both databases, and the equivalence checker proves the ECO's netlist equal to the
+RTL. The ECO's netlist holds no banned cell, and it changes 851 instances (617 added, 228 removed, 6
+resized) and reroutes 1,768 nets by the own count. Run record *Release 1.2 run from a clean checkout*
+gives the report lines.
+
+Deliverables
+~~~~~~~~~~~~
+
+The deliverables are those of release 1.0, built from the release commit. *EIA integration notes* state
+the averaging rule in place of the workaround for symbols that end early.
+
 Release 1.1
 -----------
 

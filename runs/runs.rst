@@ -438,3 +438,13 @@ means the run did not reach the stage that gives the figure.
      - 
      - 1,829,810
      - `averaging_signoff.rst <averaging_signoff.rst>`_
+   * - release-3
+     - 1b0f1ce (RTL 1a3ac5a, routed clock balance)
+     - ``make signoff`` with ``--release`` from a clean checkout: base and ECO to GDS and views, both DEFs equal to route-21 and its ECO; base FAIL (29 pass), ECO FAIL (30 pass), goals (die area, listed) only; mutants 27 of 30 and 16 of 20 on the own bench; own checks pass; equivalence proved
+     - +0.535 (ECO +0.276)
+     - 0
+     - +0.090 (ECO +0.098)
+     - 0
+     - 0 router, 0 DRC
+     - 1,830,398 (ECO 1,829,809)
+     - `release_1_2.rst <release_1_2.rst>`_
