@@ -7,6 +7,7 @@
     "rtl/eia_clock_gate.sv",
     "rtl/eia_sram_512x32.sv",
     "rtl/eia_sram_256x32.sv",
+    "rtl/eia_tie.sv",
     "rtl/eia_apb_regs.sv",
     "rtl/eia_input.sv",
     "rtl/eia_pilot.sv",

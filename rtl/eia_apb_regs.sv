@@ -50,13 +50,18 @@ module eia_apb_regs (
     return {4'd0, fields[19:16], 4'd0, fields[15:6], 3'd0, fields[5:3], 1'b0, fields[2:0]};
   endfunction
 
-  localparam logic [31:0] ID_VALUE       = 32'h4549_4101;
+  localparam logic [23:0] ID_LETTERS     = 24'h45_4941;
   localparam logic [19:0] CONFIG_RESET   = config_pack(32'h003E_3603);
   localparam logic [19:0] ANALYSIS_RESET = analysis_pack(32'h0408_0033);
 
   // Core state after its reset with the reset configuration (8K, PP1, 1/4 guard)
   localparam logic        CORE_RESET_FLAGS_VALID = 1'b1;
   localparam logic [7:0]  CORE_RESET_INDEX       = 8'd2;
+
+  // Revision in the low byte of the ID
+  localparam logic [3:0] ALL_LAYER_REVISION = 4'd2;
+  localparam logic [3:0] METAL_REVISION     = 4'd0;
+  localparam logic [7:0] REVISION           = {ALL_LAYER_REVISION, METAL_REVISION};
 
   localparam logic [9:0] ADDR_ID       = 10'd0;
   localparam logic [9:0] ADDR_CONFIG   = 10'd1;
@@ -96,6 +101,7 @@ module eia_apb_regs (
   logic [15:0] apb_sets_averaged;
   logic [15:0] apb_sets_skipped;
 
+  logic [7:0]  revision;
   logic [31:0] read_data;
   logic        access_error;
 
@@ -180,13 +186,23 @@ module eia_apb_regs (
       error_flag <= 1'b0;
   end
 
+  // Take each revision bit from a tie cell of its own, so that a change of metal alone can step the
+  // revision by moving the load of one cell from its HI pin to its LO pin or back.
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    eia_tie #(
+      .VALUE (REVISION[i])
+    ) u_tie (
+      .value (revision[i])
+    );
+  end
+
   // Decode read data and error
   always_comb begin
     read_data    = '0;
     access_error = 1'b0;
     case (word_address)
       ADDR_ID: begin
-        read_data    = ID_VALUE;
+        read_data    = {ID_LETTERS, revision};
         access_error = apb_pwrite;
       end
       ADDR_CONFIG:
