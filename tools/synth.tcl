@@ -45,15 +45,25 @@ if {[dict exists $settings keep]} {
 read_rtl -top $top [dict get $settings rtl]
 link_design $top
 
-# Keep the instantiated clock gates, including any that the RTL holds open
+# Keep the instantiated clock gates, including any that the RTL holds open, and the revision's tie cells.
+# A metal change steps the revision by moving a tie's load between its HI and LO pins, so each tie must stay
+# a cell of its own with its net into the read logic.
 set clock_gates {}
+set revision_ties {}
 foreach cell [get_cells -hierarchical *.u_cell] {
-  if {[get_property $cell ref_name] eq "sky130_fd_sc_hd__sdlclkp_1"} {
-    lappend clock_gates $cell
+  switch [get_property $cell ref_name] {
+    sky130_fd_sc_hd__sdlclkp_1 {
+      lappend clock_gates $cell
+    }
+    sky130_fd_sc_hd__conb_1 {
+      lappend revision_ties $cell
+    }
   }
 }
 puts "synthesis: [llength $clock_gates] clock gates kept"
 set_dont_touch $clock_gates
+puts "synthesis: [llength $revision_ties] revision tie cells kept"
+set_dont_touch $revision_ties
 
 # Leave scan_en unbuffered, because layout builds its tree after stitching the chains and expects the port
 # to reach the clock gates' test enables directly
