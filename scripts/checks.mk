@@ -19,9 +19,10 @@ UTILIZATION_TOLERANCE ?=
 
 SRAM_MODELS = tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 OWN_CHECKS = check_scan_shift check_xcheck check_hold_share check_start_utilization check_clock_ss check_clock_ff check_clock_tt \
-  check_port_timing
+  check_port_timing check_spare_report
 
-.PHONY: signoff own_checks check_own_bad check_port_timing_bad check_clock_slew_bad report_utilization sram_pin_slew power_sources $(OWN_CHECKS)
+.PHONY: signoff own_checks check_own_bad check_port_timing_bad check_clock_slew_bad check_spare_report_bad report_utilization \
+  sram_pin_slew power_sources $(OWN_CHECKS)
 
 # Run every check, on to the end, and fail if any failed
 own_checks:
@@ -71,6 +72,18 @@ check_port_timing:
 	  grep "^port_timing:" $(CHECKS_DIR)/port_timing_$$corner.log || tail -5 $(CHECKS_DIR)/port_timing_$$corner.log; \
 	done; \
 	exit $$status
+
+# Measure the spare islands and revision ties of the DEF beside the checked database. With SPARE_BASE every
+# spare and revision tie of that base must also stand unchanged, which the ECO's checks get from the
+# ECO's database in CHECK_DATABASE.
+SPARE_DEF ?= $(CHECK_DATABASE:.odb=.def)
+SPARE_BASE ?= $(if $(filter $(ECO_DIR)/final.odb,$(CHECK_DATABASE)),$(ECO_DIR)/base.def)
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py --lef $(CELL_LEF) $(foreach lef,$(filter %.lef,$(KIT_FILES)),--lef $(lef)) \
+  --mix flow/spare_mix.tsv --min-islands 144 --min-share 1.0 --max-share 2.0 --max-distance 250 --max-revision-distance 50
+
+check_spare_report:
+	@mkdir -p $(CHECKS_DIR)
+	$(SPARE_REPORT) --def $(SPARE_DEF) $(if $(SPARE_BASE),--base $(SPARE_BASE)) --report $(CHECKS_DIR)/spare_report.txt
 
 # Print the best slew that a kit cell gives the SRAM address and mask pins at each corner
 sram_pin_slew:
@@ -147,6 +160,37 @@ check_clock_slew_bad:
 	@grep -q "clock_report: FAIL, clk has .* clock pins over 150 ps at tt" $(BAD_DIR)/clock_slew_bad.out || { echo "check: no slew miss"; exit 1; }
 	@echo "check: the clock report failed the heavy leaf net"
 
+# Hold the spare report to copies of the routed DEF with one island taken out, one cell of that island taken
+# out, one spare output wired to a signal net and one spare moved 20 um against the DEF itself as base. The
+# copies take as much disk as the DEF, so each goes once it has been checked.
+SPARE_BAD_DIR = $(BAD_DIR)/spares
+
+check_spare_report_bad:
+	@test -f $(RESULTS_DIR)/final.def || { echo "check: no routed DEF $(RESULTS_DIR)/final.def, run make route"; exit 1; }
+	@mkdir -p $(SPARE_BAD_DIR)
+	@$(PYTHON) tests/cases/spare_bad.py $(RESULTS_DIR)/final.def $(SPARE_BAD_DIR)
+	@echo "check: spare report with one island taken out"
+	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_island_removed.def > $(SPARE_BAD_DIR)/island_removed.out 2>&1; \
+	  test $$? -eq 1 || { tail -3 $(SPARE_BAD_DIR)/island_removed.out; exit 1; }
+	@grep "^spare_report: FAIL, .*island numbers missing: 1 (" $(SPARE_BAD_DIR)/island_removed.out || { echo "check: no miss for the island"; exit 1; }
+	@rm $(SPARE_BAD_DIR)/spare_island_removed.def
+	@echo "check: spare report with one cell of an island taken out"
+	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_cell_removed.def > $(SPARE_BAD_DIR)/cell_removed.out 2>&1; \
+	  test $$? -eq 1 || { tail -3 $(SPARE_BAD_DIR)/cell_removed.out; exit 1; }
+	@grep "^spare_report: FAIL, .*incomplete islands: 1 (" $(SPARE_BAD_DIR)/cell_removed.out || { echo "check: no miss for the incomplete island"; exit 1; }
+	@rm $(SPARE_BAD_DIR)/spare_cell_removed.def
+	@echo "check: spare report with one spare output wired"
+	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_output_wired.def > $(SPARE_BAD_DIR)/output_wired.out 2>&1; \
+	  test $$? -eq 1 || { tail -3 $(SPARE_BAD_DIR)/output_wired.out; exit 1; }
+	@grep "^spare_report: FAIL, .*spare outputs connected: 1" $(SPARE_BAD_DIR)/output_wired.out || { echo "check: no miss for the wired output"; exit 1; }
+	@rm $(SPARE_BAD_DIR)/spare_output_wired.def
+	@echo "check: spare report with one spare moved against the routed DEF as base"
+	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_moved.def --base $(RESULTS_DIR)/final.def > $(SPARE_BAD_DIR)/moved.out 2>&1; \
+	  test $$? -eq 1 || { tail -3 $(SPARE_BAD_DIR)/moved.out; exit 1; }
+	@grep "^spare_report: FAIL, .*spares moved against the base: 1" $(SPARE_BAD_DIR)/moved.out || { echo "check: no miss for the moved spare"; exit 1; }
+	@rm $(SPARE_BAD_DIR)/spare_moved.def
+	@echo "check: the spare report failed every bad copy"
+
 # Report the standard-cell utilization of the placed and the routed layout
 report_utilization:
 	@for stage in place_repair final; do \
@@ -171,6 +215,7 @@ signoff:
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) check_port_timing_bad || status=1; \
 	$(MAKE) check_clock_slew_bad || status=1; \
+	$(MAKE) check_spare_report_bad || status=1; \
 	$(MAKE) report_utilization || status=1; \
 	$(MAKE) eco eco_views || status=1; \
 	signoff run signoff/eia_eco.toml $(SIGNOFF_ARGS) || status=1; \
