@@ -16,7 +16,10 @@ module eia_tb;
   localparam int ADDR_COUNTS = 12'h018;
   localparam int ADDR_ERROR = 12'h01C;
   localparam int ADDR_SETS = 12'h020;
-  localparam logic [31:0] ID_VALUE = 32'h45494101;
+  localparam logic [23:0] ID_BLOCK = 24'h454941;
+  localparam logic [3:0] ALL_LAYER_REVISION = 4'd2;
+  localparam logic [3:0] METAL_REVISION = 4'd0;
+  localparam logic [31:0] ID_VALUE = {ID_BLOCK, ALL_LAYER_REVISION, METAL_REVISION};
 
   // A status snapshot is at most 2 us old, so reads wait this long after a change
   localparam real SETTLE_NS = 3000.0;
@@ -1423,6 +1426,8 @@ module eia_tb;
     bring_up_registers();
     note("reset values");
     read_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    read_expect(ADDR_ID, {24'd0, ALL_LAYER_REVISION, 4'd0}, 32'h000000F0, "ID all-layer revision");
+    read_expect(ADDR_ID, {28'd0, METAL_REVISION}, 32'h0000000F, "ID metal revision");
     read_expect(ADDR_CONFIG, CONFIG_RESET, 32'hFFFFFFFF, "CONFIG reset");
     read_expect(ADDR_ANALYSIS, ANALYSIS_RESET, 32'hFFFFFFFF, "ANALYSIS reset");
     read_expect(ADDR_RESYNC, 32'h0, 32'hFFFFFFFF, "RESYNC");
