@@ -228,7 +228,8 @@ proc by_rectangle {points} {
   return [dict values $groups]
 }
 
-# Sort the sinks of clk by the clock gate above them, and take them off their nets
+# Sort the sinks of clk by the clock gate above them, and take them off their nets. The spare flops take
+# leaves of their own, so that a spare island does not stretch the leaf nets of the registers around it.
 set sink_groups {}
 set gates {}
 foreach iterm [[$block findNet clk] getITerms] {
@@ -251,6 +252,8 @@ foreach iterm [[$block findNet clk] getITerms] {
       }
     }
     odb::dbNet_destroy $gated
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict lappend sink_groups spare [pin_point $iterm]
   } else {
     dict lappend sink_groups ungated [pin_point $iterm]
   }
@@ -281,7 +284,7 @@ dict for {group sinks} $sink_groups {
   foreach members [by_rectangle $leaves] {
     foreach leaf_group [split_by_load $members $gate_load] {
       lassign [driver_point $leaf_group {}] x y
-      if {$group eq "ungated"} {
+      if {$group in {ungated spare}} {
         lappend gate_inputs [drive_points clock_ungated_[incr clock_cell_count] $ungated_cell $leaf_group $x $y]
         incr copies
         continue

@@ -47,7 +47,8 @@ $(eval $(call layout_stage,macros,$(RESULTS_DIR)/scan_replace.odb))
 $(eval $(call layout_stage,pins,$(RESULTS_DIR)/macros.odb))
 $(eval $(call layout_stage,taps,$(RESULTS_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,$(RESULTS_DIR)/taps.odb))
-$(eval $(call layout_stage,place_global,$(RESULTS_DIR)/pdn.odb flow/sram_inputs.tcl))
+$(eval $(call layout_stage,spares,$(RESULTS_DIR)/pdn.odb flow/spare_mix.tsv))
+$(eval $(call layout_stage,place_global,$(RESULTS_DIR)/spares.odb flow/sram_inputs.tcl))
 $(eval $(call layout_stage,scan_stitch,$(RESULTS_DIR)/place_global.odb))
 $(eval $(call layout_stage,place_repair,$(RESULTS_DIR)/scan_stitch.odb))
 
@@ -75,7 +76,7 @@ blocked_area: scripts/blocked_area.tcl $(RESULTS_DIR)/macros.odb $(REPORT_DIR)/p
 
 $(RESULTS_DIR)/place_repair.png: flow/picture.tcl $(RESULTS_DIR)/place_repair.odb
 	@echo "layout: picture"
-	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || (tail -20 $(LOG_DIR)/picture.log; exit 1)
 
 picture: $(RESULTS_DIR)/place_repair.png
 

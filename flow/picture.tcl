@@ -19,9 +19,13 @@ foreach lef [lsort [glob $::env(KIT_DIR)/*.lef]] {
 }
 read_def $results_dir/$stage.def
 
+# Mark the spare islands, which takes the GUI, offscreen
+select -type Inst -name spare_* -highlight 0
+
 # Draw the cell density with the macros, pins and met5 straps, without the lower grid
 save_image -width $width \
   -display_option {Layers/met1 false} -display_option {Layers/met4 false} -display_option {Layers/li1 false} \
   -display_option {{Heat Maps/Placement Density} true} -display_option {Misc/Instances/Names false} \
   $results_dir/$stage.png
 puts "picture: $results_dir/$stage.png"
+exit

@@ -1,7 +1,7 @@
 # Global placement
 
 source [file join [file dirname [info script]] settings.tcl]
-read_stage pdn
+read_stage spares
 
 set block [ord::get_db_block]
 
@@ -124,6 +124,69 @@ global_placement -timing_driven -routability_driven -density 0.65
 
 # Release scan_en for its tree
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
+# Fix each revision tie on the free sites nearest its load, a site clear of its neighbours for the kit's
+# npc.2 rule, so that a metal change that flips the bit rewires a few microns
+proc place_near {inst x y} {
+  global rows_at
+  set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+  set best {}
+  foreach height [dict keys $rows_at] {
+    if {abs($height - $y) > 20 * $site} {
+      continue
+    }
+    foreach row [dict get $rows_at $height] {
+      set origin [[$row getBBox] xMin]
+      set start [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+      for {set step 0} {$step < 100} {incr step} {
+        foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+          set cost [expr {abs($height - $y) + abs($left + $width / 2 - $x)}]
+          if {($best eq {} || $cost < [lindex $best 0]) && [is_free $row $left $width]} {
+            set best [list $cost $row $left]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    return 0
+  }
+  lassign $best cost row left
+  set y [[$row getBBox] yMin]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$left + $site}] $y
+  $inst setPlacementStatus FIRM
+  dict lappend ::taken $y [list $left [expr {$left + $width}]]
+  return 1
+}
+set revision_ties 0
+foreach inst [$block getInsts] {
+  if {![string match *revision* [$inst getName]] || ![string match *conb* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set load {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm} {
+          set load [$other getInst]
+        }
+      }
+    }
+  }
+  if {$load eq {}} {
+    puts "place_global: revision tie [$inst getName] has no load"
+    exit 1
+  }
+  set box [$load getBBox]
+  if {![place_near $inst [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]} {
+    puts "place_global: no room for [$inst getName] beside [$load getName]"
+    exit 1
+  }
+  incr revision_ties
+}
+puts "place_global: $revision_ties revision ties fixed beside their loads"
 
 # Drop the blockages, which serve the spreading only, so that repair can use the gaps and the taps under the strips stay legal
 foreach blockage [$block getBlockages] {

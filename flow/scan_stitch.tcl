@@ -27,6 +27,11 @@ foreach inst [$block getInsts] {
   if {![regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Leave the spare flops out of the chains, with their scan inputs tied low
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {![dict exists $domain $inst]} {
     puts "scan_stitch: [$inst getName] is clocked by neither clk nor pclk"
     exit 1

@@ -281,7 +281,7 @@ foreach cell [all_registers -clock clk -cells] {
 }
 set scan_flops {}
 foreach inst $cells {
-  if {[regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]} {
+  if {[regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set scan_flops $inst {}
   }
 }
@@ -385,10 +385,11 @@ if {[llength $core_lengths] == 15} {
   }
 }
 
-# Scan enable reaches every scan flop and clock gate through buffers only
+# Scan enable reaches every scan flop and clock gate through buffers only. The spare flops are out of the
+# chains, with SCE tied low, and the spare report checks their ties.
 foreach inst $cells {
   set enable [$inst findITerm SCE]
-  if {$enable eq "NULL"} {
+  if {$enable eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [$enable getNet]
