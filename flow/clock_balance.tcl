@@ -234,8 +234,10 @@ note "clock_balance: delay cells at ss, [join [lmap {master delay} $delays {form
 #
 # Round 1: each delay cell takes the kind that brings its leaf closest to the target, and a leaf without
 # one that is early by more than 0.15 ns gets the longest whose typical delay fits, as the tree stage
-# does. Round 2 judges the new delay cells on their own routes.
-for {set round 1} {$round <= 2} {incr round} {
+# does. Round 2 judges the delay cells on their own routes. Round 3 does both again, because the swaps of
+# round 2 move the loads and routes of their neighbours: with the spare flops on the tree, leaves behind
+# slow delay cells came out 0.1 ns past the target after round 2, and some without one 0.4 ns early.
+for {set round 1} {$round <= 3} {incr round} {
   set before [snapshot]
   global_route -start_incremental -allow_congestion
   set inserted 0
@@ -250,7 +252,7 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     set wanted [expr {$target - [late_of $pins]}]
-    if {$round > 1 || $wanted < 0.15} {
+    if {$round == 2 || $wanted < 0.15} {
       continue
     }
     set best {}
@@ -281,7 +283,7 @@ write_hold_cells clock_balance $names_before $report_dir/hold_cells_clock_balanc
 set opened [legalize_and_open $before]
 global_route -end_incremental
 note "clock_balance: hold repair, $opened nets to route again"
-set violations [route_round 3]
+set violations [route_round 4]
 report_slacks clock_balance $report_file
 foreach corner {ss ff} {
   file delete ${spef_prefix}_$corner.spef
