@@ -23,7 +23,7 @@ foreach path [list $kit_lef $update_lef $update_rules.max.calibre $update_rules.
 # Cells that the kit update bans, with the strongest clock buffer, the probe and the low-power cells
 set banned_patterns {sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
   sky130_fd_sc_hd__dlygate4sd1_* sky130_fd_sc_hd__dlygate4sd2_* sky130_fd_sc_hd__clkbuf_16}
-set eco_dont_use [concat $banned_patterns {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}]
+set eco_dont_use [concat $banned_patterns {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}]
 
 proc is_banned {master_name} {
   foreach pattern $::banned_patterns {

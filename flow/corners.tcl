@@ -61,7 +61,7 @@ proc read_stage {stage} {
 
   # Keep out the strongest clock buffer and the cells that the kit update removes
   set_dont_use {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
-    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
 
   # Keep tie cells and and2_0 cells a site clear of their neighbours in every legalization, for the
   # kit's npc.2 rule, which both broke where they abutted some cells

@@ -14,8 +14,9 @@ foreach view [lsort [glob $kit_dir/*.lib]] {
   read_liberty $view
 }
 
-# Keep the strongest clock buffer out, because the kit update removes it
-set_dont_use [list sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*]
+# Keep the strongest clock buffer out, because the kit update removes it, and the probe and low-power
+# cells. Repair once took a probec_p_8 as a buffer, whose met1 shorted the VGND rail.
+set_dont_use [list sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*]
 
 # Keep cells this far from each macro, in the rows and in the grid
 set halo_x 4.6
