@@ -78,6 +78,7 @@ ci: check_scripts
 	signoff run signoff/eia.toml --early $(RESULTS_DIR)/place_repair.def --out $(BUILD)/ci/early
 	$(MAKE) route
 	$(PYTHON) scripts/route_gate.py --report $(REPORT_DIR)/final.rpt
+	$(MAKE) check_spare_report
 	$(MAKE) equivalence_routed
 
 include eco/eco.mk

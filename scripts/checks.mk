@@ -78,12 +78,15 @@ check_port_timing:
 # ECO's database in CHECK_DATABASE.
 SPARE_DEF ?= $(CHECK_DATABASE:.odb=.def)
 SPARE_BASE ?= $(if $(filter $(ECO_DIR)/final.odb,$(CHECK_DATABASE)),$(ECO_DIR)/base.def)
+SPARE_USED ?= $(if $(SPARE_BASE),eco/spares_used.txt)
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py --lef $(CELL_LEF) $(foreach lef,$(filter %.lef,$(KIT_FILES)),--lef $(lef)) \
-  --mix flow/spare_mix.tsv --min-islands 144 --min-share 1.0 --max-share 2.0 --max-distance 250 --max-revision-distance 50
+  --mix flow/spare_mix.tsv --min-islands 153 --min-register-file-islands 5 --min-share 1.0 --max-share 2.0 \
+  --max-distance 250 --max-revision-distance 50
 
 check_spare_report:
 	@mkdir -p $(CHECKS_DIR)
-	$(SPARE_REPORT) --def $(SPARE_DEF) $(if $(SPARE_BASE),--base $(SPARE_BASE)) --report $(CHECKS_DIR)/spare_report.txt
+	$(SPARE_REPORT) --def $(SPARE_DEF) $(if $(SPARE_BASE),--base $(SPARE_BASE)) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	  --report $(CHECKS_DIR)/spare_report.txt
 
 # Print the best slew that a kit cell gives the SRAM address and mask pins at each corner
 sram_pin_slew:
@@ -183,6 +186,9 @@ check_spare_report_bad:
 	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_output_wired.def > $(SPARE_BAD_DIR)/output_wired.out 2>&1; \
 	  test $$? -eq 1 || { tail -3 $(SPARE_BAD_DIR)/output_wired.out; exit 1; }
 	@grep "^spare_report: FAIL, .*spare outputs connected: 1" $(SPARE_BAD_DIR)/output_wired.out || { echo "check: no miss for the wired output"; exit 1; }
+	@echo "check: spare report with the wired spare listed as used, which must pass"
+	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_output_wired.def --used $(SPARE_BAD_DIR)/spare_used.txt > $(SPARE_BAD_DIR)/output_used.out 2>&1 \
+	  || { tail -3 $(SPARE_BAD_DIR)/output_used.out; echo "check: the listed spare still failed"; exit 1; }
 	@rm $(SPARE_BAD_DIR)/spare_output_wired.def
 	@echo "check: spare report with one spare moved against the routed DEF as base"
 	@$(SPARE_REPORT) --def $(SPARE_BAD_DIR)/spare_moved.def --base $(RESULTS_DIR)/final.def > $(SPARE_BAD_DIR)/moved.out 2>&1; \

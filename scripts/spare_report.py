@@ -14,7 +14,6 @@ SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
 REVISION_INDEX = re.compile(r"revision\[(\d+)\]")
 PLACEMENT = re.compile(r"\+\s*(FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 CLOCK_PORTS = ("clk", "pclk")
-FLOP_LABELS = ("flop_reset", "flop_plain")
 
 # Cells that a clock passes through on its way from the port to a flop, by master name without the
 # library prefix and drive strength, and the input pin that the clock enters by
@@ -240,13 +239,32 @@ def read_mix(path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
+            if len(fields) != 6 or fields[4] not in ("-",) + CLOCK_PORTS or fields[5] not in ("all", "register_file"):
                 raise InputError("%s:%d: unparsed line: %s" % (path, number, line.strip()))
-            label, cell, _, high = fields
-            mix.append((label, cell, set() if high.strip() == "-" else set(high.split(","))))
-    if not mix or not any(cell.endswith("__conb_1") and label == "tie" for label, cell, _ in mix):
+            label, cell, _, high, clock, islands = fields
+            mix.append((label, cell, set() if high.strip() == "-" else set(high.split(",")), clock, islands))
+    if not mix or not any(cell.endswith("__conb_1") and label == "tie" for label, cell, _, _, _ in mix):
         raise InputError("%s: no tie cell labelled tie" % path)
     return mix
+
+
+def read_used(path):
+    """Names of the used spares, written without the DEF's escapes"""
+    used = set()
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError("no list of used spares %s (%s)" % (path, error.strerror))
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            name = line.strip()
+            if not SPARE.match(name):
+                raise InputError("%s:%d: not a spare name: %s" % (path, number, name))
+            used.add(name)
+    say("%d spares listed as used in %s" % (len(used), path))
+    return used
 
 
 def plain(name):
@@ -262,7 +280,8 @@ class Report:
         self.args = args
         self.masters = masters
         self.mix = mix
-        self.labels = {label: (cell, high) for label, cell, high in mix}
+        self.labels = {label: (cell, high, clock, islands) for label, cell, high, clock, islands in mix}
+        self.used = set()
         self.reasons = []
 
     def fail(self, reason):
@@ -346,7 +365,7 @@ class Report:
     def count(self, layout, islands, unknown):
         total_count = 0
         total_area = 0.0
-        for label, cell, _ in self.mix:
+        for label, cell, _, _, _ in self.mix:
             members = [island[label] for island in islands.values() if label in island]
             wrong = [component.name for component in members if component.master != cell]
             area = sum(self.master(component.master).width * self.master(component.master).height for component in members)
@@ -355,12 +374,23 @@ class Report:
                 self.fail("%s spares not %s: %d (%s)" % (label, cell, len(wrong), wrong[0]))
             total_count += len(members)
             total_area += area
-        incomplete = sorted(number for number, island in islands.items() if len(island) != len(self.mix))
-        say("total %d spare cells of %.1f um2 in %d islands, %d of them complete" %
-            (total_count, total_area, len(islands), len(islands) - len(incomplete)))
+        # An island holds every cell of the mix for all islands, and those beside the register file also
+        # every cell for them
+        def wanted(island):
+            kinds = {"all"} | {self.labels[label][3] for label in island}
+            return [label for label, _, _, _, where in self.mix if where in kinds]
+        incomplete = sorted(number for number, island in islands.items() if set(island) != set(wanted(island)))
+        register_file = sorted(number for number, island in islands.items() if "register_file" in
+                               {self.labels[label][3] for label in island})
+        used = sum(1 for island in islands.values() for component in island.values() if component.name in self.used)
+        say("total %d spare cells of %.1f um2 in %d islands, %d of them complete, %d beside the register file, %d listed as used" %
+            (total_count, total_area, len(islands), len(islands) - len(incomplete), len(register_file), used))
         for number in incomplete[:5]:
-            missing = [label for label, _, _ in self.mix if label not in islands[number]]
+            missing = [label for label in wanted(islands[number]) if label not in islands[number]]
             say("island %d lacks %s" % (number, " ".join(missing)))
+        if len(register_file) < self.args.min_register_file_islands:
+            self.fail("islands beside the register file: %d, at least %d wanted" %
+                      (len(register_file), self.args.min_register_file_islands))
         if incomplete:
             self.fail("incomplete islands: %d (%s)" % (len(incomplete), " ".join(map(str, incomplete[:5]))))
 
@@ -420,12 +450,12 @@ class Report:
         say("coverage from %d logic cells, %d of them pclk flops" % (len(logic), int(pclk_flops.sum())))
 
         worst = 0.0
-        for label, _, _ in self.mix:
-            groups = [(label, all_points, [island[label] for island in islands.values() if label in island])]
-            if label in FLOP_LABELS:
-                spares = [island[label] for island in islands.values() if label in island]
-                groups = [("%s %s" % (label, clock), all_points[pclk_flops if clock == "pclk" else ~pclk_flops],
-                           [spare for spare in spares if clock_of.get(spare.name) == clock]) for clock in CLOCK_PORTS]
+        for label, _, _, clock, _ in self.mix:
+            spares = [island[label] for island in islands.values() if label in island and island[label].name not in self.used]
+            if clock == "-":
+                groups = [(label, all_points, spares)]
+            else:
+                groups = [("%s %s" % (label, clock), all_points[pclk_flops if clock == "pclk" else ~pclk_flops], spares)]
             for title, points, spares in groups:
                 if not len(points):
                     say("coverage %-15s no logic cells" % title)
@@ -464,6 +494,10 @@ class Report:
                 pins = layout.pins.get(component.name, {})
                 if component.status != "FIXED":
                     not_fixed.append(component.name)
+
+                # A spare that a change put to use answers to that change alone
+                if component.name in self.used:
+                    continue
                 if label == "tie":
                     for pin, net in (("LO", low), ("HI", high)):
                         if pins.get(pin, net) != net:
@@ -477,8 +511,8 @@ class Report:
                     if pin == "CLK":
                         clock = clock_of.get(component.name)
                         clocks[clock] = clocks.get(clock, 0) + 1
-                        if clock not in CLOCK_PORTS:
-                            inputs_wrong.append("%s CLK traced to %s" % (component.name, clock))
+                        if clock != self.labels[label][2]:
+                            inputs_wrong.append("%s CLK traced to %s, not %s" % (component.name, clock, self.labels[label][2]))
                         continue
                     wanted = high if pin in self.labels[label][1] else low
                     if net != wanted:
@@ -635,6 +669,8 @@ def main():
     parser.add_argument("--max-distance", type=float, default=250.0)
     parser.add_argument("--max-revision-distance", type=float, default=50.0)
     parser.add_argument("--revision-ties", type=int, default=8)
+    parser.add_argument("--min-register-file-islands", type=int, default=4)
+    parser.add_argument("--used", help="list of the spares that metal changes put to use, one instance a line")
     parser.add_argument("--report", help="file for a copy of the report lines")
     args = parser.parse_args()
     started = time.time()
@@ -643,11 +679,16 @@ def main():
         masters = read_lef(args.lef)
         mix = read_mix(args.mix)
         report = Report(args, masters, mix)
+        if args.used:
+            report.used = read_used(args.used)
         layout = read_layout(args.def_file)
         islands, unknown = report.islands(layout)
         if not islands:
             raise InputError("%s: no spare cells" % args.def_file)
         spare_names = {component.name for island in islands.values() for component in island.values()}
+        strangers = sorted(report.used - spare_names)
+        if strangers:
+            raise InputError("%s lists %s, which is no spare of %s" % (args.used, plain(strangers[0]), args.def_file))
         clock_of = trace_clocks(report, layout, flops(report, layout))
 
         spare_area = report.count(layout, islands, unknown)

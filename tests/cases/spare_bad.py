@@ -96,7 +96,10 @@ def main():
     if not all(found.values()):
         print("spare_bad: not every change was made: %s" % found)
         return 2
-    print("spare_bad: wrote %s" % " ".join(os.path.join(args.out_dir, "spare_%s.def" % case) for case in CASES))
+    # List the wired spare as used, which must clear the wired case
+    with open(os.path.join(args.out_dir, "spare_used.txt"), "w") as handle:
+        handle.write("# Spares that the bad copy wires\n%s\n" % wired_cell)
+    print("spare_bad: wrote %s and spare_used.txt" % " ".join(os.path.join(args.out_dir, "spare_%s.def" % case) for case in CASES))
     return 0
 
 
