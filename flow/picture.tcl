@@ -1,7 +1,7 @@
 # Layout picture
 
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set results_dir $::env(RESULTS_DIR)
+set results_dir [file normalize $::env(RESULTS_DIR)]
 set stage place_repair
 if {[info exists ::env(PICTURE_STAGE)]} {
   set stage $::env(PICTURE_STAGE)
@@ -22,8 +22,11 @@ read_def $results_dir/$stage.def
 # Mark the spare islands, which takes the GUI, offscreen
 select -type Inst -name spare_* -highlight 0
 
-# Draw the cell density with the macros, pins and met5 straps, without the lower grid
-save_image -width $width \
+# Draw the cell density with the macros, pins and met5 straps, without the lower grid, over the die. The
+# GUI writes no image of the whole layout without an area.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -width $width -area $area \
   -display_option {Layers/met1 false} -display_option {Layers/met4 false} -display_option {Layers/li1 false} \
   -display_option {{Heat Maps/Placement Density} true} -display_option {Misc/Instances/Names false} \
   $results_dir/$stage.png

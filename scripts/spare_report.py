@@ -449,13 +449,18 @@ class Report:
                                                               sorted(domains.items(), key=lambda item: -item[1])[:6])))
         say("coverage from %d logic cells, %d of them pclk flops" % (len(logic), int(pclk_flops.sum())))
 
+        # A kind is a cell and, for a flop, its clock: the two inverters of an island serve as one kind
+        kinds = {}
+        for label, cell, _, clock, _ in self.mix:
+            kinds.setdefault((cell.split("__")[-1], clock), []).append(label)
         worst = 0.0
-        for label, _, _, clock, _ in self.mix:
-            spares = [island[label] for island in islands.values() if label in island and island[label].name not in self.used]
+        for (cell, clock), labels in kinds.items():
+            spares = [island[label] for island in islands.values() for label in labels
+                      if label in island and island[label].name not in self.used]
             if clock == "-":
-                groups = [(label, all_points, spares)]
+                groups = [(cell, all_points, spares)]
             else:
-                groups = [("%s %s" % (label, clock), all_points[pclk_flops if clock == "pclk" else ~pclk_flops], spares)]
+                groups = [("%s %s" % (cell, clock), all_points[pclk_flops if clock == "pclk" else ~pclk_flops], spares)]
             for title, points, spares in groups:
                 if not len(points):
                     say("coverage %-15s no logic cells" % title)
