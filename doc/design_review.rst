@@ -7,7 +7,9 @@ concrete cases through it, the floorplan changes of the closure (rows 17
 to 22) once more in the same way, and the pipeline changes for synthesis
 margin (rows 23 to 28) by one more reviewer with only the requirements and
 the specification, and the rule for symbols that end early (rows 29 to 36) in
-the same way before its RTL was written. Each row below is a fault that a review showed with
+the same way before its RTL was written, and the plan of spare cells and the revision (rows 37 to
+41) by one more reviewer with the requirements, the specification and the layout scripts, before the
+base was rebuilt with them. Each row below is a fault that a review showed with
 a failing case, the fix that the specification now carries, the test or run
 that covers it, and what that run gave. Tests are the testbench runs, named by
 their arguments. Review runs are the tests of the testbench on symbols that end
@@ -438,3 +440,60 @@ whole sign-off run.
      - Text corrected in the specification and the interface description.
      - None needed
      - Text corrected.
+   * - 37
+     - The flops on ``pclk`` went to the four islands nearest the APB pins,
+       which are all in the north strip. The register file lies in the north
+       band, at least 438 um away in y across the north row, so the 250 um
+       bar fails for every ``pclk`` register and the ``pclk`` tree must reach
+       both sides of the row. A trial tree read 2.67 ns of ``pclk``
+       insertion against 1.73 ns without spares.
+     - high
+     - The ``pclk`` flops go to islands of the north band's upper row,
+       nearest the north row's westmost gap, in addition to the ``clk``
+       flops. The four islands nearest that point, three in the upper row
+       and one below, left the register file's west end 253 um from the
+       nearest (run route-26), so five of the upper row carry them.
+     - Spare report on the routed base and the ECO
+     - Run route-31 and its ECO: every ``pclk`` register within 140.8 um
+       of a ``pclk`` spare flop, ``pclk`` insertion 1.739 ns at ss.
+   * - 38
+     - With islands only on the grid rows, the drivers of the SRAMs' side
+       address pins in the macro rows' gaps (``addr0[7]`` of ``bank[3]`` at
+       y = 1696 um) lie 256 to 269 um in y alone from the nearest island, and
+       the middle of a middle-row gap 287 um, against the 250 um bar.
+     - high
+     - One more island in each of the nine gaps, at half the row's height:
+       153 islands and 1.45% of the standard-cell area.
+     - Spare report on the routed base and the ECO
+     - Run route-31 and its ECO: every logic cell within 221.8 um of a
+       spare of each kind.
+   * - 39
+     - The kit-update ECO changes every layer but keeps the ID, so a part made
+       from the base and one made from the ECO read the same 0x45494120.
+     - medium
+     - None. The base and the ECO are one revision built for two kits, and
+       only one of them is taped out. The integration notes say so, and the
+       interface description gives the ID that releases 1.0 to 1.2 read.
+     - None needed
+     - Text in the integration notes and the interface description.
+   * - 40
+     - A metal-only change that uses ``spare_57_nand2_a`` wires its output
+       and takes its inputs off the ties, so the spare report's structure and
+       completeness bars fail on every later change.
+     - medium
+     - The change commits a list of the spares it used. The report holds its
+       bars to the unused spares and counts the used ones.
+     - Spare report with a list naming a wired spare, in ``make
+       check_spare_report_bad``
+     - Passes: the copy with the wired spare fails, and passes with the
+       spare listed.
+   * - 41
+     - Leaving ``spare_*`` out of the pattern generator's model also leaves
+       out a spare that a change put into the function, and the logic that it
+       drives is then untested.
+     - medium
+     - The exclusion list is the report's list of unused spares. A used spare
+       flop outside the chains is modelled as a non-scan flop.
+     - None (text)
+     - Text in the specification and the integration notes.
+

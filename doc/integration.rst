@@ -187,6 +187,34 @@ other flop. In functional operation tie ``scan_en`` and ``scan_mode`` to 0.
 The chain lengths and order come with the scan insertion of the hand-off
 netlist.
 
+Spare cells and revision
+========================
+
+The base layout carries 153 islands of spare cells for metal-only changes
+after tape-out, spread over the bands, the strips beside the SRAM rows, the
+openings at the ends of the macro rows and the gaps between the macros. Each island holds two inverters, two
+NAND2, two NOR2, an AND2, an OR2, an A21OI, an O21AI, an XOR2, an XNOR2, a
+MUX2, a small and a large buffer, a flop with reset and a flop without, and a tie cell that holds their inputs. Their outputs are open. The spares take
+1.5% of the standard-cell area and draw only leakage and the clock power of
+their flops. The specification gives the mix, the grid and the names.
+
+The spare flops hang on the block's clock tree, on ``clk``, and the five islands beside the register file hold two more flops on ``pclk``. They are in no scan
+chain, so your chain lengths are those of the netlist, and the ATPG must
+leave out the unused spares, whose faults cannot be observed. The spare report
+of each database lists them.
+A change that puts a spare flop to use leaves it out of scan unless the
+change also threads it into a chain.
+
+The ID register reads 0x45494120 in this release: all-layer revision 2 in
+bits [7:4] and metal revision 0 in bits [3:0]. The base and the kit-update
+ECO database are one revision built for two kits, and only one of them is
+taped out, so both read the same ID. Each revision bit comes from a
+tie cell of its own beside the register file, so a metal-only change can step
+the metal revision. Read the ID to tell which mask set a part was made with.
+The kit-update ECO keeps every spare cell and revision tie where the base put
+them, unconnected, and its database is the one from which later metal-only
+changes start.
+
 Kit update
 ==========
 

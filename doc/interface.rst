@@ -227,8 +227,8 @@ the end of the setup phase. A write returns read data 0.
    * - 0x000
      - ID
      - RO
-     - 0x45494101
-     - Block identifier
+     - 0x45494120
+     - Block identifier and revision
    * - 0x004
      - CONFIG
      - RW
@@ -274,6 +274,29 @@ Any other address reads 0 with ``apb_pslverr`` = 1, and a write to it is
 ignored with ``apb_pslverr`` = 1. A write to a read-only register is ignored
 with ``apb_pslverr`` = 1. Unused bits of the RW registers read 0, and CONFIG and
 ANALYSIS otherwise read back the value written.
+
+.. list-table:: ID (0x000)
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Bits
+     - Field
+     - Value
+     - Meaning
+   * - [31:8]
+     - block
+     - 0x454941
+     - The letters EIA in ASCII
+   * - [7:4]
+     - all_layer_revision
+     - 2
+     - Stepped by a change of every layer
+   * - [3:0]
+     - metal_revision
+     - 0
+     - Stepped by a change of metal alone, set to 0 with each all-layer revision
+
+Releases 1.0 to 1.2 read 0x45494101, with a single revision byte of 1.
 
 .. list-table:: CONFIG (0x004)
    :header-rows: 1

@@ -1888,7 +1888,9 @@ distance, so the tree is designed.
 - After detailed routing, the leaves are balanced again on the extracted
   routes at ss. Each delay cell in front of a leaf takes the kind that puts
   its pins closest under the arrival that 99.5% of the clock pins meet, and a
-  leaf without one that is 0.15 ns or more early gets one. Hold is then
+  leaf without one that is 0.15 ns or more early gets one. This is done in
+  three rounds, each routed and extracted before the next, because each
+  round's changes move the loads and routes of their neighbours. Hold is then
   mended at ff. The estimates price every clock wire at the crowded bands'
   capacitance, so before this step the branches with the most wire, down to
   the south strip, arrived up to 0.4 ns early (run record Clock skew on the
@@ -1933,6 +1935,246 @@ reset follows ``rst_n`` or ``presetn`` and the tester controls every reset.
 The synchronizers' own flops shift and capture like any other, and their
 contents reach no reset while ``scan_mode`` is 1. During shift and capture the
 tester holds ``rst_n`` and ``presetn`` high.
+
+Spare cells
+===========
+
+The base layout carries islands of spare cells, so that a fault found after
+tape-out can be fixed by a change of metal alone. A spare cell is a placed and
+powered cell with its inputs tied and its output open. A metal-only change
+takes its inputs off the ties, wires them to the logic it mends and wires its
+output in. Base layers (diffusion, poly and the cells' own shapes) stay as
+they are.
+
+Mix
+---
+
+Every island holds the same 17 cells and one tie cell, and the five islands
+beside the register file hold two more flops, on ``pclk``. The mix follows the
+cells that a small fix needs and the design's own use of them. In the routed
+netlist of run route-21, two-input NAND and NOR gates, inverters and buffers
+make up about 40% of the logic cells, ``o21ai`` and ``a21oi`` are the most
+common complex gates (19,000), XOR2 and XNOR2 gates are common in the adders
+and error paths (13,000), and the flops are ``sdfxtp`` (11,903, no reset),
+``sedfxtp`` (3,809, with enable), ``sdfrtp`` (1,233, reset) and ``sdfstp``
+(175, set). Drive 2 is chosen for the gates, so that a spare can drive a
+few hundred microns of wire. A MUX2 and the two flops cover an enable, a set
+(through an inverter pair) and a new register.
+
+.. list-table:: Island
+   :header-rows: 1
+   :widths: 16 30 8 12 34
+
+   * - Label
+     - Cell
+     - Count
+     - Area (um2)
+     - Inputs
+   * - ``tie``
+     - ``conb_1``
+     - 1
+     - 3.75
+     - Drives the island's tie nets
+   * - ``inv_a``, ``inv_b``
+     - ``inv_2``
+     - 2
+     - 7.51
+     - Low
+   * - ``nand2_a``, ``nand2_b``
+     - ``nand2_2``
+     - 2
+     - 12.51
+     - Low
+   * - ``nor2_a``, ``nor2_b``
+     - ``nor2_2``
+     - 2
+     - 12.51
+     - Low
+   * - ``and2``, ``or2``
+     - ``and2_2``, ``or2_2``
+     - 2
+     - 13.76
+     - Low
+   * - ``a21oi``, ``o21ai``
+     - ``a21oi_2``, ``o21ai_2``
+     - 2
+     - 17.52
+     - Low
+   * - ``xor2``, ``xnor2``
+     - ``xor2_1``, ``xnor2_1``
+     - 2
+     - 17.52
+     - Low
+   * - ``mux2``
+     - ``mux2_1``
+     - 1
+     - 11.26
+     - Low
+   * - ``buf_small``, ``buf_large``
+     - ``buf_2``, ``buf_8``
+     - 2
+     - 20.02
+     - Low
+   * - ``flop_reset``
+     - ``sdfrtp_1``
+     - 1
+     - 31.28
+     - ``RESET_B`` high, ``D``, ``SCD`` and ``SCE`` low
+   * - ``flop_plain``
+     - ``sdfxtp_1``
+     - 1
+     - 26.28
+     - ``D``, ``SCD`` and ``SCE`` low
+   * - ``pclk_flop_reset``, ``pclk_flop_plain``
+     - ``sdfrtp_1``, ``sdfxtp_1``
+     - 2, beside the register file only
+     - 57.56
+     - As the flops above
+
+An island takes 173.9 um2, and one beside the register file 231.5 um2. None of its cells is banned by the kit update.
+The mix is kept in ``flow/spare_mix.tsv``, which the layout's spare stage
+places and the spare report counts against.
+
+Grid
+----
+
+The islands stand on a grid of 21 columns at a pitch of 148.6 um (the core
+width divided by 21), in island rows laid over every area that holds logic:
+
+- the south and north strips, in their two cell rows nearest the core edge,
+  which the SRAM capture registers leave free;
+- each band, at a quarter and at three quarters of its height;
+- at the height of each macro row, in the spans beyond its end macros (the
+  west and east openings of the middle row and the ends of the outer rows),
+  at a sixth, a half and five sixths of the row's height;
+- one island in each gap between two macros, at half the row's height
+  against the gap's west halo. The gaps carry routes, the drivers of the
+  SRAMs' side pins and the repairs of the routed layout, and the nearest grid
+  row lies up to 270 um from their middle.
+
+A column whose island would not fit in its span is left out. On the first
+outline this gives 153 islands (42 in the strips, 84 in the bands, 6 in the
+middle row's openings, 12 at the outer rows' ends and 9 in the gaps), 2,764 cells and 26,897 um2, which is 1.47% of the 1,830,398 um2 of standard cells
+of run route-21. Each island is two cell rows tall (three beside the register
+file) and at most 40 um wide. A
+tie cell keeps a free site on either side, for the kit's npc.2 rule.
+
+The islands are numbered from 0, south to north and west to east, and a
+cell's name is ``spare_<island>_<label>`` (``spare_57_nand2_a``). The tie
+cell's ``LO`` output drives net ``spare_<island>_low`` and its ``HI`` output
+``spare_<island>_high``. The spare stage writes each island's place and clock
+into ``reports/spares.txt``.
+
+The islands are placed and fixed after the power grid and before global
+placement, so that the placer spreads the logic around them. The gates, the
+tie cells and the tie nets are marked dont_touch, so that no repair sizes,
+buffers or removes them. The flops are fixed but not dont_touch, because the
+tree builder reconnects their clock pins.
+
+Clocks, reset and scan
+----------------------
+
+The flops ``flop_reset`` and ``flop_plain`` of every island are clocked by
+``clk``. The five islands of the north band's upper row nearest the north row's
+westmost gap, below which the register file lies, also hold
+``pclk_flop_reset`` and ``pclk_flop_plain``, clocked by ``pclk``. The
+register file spreads about 600 um along that row, which five islands at the
+grid's pitch cover. Their clock pins hang on the tree of their clock from the start, so the
+tree and the clock balance stage balance them with the other registers, and a
+change wires only data. On ``clk`` they are ungated sinks with leaves of their
+own, so that an island does not stretch the leaf nets of the registers
+around it.
+
+``RESET_B`` of the reset flop is tied high. A change that needs a reset
+connects it to the reset of the unit that the flop joins, which is the output
+net of that unit's reset synchronizer (``u_recon_reset_sync`` for the
+reconstruction, for example), and its recovery and removal are then timed like
+any other.
+
+The spare flops are in no scan chain. ``SCE`` and ``SCD`` are tied low, so a
+spare flop loads ``D`` in shift too. That keeps the chains and their order as
+the netlist without spares had them, and the 316 spare flops (1.8% of the
+flops) cost no shift cycles. The cost in test is that a spare flop that a
+change puts to use is neither controlled nor observed by scan. Its faults and
+those of the logic that it alone observes stay untested, unless the same
+change also threads it into a chain, which takes three more wires (``SCD``
+from the previous flop's ``Q``, its ``Q`` to the next flop's ``SCD``, and
+``SCE`` to ``scan_en``). Faults inside the unused spares cannot be observed at
+all, so the pattern generator must leave out every unused spare. Take that
+list from the spare report of the database, not from the name pattern
+``spare_*``, because a spare that a change put to use keeps its name. A used
+spare flop that was not threaded into a chain is modelled as a non-scan
+flop.
+
+Revision
+--------
+
+The low byte of the ID register holds an all-layer revision in bits [7:4] and
+a metal revision in bits [3:0] (see the interface description). Each of the
+eight bits comes from a ``conb_1`` tie cell of its own, instantiated through
+the ``eia_tie`` wrapper, so synthesis cannot fold it into the read logic. The eight cells are
+dont_touch from the spare stage on. Global placement puts them among the
+register file's read logic, and each is then fixed on the free sites nearest
+its load. A metal change steps
+the metal revision by moving each changed bit's wire from one output of its
+tie cell to the other. A change of every layer steps the all-layer revision
+and sets the metal revision to 0.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - All-layer
+     - Metal
+     - ID
+     - Release
+   * - 1 (single revision byte)
+     - 
+     - 0x45494101
+     - 1.0 to 1.2
+   * - 2
+     - 0
+     - 0x45494120
+     - 1.3
+
+Spare report
+------------
+
+The spare report, one of the project's own checks, measures the spares on the
+routed layout and fails outside these bars:
+
+- at least 153 islands, each with the whole mix, five of them with the
+  ``pclk`` flops;
+- spare area between 1.0% and 2.0% of the standard-cell area;
+- for each kind of cell, every logic cell within 250 um (Manhattan, between
+  cell centres) of a spare of that kind, and every ``pclk`` register within
+  250 um of a ``pclk`` spare flop;
+- every spare fixed, with its output open, its inputs on its own island's tie
+  nets and its flop clocks on the tree;
+- eight revision ties, fixed, each within 50 um of its load.
+
+The grid leaves at most about 75 um in x and 76 um in y from a cell in a band
+to an island, so the 250 um bar leaves room for the strips, the macro rows'
+ends and the gaps. On the ECO's layout the report also compares every spare
+and revision tie with the base's, and fails on one that moved, changed or
+gained a connection.
+
+A metal-only change lists the spares that it used, one instance name a line,
+in a file that it commits with its script. The report takes that list, holds
+the bars on structure, completeness and distance to the unused spares alone,
+and counts the used ones. The kit-update ECO uses no spare, so its list is
+empty.
+
+Using a spare
+-------------
+
+A metal-only change starts from the routed database of the release. For each
+gate that the fix needs, take the nearest free spare of its kind from the
+spare report or ``reports/spares.txt``, disconnect its inputs from the tie
+nets, connect them and its output to the nets of the fix, and route the
+changed nets incrementally with the base layers held (``[frozen] keep =
+["base_layers"]`` in the change's sign-off configuration). Add each used spare to
+the change's list of used spares, so that the report and the next change
+leave it alone.
 
 Kit update
 ==========
