@@ -448,3 +448,183 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,830,398 (ECO 1,829,809)
      - `release_1_2.rst <release_1_2.rst>`_
+   * - spares-1
+     - uncommitted (spare islands, spare flops in the registers' leaves)
+     - global route; ``pclk`` spare flops in the north strip, ``pclk`` insertion 2.672 ns
+     - -0.731
+     - -22.760
+     - +0.100
+     - 0
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-22
+     - uncommitted (spare flops on leaves of their own)
+     - GDS; clk insertion 3.662 ns, skew 0.491 ns at ss; spare report fails (clk flop coverage, revision tie distance)
+     - +0.141
+     - 0
+     - not read
+     - 0
+     - 0 router
+     - not read
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - eco-6
+     - ECO of route-22
+     - GDS; insertion 3.827 ns, skew 0.562 ns at ss
+     - +0.008
+     - 0
+     - +0.106
+     - 
+     - 0 router
+     - not read
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - spares-2
+     - trial of route-25 with the spare flops' clock pins tied low
+     - clock balance; skew 0.355 ns, insertion 3.387 ns at ss
+     - +0.354
+     - 0
+     - +0.111
+     - 
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-23
+     - uncommitted (late leaves given faster cells in the balance)
+     - clock balance; pins 3.165 to 3.720 ns at ss; change taken out
+     - +0.105
+     - 0
+     - +0.065
+     - 
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-24
+     - uncommitted (delay cells of late leaves taken out in the balance)
+     - GDS; pins 3.166 to 3.668 ns at ss; change taken out
+     - +0.162
+     - 0
+     - +0.109
+     - 
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-25
+     - uncommitted (``pclk`` flops added to islands, revision ties fixed after global placement)
+     - GDS; pins 3.050 to 3.581 ns at ss, skew 0.531 ns
+     - +0.267
+     - 0
+     - +0.105
+     - 
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-26
+     - uncommitted (third balance round)
+     - GDS; skew 0.326 ns at ss; spare report fails on ``pclk`` flop coverage (253.0 um)
+     - +0.261
+     - 0
+     - +0.093
+     - 0
+     - 0 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - eco-7
+     - ECO of route-26
+     - GDS; skew 0.347 ns at ss
+     - +0.111
+     - 0
+     - +0.101
+     - 
+     - 0 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-27
+     - uncommitted (``pclk`` flops in four upper-row islands)
+     - GDS; skew 0.385 ns at ss; spare report passes
+     - +0.068
+     - 0
+     - +0.110
+     - 0
+     - 0 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - eco-8
+     - ECO of route-27
+     - GDS; fails setup
+     - -0.160
+     - -0.494
+     - +0.111
+     - 
+     - 0 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-28
+     - route-27 with 0.2 ns setup margin in the repair after routing
+     - GDS; margin taken out
+     - +0.089
+     - 0
+     - +0.091
+     - 0
+     - 0 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - eco-9
+     - ECO of route-28
+     - GDS; fails setup
+     - -0.120
+     - -0.347
+     - +0.111
+     - 
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-29
+     - route-28 with 0.25 ns setup margin on the global routes
+     - clock balance; pins 3.132 to 3.798 ns at ss; margin taken out
+     - +0.107
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-30
+     - uncommitted (``pclk`` flops in five upper-row islands)
+     - GDS; skew 0.319 ns at ss; a ``probec_p_8`` shorted to VGND
+     - +0.145
+     - 0
+     - +0.102
+     - 0
+     - 2 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - eco-10
+     - ECO of route-30
+     - GDS; skew 0.346 ns at ss
+     - +0.032
+     - 0
+     - +0.103
+     - 
+     - 2 router
+     - 
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - route-31
+     - 20bb384 (``probec`` cells unused; RTL bbb9206)
+     - GDS; insertion 3.486 ns, skew 0.368 ns at ss; spare report passes
+     - +0.232
+     - 0
+     - +0.111
+     - 0
+     - 0 router, 0 DRC markers
+     - 1,858,626 with spares
+     - `spare_cells.rst <spare_cells.rst>`_
+   * - eco-11
+     - ECO of route-31
+     - GDS; insertion 3.646 ns, skew 0.430 ns at ss; spares and revision ties all kept; 728 added, 259 removed, 6 resized
+     - +0.032
+     - 0
+     - +0.115
+     - 
+     - 0 router, 0 DRC markers
+     - 1,858,082 with spares
+     - `spare_cells.rst <spare_cells.rst>`_
