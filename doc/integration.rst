@@ -33,11 +33,11 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-layout of run route-21 the latest pin sees the clock 3.331 ns after the pin
-and the spread is 0.285 ns at ss (1.280 ns and 0.161 ns at ff), and the SRAM
-clock pins see it from 3.154 to 3.285 ns at ss. On the ECO database of run
-eco-4, with the kit update's wires, the figures are 3.466 ns and 0.306 ns at
-ss and 1.317 ns and 0.154 ns at ff. The FFT and timing blocks hang off the same
+layout of release 1.3 (run route-31), with the spare flops on the tree, the
+latest pin sees the clock 3.486 ns after the pin and the spread is 0.368 ns
+at ss (1.326 ns and 0.163 ns at ff), and the SRAM clock pins see it from
+3.270 to 3.443 ns at ss. On the ECO database (run eco-11), with the kit
+update's wires, the figures are 3.646 ns and 0.430 ns at ss. The FFT and timing blocks hang off the same
 root and must be balanced to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
@@ -195,13 +195,15 @@ after tape-out, spread over the bands, the strips beside the SRAM rows, the
 openings at the ends of the macro rows and the gaps between the macros. Each island holds two inverters, two
 NAND2, two NOR2, an AND2, an OR2, an A21OI, an O21AI, an XOR2, an XNOR2, a
 MUX2, a small and a large buffer, a flop with reset and a flop without, and a tie cell that holds their inputs. Their outputs are open. The spares take
-1.5% of the standard-cell area and draw only leakage and the clock power of
-their flops. The specification gives the mix, the grid and the names.
+1.45% of the standard-cell area and add 6.5 mW on the workload, most of it
+the clock of their flops (run route-31). The specification gives the mix, the grid and the names.
 
-The spare flops hang on the block's clock tree, on ``clk``, and the five islands beside the register file hold two more flops on ``pclk``. They are in no scan
-chain, so your chain lengths are those of the netlist, and the ATPG must
-leave out the unused spares, whose faults cannot be observed. The spare report
-of each database lists them.
+The spare flops hang on the block's clock tree, on ``clk``, and the five
+islands beside the register file hold two more flops on ``pclk``. They are in
+no scan chain, so your chain lengths are those of the netlist. The ATPG must
+leave out the unused spares, whose faults cannot be observed: every instance
+named ``spare_*`` less those in the list of used spares, which is empty in
+this release.
 A change that puts a spare flop to use leaves it out of scan unless the
 change also threads it into a chain.
 
@@ -213,7 +215,7 @@ tie cell of its own beside the register file, so a metal-only change can step
 the metal revision. Read the ID to tell which mask set a part was made with.
 The kit-update ECO keeps every spare cell and revision tie where the base put
 them, unconnected, and its database is the one from which later metal-only
-changes start.
+changes start. Its list of used spares is ``eco/spares_used.txt``.
 
 Kit update
 ==========
@@ -228,11 +230,11 @@ no banned cell and reports the number of changed instances. Use the ECO views
 once the chip moves to the updated kit.
 
 The ECO database keeps the base's ports, pin places, outline, macro places,
-met5 grid and clock tree. It replaces the base's 302 ``xnor3`` and 43
+met5 grid and clock tree. In release 1.3 it replaces the base's 213 ``xnor3`` and 46
 ``xor3`` cells by two-input cells beside them and repairs slew, setup and hold
-on the updated wires without moving base cells: 925 cells are added, 345
-removed and 5 resized, and 2,073 nets are routed again (run record Kit-update
-ECO on the closing layout). The netlist, and with it the scan chains, keeps
+on the updated wires: 728 cells are added, 259 removed and 6 resized, and
+1,856 nets are routed again (run record Release 1.3 run from a clean
+checkout). It keeps every spare cell and revision tie. The netlist, and with it the scan chains, keeps
 every register, so the chain lengths and order are the base's. ``make
 eco_views`` writes the same set of views as the base's into
 ``build/eia/eco/views``, extracted with the updated rules, and the

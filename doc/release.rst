@@ -6,6 +6,63 @@ Each release of the EIA hands off two databases: the base, built on the kit as i
 which takes the late kit update on the base's routed layout. Each is rebuilt by one command from a clean
 checkout of its release commit.
 
+Release 1.3
+-----------
+
+Release 1.3 hands off the base and the kit-update ECO with the resources for changes of metal alone
+(*EIA specification*, section Spare cells). The base holds 153 islands of spare cells, 2,764 cells and
+26,897 um2, placed and fixed before global placement, with their inputs tied, their outputs open and
+their flops on the clock tree. The ID register reads 0x45494120: all-layer revision 2 and metal revision
+0, each bit from a tie cell of its own that a metal change can rewire. The ECO keeps every spare cell and
+revision tie where the base put them, unconnected, and its database is the start of later metal-only
+changes. The function is that of release 1.2 apart from the ID.
+
+The routed tree is balanced in three rounds on the extracted routes, and the flow keeps the ``probec``
+cells out of repair. The spares cost 28,400 um2 of cells, 6.5 mW and 0.27 ns of setup slack on the base
+(run record *Spare cells and the metal revision*). Both databases stand on the first outline, 3,200 x
+2,000 um (6.40 mm2).
+
+The release commit is 5024e20. You rebuild every result of the release from a clean checkout of it with
+one command::
+
+   make signoff SIGNOFF_ARGS="--release -j 8"
+
+Run release-4 of the runs table is that command, from a fresh clone of the release commit with an empty
+home folder. It took 2 hours 40 minutes on 8 cores.
+
+Neither database is signed off. Both fail the release bars on one sign-off item, and on nothing else: the
+die area of the freeze outline, 5.71 mm2. The layout keeps 6.40 mm2, under the die plan's cap of 7 mm2,
+and the 56% starting utilization is missed (44.1%, 45.1% with the spares, own key ``start_utilization``).
+Both items stand in ``signoff/pending`` with their figures and cause.
+
+Verdicts
+~~~~~~~~
+
+Both sign-off runs of run release-4 were made with ``--release``.
+
+===========  ===================================================  ==================================
+Database     Verdict                                              Record check
+===========  ===================================================  ==================================
+Base         SIGNOFF FAIL eia, 29 passed, failed goals            19 of 19 figures within its bars
+ECO          SIGNOFF FAIL eia-eco, 30 passed, failed goals        19 of 19 figures within its bars
+===========  ===================================================  ==================================
+
+Setup slack is +0.269 ns on the base and +0.064 ns on the ECO at ss, and hold slack +0.104 ns and +0.106
+ns at ff. The mutant check catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14) with
+the design's own bench. The README's targets table gives the other figures.
+
+The own checks pass on both databases, the spare report among them, and the equivalence checker proves
+the ECO's netlist equal to the RTL. The ECO keeps all 2,764 spare cells and 8 revision ties in place and
+unconnected. Its netlist holds no banned cell, and it changes 993 instances (728 added, 259 removed, 6
+resized) by the own count. Run record *Release 1.3 run from a clean checkout* gives the report lines.
+
+Deliverables
+~~~~~~~~~~~~
+
+The deliverables are those of release 1.0, built from the release commit, with the spare report of each
+database among the own checks. *EIA integration notes* tell the chip team where the spares are, how they
+are tied and clocked, what they cost in test and how to read the revision.
+
 Release 1.2
 -----------
 

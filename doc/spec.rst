@@ -1906,8 +1906,10 @@ reads 3.435 ns of insertion and 0.349 ns of skew at ss (run route-17), and the
 ECO database reads 3.586 ns and 0.410 ns with the update's wires (run eco-3).
 Without the balance on the routes it read 3.483 ns and 0.590 ns (run route-14).
 The netlist that averages only complete symbols reads 3.331 ns and 0.285 ns
-(run route-21), and 3.466 ns and 0.306 ns after the ECO (run eco-4). Hold buffers must stay
-under 2% of the standard-cell area.
+(run route-21), and 3.466 ns and 0.306 ns after the ECO (run eco-4). With the spare
+flops on the tree and three rounds of balance on the routes, the base reads
+3.486 ns and 0.368 ns (run route-31), and the ECO 3.646 ns and 0.430 ns (run
+eco-11). Hold buffers must stay under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.
@@ -2101,8 +2103,9 @@ change also threads it into a chain, which takes three more wires (``SCD``
 from the previous flop's ``Q``, its ``Q`` to the next flop's ``SCD``, and
 ``SCE`` to ``scan_en``). Faults inside the unused spares cannot be observed at
 all, so the pattern generator must leave out every unused spare. Take that
-list from the spare report of the database, not from the name pattern
-``spare_*``, because a spare that a change put to use keeps its name. A used
+list as the instances named ``spare_*`` less the change's list of used spares,
+which the spare report reads too, because a spare that a change put to use
+keeps its name. A used
 spare flop that was not threaded into a chain is modelled as a non-scan
 flop.
 

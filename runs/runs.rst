@@ -628,3 +628,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC markers
      - 1,858,082 with spares
      - `spare_cells.rst <spare_cells.rst>`_
+   * - release-4
+     - 5024e20 (RTL bbb9206, spare islands)
+     - ``make signoff`` with ``--release`` from a clean checkout in 2 h 40 min: base and ECO to GDS and views, both DEFs equal to route-31 and eco-11; base FAIL (29 pass), ECO FAIL (30 pass), goals (die area, listed) only; record 19 of 19 on each; mutants 27 of 30 and 16 of 20; own checks and spare report pass on both; equivalence proved
+     - +0.269 (ECO +0.064)
+     - 0
+     - +0.104 (ECO +0.106)
+     - 0
+     - 0 router, 0 DRC
+     - 1,858,771 (ECO 1,858,227)
+     - `release_1_3.rst <release_1_3.rst>`_
