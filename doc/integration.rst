@@ -41,6 +41,10 @@ update's wires, the figures are 3.646 ns and 0.430 ns at ss. The FFT and timing 
 root and must be balanced to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
+``pclk`` may stop while the core runs. The core goes on with its applied
+configuration, and the 2 us bounds on a configuration transfer and on a status
+snapshot count from the restart of ``pclk``. The first snapshot after the
+restart may be one that the core took before the stop.
 
 Resets
 ======
@@ -116,10 +120,11 @@ check_port_timing``). At ff the check scales the 4.0 ns by the ratio of the
 block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
-figures must stay as agreed for the check to hold. On the routed layout of run
-route-21 the ratio is 1.280 ns over 3.331 ns, which gives 1.537 ns, and every
-slack is positive. The smallest is the hold of ``fft_ready`` at ff, +0.156 ns
-on the base and +0.225 ns on the ECO database of run eco-4.
+figures must stay as agreed for the check to hold. On the routed layout of
+release 1.3 (run route-31) the ratio is 1.326 ns over 3.486 ns, which gives
+1.521 ns, and every slack in the table below is positive. The smallest is the
+hold of ``fft_ready`` at ff, +0.196 ns on the base and +0.264 ns on the ECO
+database (run eco-11).
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +132,19 @@ on the base and +0.225 ns on the ECO database of run eco-4.
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.465 ns latency
+     - ff, 1.521 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +0.452 ns, +1.627 ns
-     - +3.924 ns, +0.485 ns
+     - +1.929 ns, +1.764 ns
+     - +4.445 ns, +0.575 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +1.509 ns, +2.313 ns
-     - +3.647 ns, +0.689 ns
+     - +1.934 ns, +1.871 ns
+     - +3.731 ns, +0.608 ns
    * - ``fft_ready``
      - Setup, hold
-     - +4.236 ns, +0.799 ns
-     - +5.157 ns, +0.238 ns
+     - +4.194 ns, +0.819 ns
+     - +5.207 ns, +0.196 ns
 
 Pins and power
 ==============
@@ -159,9 +164,10 @@ grid is sized for feeds at the two ends only. With such feeds the grid
 analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
 Placement on the first netlists). The sign-off drop check is fed at the same
-points, both ends of every strap. On the routed layout of run route-14, with
-the simulated workload at tt, it reads 2.33% (42.0 mV) on VPWR and 2.26%
-(40.7 mV) on VGND, and on the ECO database 2.39% (43.0 mV) and 2.32% (41.8 mV). Your own grid's drop adds to the block's.
+points, both ends of every strap. In the sign-off runs of release 1.3 (run
+release-4), with the simulated workload at tt, it reads 2.38% (42.8 mV) on
+VPWR and 2.32% (41.8 mV) on VGND on the base, and 2.44% (43.9 mV) and 2.38%
+(42.8 mV) on the ECO database. Your own grid's drop adds to the block's.
 
 Memories
 ========

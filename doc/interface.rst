@@ -167,9 +167,10 @@ end, and one during which an APB reset begins are skipped and counted in SETS
 (see the specification, section Error averages). Cells after K_max set the
 carrier error flag but do not skip the symbol before them.
 
-``tu_symbol_strobe`` is counted in 16 bits from the core reset. A symbol's
-strobe tag is the count in its start cycle, a strobe in that same cycle
-included.
+``tu_symbol_strobe`` is counted in 16 bits from the cycle in which
+``fft_ready`` rises after the core reset. A strobe in an earlier cycle may or
+may not be counted. A symbol's strobe tag is the count in its start cycle, a
+strobe in that same cycle included.
 
 Result stream
 -------------
@@ -334,7 +335,10 @@ Releases 1.0 to 1.2 read 0x45494101, with a single revision byte of 1.
    * - [23:16]
      - frame_len
      - 62
-     - L_F, the number of symbols in a T2 frame
+     - L_F, the number of symbols in a T2 frame. It must be at least
+       N_P2 + Dy, and N_P2 + Dy + 1 with a closing symbol, so that the data
+       symbols hold every pilot phase. With a shorter frame history_ready
+       never rises, and no response, report or error set is made
 
 .. list-table:: ANALYSIS (0x008)
    :header-rows: 1
@@ -417,11 +421,13 @@ A RESYNC write posts the command "the symbol with count T has index L".
    * - COUNTS
      - [15:0]
      - responses
-     - Responses completed since the core reset
+     - Responses completed since the core reset. A response counts when its
+       last bin average is written, before its report starts
    * -
      - [31:16]
      - reports
-     - Reports sent since the core reset
+     - Reports sent since the core reset. A report counts when its trailer is
+       transferred
    * - ERROR
      - [0]
      - carrier error
@@ -497,7 +503,9 @@ the reason and what each reset does inside.
      - Return to their reset values, which are sent after release
    * - STATUS, SYMBOL, COUNTS
      - Core reset state, core_in_reset = 1
-     - Core reset state until the first snapshot after release
+     - Core reset state until the first snapshot after release. The core
+       clears history_ready, so STATUS reads history_ready = 0 while it
+       discards
    * - ERROR
      - Unchanged
      - 0

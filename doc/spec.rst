@@ -402,6 +402,9 @@ from the CONFIG register. The successor of an index is::
 
    next(l) = (l + 1 >= L_F) ? N_P2 : l + 1
 
+At a symbol start where a new L_F or N_P2 applies, next(l) uses the values
+applied before that start.
+
 The count C counts accepted symbol starts in 16 bits and wraps. It is 0 after a
 core reset, so the first symbol has C = 1. At each accepted symbol start
 C becomes C + 1 and l becomes next(l), unless a held resynchronization applies.
@@ -422,7 +425,9 @@ Configuration and restarts
 The core applies a received configuration at the next accepted symbol start,
 the apply point. The restart fields are fft_size, extended,
 pattern and guard. A change of any restart field at an apply point, and every
-applied resynchronization, is a restart. The other fields take effect at the
+applied resynchronization, is a restart. Two changes are no restart: a change
+of extended with a size other than 8K, and a change between guard codes 6
+and 7. The other fields take effect at the
 apply point without a restart, and each is used in whole units:
 
 - qam and alpha_e hold for a whole symbol, so a symbol is sliced and averaged
@@ -603,7 +608,9 @@ The pilot phase of a symbol is phase = l mod Dy. A symbol is a closing symbol
 when the closing field is 1 and l == L_F - 1, and every cell of a closing symbol
 is dropped. A cell is a pilot when ``k mod (Dx*Dy) == Dx * phase``, and every
 other cell is a data cell. While the core is discarding, cells are dropped after
-classification, with no history write and no error. 
+classification, with no history write and no error term. A discarded cell with
+a carrier error still sets the carrier error flag. The cells before the first
+accepted symbol start after a core reset are the exception and set nothing.
 
 A symbol ends with its cell whose ``fft_carrier`` is K_max, or at the next
 accepted symbol start if that cell never came. It is complete when it ends with
@@ -1089,9 +1096,10 @@ Core reset alone
 APB reset alone
   ``presetn`` returns the APB registers to their reset values. The core sees
   the APB side in reset, returns its side of the handshake to idle, drops any
-  received but unapplied bundle and enters discarding = 1. When the APB side
-  leaves reset it sends every configuration register again, with its reset
-  values.
+  received but unapplied bundle and enters discarding = 1. It also clears
+  history_ready and the written flag of every pilot phase, so STATUS reads
+  history_ready = 0 while the core discards. When the APB side leaves reset it
+  sends every configuration register again, with its reset values.
 
 Discarding
   After either reset the core accepts cells and discards them, with no history
@@ -1381,12 +1389,40 @@ run saw no input stall.
 
 The depth of the correlator pipeline adds no overhead, because the hand-off
 of a pass runs during the next pass (see Correlator pipeline). The sequencer
-holds the next pass's last position only until the drain has ended. The drain
-starts 17 cycles after the last issue and takes about two cycles per lane,
-because the averaging unit accepts a bin at most every other cycle, so it ends
-about 17 + 2 x LANES cycles after the last issue (41 at 12 lanes). Only passes
-shorter than that, such as the 36 positions of 1K with PP6 or PP7, wait at
-their last position. At 8K and 8K extended the overhead stays zero.
+holds the next pass's last position only until the drain has ended, so a pass
+waits at its last position when it is shorter than the drain before it. The
+drain takes two cycles per lane, because the averaging unit accepts a bin at
+most every other cycle. The drain of the first pass of a response can take
+longer, because a bin is written back only after the report of the previous
+response has read it, and that report reads the bins after its error words.
+The testbench's pattern run over every pattern and size (``+test=patterns
++all_pairs``) on the RTL of release 1.3, with a probe on the sequencer, gave
+these drain ends, counted from the last issue of the drained pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Other passes
+     - First pass of a response, 36 positions
+     - 72 positions
+     - 143 positions or more
+   * - 12
+     - 37 cycles
+     - 52 cycles
+     - 43 cycles
+     - 37 cycles
+   * - 16
+     - 45 cycles
+     - 75 cycles
+     - 76 cycles
+     - 60 cycles
+
+Passes of 36 positions (1K with PP6 or PP7) therefore wait in every response.
+Passes of 72 positions (1K with PP4 or PP5, 2K with PP6 or PP7) wait in some
+responses, for 2 cycles over the whole run at 12 lanes and 22 cycles at 16
+lanes. Passes of 143 positions or more never waited. At 8K and 8K extended
+the overhead stays zero.
 
 A report has at most 2 + 217 + 1024 + 1 = 1,244 words, so without
 back-pressure a report ends long before the next response completes.
