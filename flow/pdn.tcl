@@ -20,8 +20,10 @@ add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 # Keep a strap of each net in every 60 um gap between macros
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 46.0 -spacing 21.4 -offset 10.0
 
-# The chip feeds the met5 straps from the west and east edges only. At about 110 mA, a strap pair
-# every 200 um carries 11.5 mA, and 5 um of met5 (0.0285 ohm/sq) over 3,120 um drops 25 mV at the middle.
+# The chip feeds the met5 straps from the west and east edges only. The workload draws about 250 mA
+# (445 mW at 1.8 V), so each of a net's ten straps carries 25 mA. Spread evenly over 3,195 um of 5 um
+# met5 (0.0285 ohm/sq), that alone would drop 57 mV at the middle, against 54 mV (3%). The met1 rails
+# and the macro rings share the current, and the sign-off drop check judges the whole grid.
 add_pdn_stripe -grid core -layer met5 -width 5.0 -pitch 200.0 -spacing 95.0 -offset 60.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
