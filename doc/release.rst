@@ -47,8 +47,9 @@ Base         SIGNOFF FAIL eia, 29 passed, failed goals            19 of 19 figur
 ECO          SIGNOFF FAIL eia-eco, 30 passed, failed goals        19 of 19 figures within its bars
 ===========  ===================================================  ==================================
 
-Setup slack is +0.269 ns on the base and +0.064 ns on the ECO at ss, and hold slack +0.104 ns and +0.106
-ns at ff. The mutant check catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14) with
+The rtl check passes in both runs only through a waiver, as in releases 1.1 and 1.2: the registers of every
+clock-gated unit are listed as retimed, so their next states rest on its random runs. Setup slack is
++0.269 ns on the base and +0.064 ns on the ECO at ss, and hold slack +0.104 ns and +0.106 ns at ff. The mutant check catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14) with
 the design's own bench. The README's targets table gives the other figures.
 
 The own checks pass on both databases, the spare report among them, and the equivalence checker proves
@@ -98,8 +99,9 @@ Base         SIGNOFF FAIL eia, 29 passed, failed goals            19 of 19 figur
 ECO          SIGNOFF FAIL eia-eco, 30 passed, failed goals        19 of 19 figures within its bars
 ===========  ===================================================  ==================================
 
-Setup slack is +0.535 ns on the base and +0.276 ns on the ECO at ss, and hold slack +0.090 ns and
-+0.098 ns at ff. The mutant check catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14)
+The rtl check passes in both runs only through a waiver, as in release 1.1: the registers of every
+clock-gated unit are listed as retimed, so their next states rest on its random runs. Setup slack is
++0.535 ns on the base and +0.276 ns on the ECO at ss, and hold slack +0.090 ns and +0.098 ns at ff. The mutant check catches 27 of 30 mutants (bar 26) and 16 of 20 in control logic (bar 14)
 with the design's own bench. The README's targets table gives the other figures.
 
 The own checks pass on both databases, and the equivalence checker proves the ECO's netlist equal to the
@@ -158,8 +160,9 @@ ECO          SIGNOFF FAIL eia-eco, 29 passed, failed mutants      19 of 19 figur
              and goals
 ===========  ===================================================  ==================================
 
-The rtl check passes on both, since the registers of the units behind the instantiated clock gates rest
-on its random runs (``[[retimed]]``), and the equivalence checker proves both routed netlists equal to
+The rtl check passes on both only through a waiver: the registers of every clock-gated unit were listed
+as retimed (``[[retimed]]``), so their next states rested on its random runs. Without that list the check
+fails, and ``signoff/pending`` now lists it. The equivalence checker proves both routed netlists equal to
 the RTL. Setup slack is +0.558 ns on the base and +0.231 ns on the ECO at ss, and hold slack +0.085 ns
 and +0.085 ns at ff. The README's targets table gives the other figures.
 

@@ -205,9 +205,10 @@ report_utilization:
 	  grep "^utilization:" $(LOG_DIR)/utilization_$$stage.log | tee -a $(REPORT_DIR)/utilization.rpt; \
 	done
 
-# Rebuild the level from its sources to the final layout, then run sign-off and the own checks, then take
-# the kit-update ECO to that layout and run its sign-off, the own checks on its layout and its equivalence
-# proof. A miss does not stop the later steps, so that one run lists every miss. SIGNOFF_ARGS passes
+# Rebuild the level from its sources to the final layout, then run sign-off, the own checks and the
+# equivalence proofs of the placed and routed netlists against the RTL, then take the kit-update ECO to
+# that layout and run its sign-off, the own checks on its layout and the proof of its netlist against the
+# base. A miss does not stop the later steps, so that one run lists every miss. SIGNOFF_ARGS passes
 # options to both sign-off runs, such as --release for the release bars.
 SIGNOFF_ARGS ?=
 
@@ -223,6 +224,7 @@ signoff:
 	$(MAKE) check_clock_slew_bad || status=1; \
 	$(MAKE) check_spare_report_bad || status=1; \
 	$(MAKE) report_utilization || status=1; \
+	$(MAKE) equivalence_routed || status=1; \
 	$(MAKE) eco eco_views || status=1; \
 	signoff run signoff/eia_eco.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) eco_checks || status=1; \

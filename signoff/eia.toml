@@ -76,12 +76,6 @@ files = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/models/sky130_sram
          "model/eia_model.sv", "tb/eia_tb_pkg.sv", "tb/eia_tb.sv"]
 plusargs = ["+test=count_wrap"]
 
-# Registers behind the instantiated clock gates. The proof of the rtl check does not follow them: it lists
-# them as differing, unmatched or undecided, with the SRAM chip selects that they drive.
-[[retimed]]
-registers = ["g_lane*", "u_pilot.*", "u_hist.*", "u_seq.*", "u_recon.*", "u_avg.*", "u_report.*"]
-reason = "the rtl check's proof does not follow the registers of the units behind the instantiated sdlclkp clock gates, which its points.txt lists as differing, unmatched or undecided, with the SRAM chip selects that they drive; they rest on the check's random runs, and the equivalence checker proves the placed netlist equal to the RTL and the routed netlist equal to the placed one in CI"
-
 # Crossings between clk and pclk, all inside the register file
 [[crossing]]
 scheme = "synchroniser"
