@@ -638,3 +638,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,858,771 (ECO 1,858,227)
      - `release_1_3.rst <release_1_3.rst>`_
+   * - rtl-1
+     - 74b5623 on the layout of route-31
+     - sign-off rtl check alone, without the retimed list: FAIL, 4 of 6 items, 8,188 of 17,110 register next states and 8 chip selects differ
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `rtl_check.rst <rtl_check.rst>`_
