@@ -38,7 +38,8 @@ The correlator reads the history as one broadcast sample per cycle. Each of its
 ``LANES`` lanes accumulates one delay bin over all positions of a pass, and a
 full response of 1,024 bins takes ceil(1024 / LANES) passes. Bin powers are
 averaged over responses, the strongest bin is taken as the main path, and every
-bin that lies outside the guard interval and is strong enough is flagged.
+bin that lies outside the guard interval and the main path's own lobe and is
+strong enough is flagged.
 
 For every data cell the reconstruction path interpolates the channel from
 eight neighbouring positions, equalizes and slices the cell, rebuilds it from
@@ -616,16 +617,30 @@ the symbol before them incomplete.
 Pilot unit
 ----------
 
-The carrier PRBS is an 11-bit register r, set to 0x7FF at each symbol start.
-Cell n uses w = r[0]. After each accepted cell of the symbol the register
-steps with ``fb = r[0] ^ r[2]`` and ``r = {fb, r[10:1]}``.
+The reference sequence is that of the DVB-T2 standard (ETSI EN 302 755,
+clause 9.2.2, Definition of the reference sequence). A pilot's sign is
+s = w ^ PN(l), the carrier PRBS bit of its cell xor the frame PN bit of its
+symbol.
 
-The frame PN bit comes from an 8-bit register q that is 0xFF for l = 0.
-PN(l) is q[0] after l steps of ``fb = q[0] ^ q[2] ^ q[3] ^ q[4]`` and
-``q = {fb, q[7:1]}``.
+The carrier PRBS is X^11 + X^2 + 1 in an 11-bit register r. Its outputs
+w_0, w_1, ... are r[0] after 0, 1, ... steps from r = 0x7FF, and each step is
+``fb = r[0] ^ r[2]`` and ``r = {fb, r[10:1]}``. The standard starts the
+sequence on the first carrier of the extended-carrier mode, so at 8K with
+normal carriers cell n uses w_(n+48). At 1K, 2K, 4K and 8K extended cell n
+uses w_n. The register is therefore set at each symbol start to 0x37F at 8K
+with normal carriers, which is the state after 48 steps from 0x7FF, and to
+0x7FF otherwise. Cell n uses r[0], and the register steps after each accepted
+cell of the symbol.
 
-With s = w ^ PN(l), each axis a in {I, Q} of the pilot y is stripped of its
-boost and sign::
+PN(l) is chip pn_l of the frame-level PN sequence of the standard (clause
+9.2.2, table 56). The design uses l = 0 to 255, whose chips are, in hexadecimal
+with pn_0 as the most significant bit of the first digit::
+
+   4DC2AF7B D8C3C9A1 E76C9A09 0AF1C311 4F07FCA2 808E9462 E9AD7B71 2D6F4AC8
+
+so pn_0 to pn_7 are 0, 1, 0, 0, 1, 1, 0, 1.
+
+Each axis a in {I, Q} of the pilot y is stripped of its boost and sign::
 
    v    = y_a * C_A
    u    = (v + 128) >>> 8
@@ -942,10 +957,52 @@ response ran when it carries no set. Reports are never mixed. A report has 2 + N
 The flags of bin b are::
 
    d_b     = (b - m) mod 1024
-   outside = flags_valid && d_b > G
+   outside = flags_valid && d_b > G && d_b < 1024 - L
    strong  = A_b >= (A_m >> t)
    post    = outside && strong && d_b <= split
    pre     = outside && strong && d_b > split
+
+L is the half-width of the main path's own lobe in bins, and it depends on the
+number of positions P alone::
+
+   L = ceil(3584 / P)
+
+.. list-table:: Lobe half-width L
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - P
+     - 36
+     - 72
+     - 143
+     - 285, 289
+     - 569, 577
+     - 1137, 1153
+     - 2273, 2305
+   * - L
+     - 100
+     - 50
+     - 26
+     - 13
+     - 7
+     - 4
+     - 2
+
+The window spreads a single path over the bins on both sides of m, and without
+L the bins just ahead of it (d_b of 1023, 1022 and so on) would count as
+pre-echoes. L covers every bin of that lobe that can reach the threshold, and
+an echo beyond it is flagged as before.
+
+L is 3.5 bins of the P-point window, each 1024 / P delay bins wide, inside the
+window's first null at 4. Take one path at any delay between two bins and the
+correlator's response with the WIN table, without rounding. Every bin farther
+than L from m is then at least 3.6 dB below 2^-16 of the bin at m at P = 36,
+6.0 dB below at P = 72 and 11 dB or more below at every larger P. While A_m >> t is 1 or more, it is at least 2^-(t+1) of A_m,
+which is 2^-16 for the largest t of 15, so no bin beyond L reaches it. L is
+smaller than G in every configuration with flags_valid = 1 (L <= ceil(4.21 Dx)
+and G >= 8 Dx), so the late side of the lobe lies inside the guard interval.
+Every such configuration keeps bins outside, the fewest at 1K with PP4 or PP5
+and a 19/256 guard (912 < d_b < 974).
 
 A report that ``res_ready`` holds back for longer than one pass stalls the
 correlator at its next pass hand-off. The bin averages of response n+1 are

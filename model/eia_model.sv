@@ -13,6 +13,11 @@ package eia_model_pkg;
   localparam logic [31:0] CONFIG_MASK = 32'h00FF7777;
   localparam logic [31:0] ANALYSIS_MASK = 32'h0F0FFC77;
 
+  // Chips pn_0 to pn_255 of the frame-level PN sequence, pn_0 in the top bit
+  localparam logic [255:0] FRAME_PN =
+    256'h4DC2AF7B_D8C3C9A1_E76C9A09_0AF1C311_4F07FCA2_808E9462_E9AD7B71_2D6F4AC8;
+  localparam int PRBS_PERIOD = 2047;
+
   typedef struct {
     int fft_size;
     int extended;
@@ -36,6 +41,8 @@ package eia_model_pkg;
     int groups;
     int g0;
     int guard_bins;
+    int lobe_bins;
+    int carrier_offset;
     int half_guard;
     int offset;
     int flags_valid;
@@ -117,7 +124,6 @@ package eia_model_pkg;
     real angle;
     real weight[8];
     logic [10:0] prbs;
-    logic [7:0] pn;
     logic feedback;
 
     if (tables_built)
@@ -146,7 +152,7 @@ package eia_model_pkg;
         kernel_table[u][t] = int'(round_away(16384.0 * weight[t]));
     end
 
-    // Carrier PRBS
+    // Carrier PRBS outputs w_0 to w_8191
     prbs = 11'h7FF;
     for (int n = 0; n < 8192; n++) begin
       prbs_table[n] = prbs[0];
@@ -155,12 +161,8 @@ package eia_model_pkg;
     end
 
     // Frame PN
-    pn = 8'hFF;
-    for (int l = 0; l < 256; l++) begin
-      pn_table[l] = pn[0];
-      feedback = pn[0] ^ pn[2] ^ pn[3] ^ pn[4];
-      pn = {feedback, pn[7:1]};
-    end
+    for (int l = 0; l < 256; l++)
+      pn_table[l] = FRAME_PN[255 - l];
 
     tables_built = 1;
   endfunction
@@ -245,6 +247,8 @@ package eia_model_pkg;
     d.groups = d.k_max / 32 + 1;
     d.g0 = g0_table[c.guard];
     d.guard_bins = d.dx * d.g0;
+    d.lobe_bins = (3584 + d.last) / (d.last + 1);
+    d.carrier_offset = (c.fft_size == 3 && c.extended == 0) ? 48 : 0;
     d.half_guard = d.g0 / 2;
     d.offset = (d.dx * d.half_guard) % 1024;
     d.flags_valid = (d.guard_bins < 1024) ? 1 : 0;
@@ -252,6 +256,11 @@ package eia_model_pkg;
     d.c_q = cq_table[c.qam];
     d.levels = levels_table[c.qam];
     return d;
+  endfunction
+
+  // Reference sign of cell n of a symbol with index l
+  function automatic bit pilot_sign(int n, int index, eia_derived_t d);
+    return prbs_table[(n + d.carrier_offset) % PRBS_PERIOD] ^ pn_table[index & 255];
   endfunction
 
   function automatic bit restart_fields_differ(eia_config_t a, eia_config_t b);
@@ -325,7 +334,8 @@ package eia_model_pkg;
       post_count = 0;
       for (int b = 0; b < BINS; b++) begin
         distance = (b - main_bin) & 1023;
-        outside = (derived.flags_valid != 0) && (distance > derived.guard_bins);
+        outside = (derived.flags_valid != 0) && (distance > derived.guard_bins) &&
+                  (distance < BINS - derived.lobe_bins);
         is_strong = average[b] >= floor_value;
         post[b] = outside && is_strong && (distance <= config_used.split);
         pre[b] = outside && is_strong && (distance > config_used.split);
@@ -361,7 +371,6 @@ package eia_model_pkg;
     bit closing_symbol;
     bit processing;
     bit averaging;
-    bit pn_bit;
     int symbol_epoch;
     int symbol_tag;
     bit symbol_known;
@@ -574,7 +583,6 @@ package eia_model_pkg;
       closing_symbol = (applied.closing != 0) && (index == applied.frame_len - 1);
       processing = !discarding && !closing_symbol;
       averaging = processing && history_ready();
-      pn_bit = pn_table[index & 255];
       symbol_epoch = restart_epoch;
       symbol_tag = strobe_count & 16'hFFFF;
       symbol_known = 1;
@@ -705,7 +713,7 @@ package eia_model_pkg;
       // Check the carrier sequence, also after the symbol's last carrier
       n = cell_number;
       cell_number++;
-      sign = prbs_table[n & 8191] ^ pn_bit;
+      sign = pilot_sign(n, index, derived);
       if (carrier != n || carrier > derived.k_max) begin
         carrier_error = 1;
         if (in_symbol)
