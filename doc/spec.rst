@@ -146,12 +146,13 @@ stage as the data that it qualifies.
      - Pilot unit
      - Strip: I and Q with the boost removed, the quarter-wave magnitudes qc
        and qs of the cosine and sine at theta mod 256 (not yet swapped), the
-       quadrant bits with the reference sign, and the partial products of k / 3
+       quadrant bits, the frame PN bit, and the partial products of k / 3
    * - 4
      - Pilot unit
      - Product: the four products of the stripped I and Q with qc and qs, each
        as two partial products with the low 8 and the high 7 bits of the
-       magnitude, and the position j = (k / 3) >> log2(Dx / 3)
+       magnitude, the quadrant signs with the reference sign, and the position
+       j = (k / 3) >> log2(Dx / 3)
    * - 5
      - Pilot unit
      - Term: the four products assembled, swapped by the quadrant and inverted
@@ -166,6 +167,9 @@ stage as the data that it qualifies.
 
 The phase theta uses the h0 of the configuration that applies to the cell, so
 the first cell of a symbol that applies a new guard already gets the new h0.
+The carrier PRBS register steps with the strip register, one edge behind the
+classification register, because the applied K_max that selects its start
+state changes on the edge after a symbol's first cell is classified.
 In front of the port 0 data register, the high parts of the two terms of each
 axis and its carry are added and saturated to 16 bits. A data cell leaves the
 input stage on edge 3, in the data register beside the pilot unit's strip

@@ -19,6 +19,7 @@ module eia_pilot
   input  logic [9:0]  cell_theta,
   input  logic [1:0]  cell_dx_shift,
   input  logic        cell_pilot,
+  input  logic [12:0] app_kmax,
 
   // History write
   output logic        hist_write,
@@ -26,17 +27,23 @@ module eia_pilot
   output logic [31:0] hist_data
 );
 
-  // Frame PN bit of each symbol index
-  function automatic logic [255:0] frame_sequence();
-    logic [7:0] state;
-    state = 8'hFF;
-    for (int l = 0; l < 256; l++) begin
-      frame_sequence[l] = state[0];
-      state = {state[0] ^ state[2] ^ state[3] ^ state[4], state[7:1]};
+  // Chips pn_0 to pn_255 of the frame-level PN sequence, pn_0 in the top bit, so chip l is bit ~l
+  localparam logic [255:0] FRAME_PN =
+    256'h4DC2AF7B_D8C3C9A1_E76C9A09_0AF1C311_4F07FCA2_808E9462_E9AD7B71_2D6F4AC8;
+
+  // Step the carrier PRBS from all ones
+  function automatic logic [10:0] carrier_advance(input int steps);
+    logic [10:0] state;
+    state = 11'h7FF;
+    for (int n = 0; n < steps; n++) begin
+      state = {state[0] ^ state[2], state[10:1]};
     end
+    return state;
   endfunction
 
-  localparam logic [255:0] FRAME_SEQUENCE = frame_sequence();
+  // 8K with normal carriers starts 48 outputs into the sequence, at state 0x37F
+  localparam logic [10:0] CARRIER_START_NORMAL_8K = carrier_advance(48);
+  localparam logic [12:0] KMAX_NORMAL_8K = 13'd6816;
 
   // Multiplier 10923 / 32768 gives k / 3 exactly for every 13-bit k
   localparam logic [13:0] THIRD = 14'd10923;
@@ -44,12 +51,14 @@ module eia_pilot
   logic [3:1]  pipeline_busy;
 
   logic [10:0] carrier_sequence;
+  logic [10:0] carrier_start;
   logic [10:0] carrier_state;
   logic        carrier_bit;
   logic [11:0] boost;
 
   logic               strip_valid;
-  logic               strip_negate;
+  logic               strip_first;
+  logic               strip_frame;
   logic [1:0]         strip_dx_shift;
   logic signed [23:0] boosted_i;
   logic signed [23:0] boosted_q;
@@ -115,13 +124,16 @@ module eia_pilot
   assert property (@(posedge free_clk) disable iff (!rst_n) cell_valid |-> clock_enable);
 
   // Carrier PRBS, restarted at each symbol
-  assign carrier_state = cell_first ? 11'h7FF : carrier_sequence;
+  // The register steps with the strip stage, because app_kmax takes a new symbol's carrier mode one edge
+  // after its first cell leaves the classification register.
+  assign carrier_start = (app_kmax == KMAX_NORMAL_8K) ? CARRIER_START_NORMAL_8K : 11'h7FF;
+  assign carrier_state = strip_first ? carrier_start : carrier_sequence;
   assign carrier_bit = carrier_state[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       carrier_sequence <= 11'h7FF;
-    end else if (cell_valid) begin
+    end else if (strip_valid) begin
       carrier_sequence <= {carrier_state[0] ^ carrier_state[2], carrier_state[10:1]};
     end
   end
@@ -142,15 +154,17 @@ module eia_pilot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strip_valid <= 1'b0;
+      strip_first <= 1'b0;
     end else begin
       strip_valid <= cell_valid;
+      strip_first <= cell_valid && cell_first;
     end
   end
 
   // The quadrant swap waits for the term stage, so that the strip stage holds the lookup alone
   always_ff @(posedge clk) begin
     if (cell_valid) begin
-      strip_negate     <= carrier_bit ^ FRAME_SEQUENCE[cell_index];
+      strip_frame      <= FRAME_PN[~cell_index];
       strip_dx_shift   <= cell_dx_shift;
       strip_i          <= 16'(boosted_i >>> 8);
       strip_q          <= 16'(boosted_q >>> 8);
@@ -179,8 +193,8 @@ module eia_pilot
   always_ff @(posedge clk) begin
     product_position   <= 12'(strip_third >> (5'd15 + 5'(strip_dx_shift)));
     product_swap       <= strip_swap;
-    product_negate_cos <= strip_negate_cos ^ strip_negate;
-    product_negate_sin <= strip_negate_sin ^ strip_negate;
+    product_negate_cos <= strip_negate_cos ^ strip_frame ^ carrier_bit;
+    product_negate_sin <= strip_negate_sin ^ strip_frame ^ carrier_bit;
     product_i_cos[0]   <= strip_i * $signed({1'b0, strip_cos[7:0]});
     product_i_cos[1]   <= strip_i * $signed({1'b0, strip_cos[14:8]});
     product_i_sin[0]   <= strip_i * $signed({1'b0, strip_sin[7:0]});

@@ -198,6 +198,7 @@ module eia_top #(
   logic [4:0]  app_dx;
   logic [3:0]  app_frac_step;
   logic [11:0] app_last;
+  logic [12:0] app_kmax;
   logic [7:0]  app_groups;
   logic [12:0] app_guard_bins;
   logic [7:0]  app_h0;
@@ -265,7 +266,7 @@ module eia_top #(
     .app_dy              (),
     .app_frac_step       (app_frac_step),
     .app_last            (app_last),
-    .app_kmax            (),
+    .app_kmax            (app_kmax),
     .app_groups          (app_groups),
     .app_guard_bins      (app_guard_bins),
     .app_h0              (app_h0),
@@ -325,6 +326,7 @@ module eia_top #(
     .cell_theta    (cell_theta),
     .cell_dx_shift (cell_dx_shift),
     .cell_pilot    (cell_pilot),
+    .app_kmax      (app_kmax),
     .hist_write    (hist_write),
     .hist_position (hist_position),
     .hist_data     (hist_data)
