@@ -436,8 +436,8 @@ apply point without a restart, and each is used in whole units:
   of a response is averaged with one alpha_b, and its report is flagged with
   one split and one t. A change applied while a response runs reaches either
   that response or the next one.
-- G and flags_valid in a report are those of the configuration under which its
-  response ran.
+- G, L and flags_valid in a report are those of the configuration under which
+  its response ran.
 
 Derived parameters
 ------------------

@@ -14,6 +14,7 @@ module eia_avg (
   input  logic [7:0]  app_groups,
   input  logic [12:0] app_guard_bins,
   input  logic        app_flags_valid,
+  input  logic [11:0] app_last,
 
   input  logic        bin_valid,
   output logic        bin_ready,
@@ -38,6 +39,7 @@ module eia_avg (
   output logic [31:0] resp_main_power,
   output logic        resp_flags_valid,
   output logic [12:0] resp_guard_bins,
+  output logic [6:0]  resp_lobe_bins,
   output logic [9:0]  resp_split,
   output logic [3:0]  resp_thresh,
   output logic [7:0]  resp_groups,
@@ -369,6 +371,7 @@ module eia_avg (
       resp_main_power <= best_power;
       resp_flags_valid <= app_flags_valid;
       resp_guard_bins <= app_guard_bins;
+      resp_lobe_bins <= eia_tables_pkg::lobe_bins(app_last);
       resp_split <= app_split;
       resp_thresh <= app_thresh;
       resp_groups <= app_groups;

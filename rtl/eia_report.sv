@@ -12,6 +12,7 @@ module eia_report (
   input  logic [31:0] resp_main_power,
   input  logic        resp_flags_valid,
   input  logic [12:0] resp_guard_bins,
+  input  logic [6:0]  resp_lobe_bins,
   input  logic [9:0]  resp_split,
   input  logic [3:0]  resp_thresh,
   input  logic [7:0]  resp_groups,
@@ -64,6 +65,7 @@ module eia_report (
   logic [31:0] strong_level;
   logic        flags_valid;
   logic [12:0] guard_bins;
+  logic [9:0]  lobe_limit;
   logic [9:0]  split;
   logic        errors_valid;
   logic [15:0] error_count;
@@ -80,6 +82,7 @@ module eia_report (
   logic [31:0] word_data;
   logic [9:0]  distance;
   logic        outside;
+  logic        beyond_split;
   logic        above_level;
   logic        post;
   logic        pre;
@@ -203,6 +206,7 @@ module eia_report (
       strong_level <= resp_main_power >> resp_thresh;
       flags_valid <= resp_flags_valid;
       guard_bins <= resp_guard_bins;
+      lobe_limit <= 10'(11'd1024 - 11'(resp_lobe_bins));
       split <= resp_split;
       errors_valid <= err_valid;
       error_count <= err_valid ? err_count : 16'd0;
@@ -223,6 +227,9 @@ module eia_report (
     end
   end
 
+  // Place the bin against the guard, the lobe and the split a stage ahead of its read data
+  assign distance = word_number[READ_DELAY-1] - main_bin;
+
   always_ff @(posedge clk) begin
     word_kind[1] <= issue_kind;
     word_number[1] <= word_index;
@@ -231,14 +238,14 @@ module eia_report (
       word_number[s] <= word_number[s-1];
     end
     word_data <= report_data;
+    outside <= flags_valid && 13'(distance) > guard_bins && distance < lobe_limit;
+    beyond_split <= distance > split;
   end
 
   // Flag the bin and build the word
-  assign distance = word_number[READ_DELAY] - main_bin;
-  assign outside = flags_valid && 13'(distance) > guard_bins;
   assign above_level = word_data >= strong_level;
-  assign post = outside && above_level && distance <= split;
-  assign pre = outside && above_level && distance > split;
+  assign post = outside && above_level && !beyond_split;
+  assign pre = outside && above_level && beyond_split;
 
   always_comb begin
     case (word_kind[READ_DELAY])

@@ -531,6 +531,7 @@ module eia_top #(
   logic [31:0] resp_main_power;
   logic        resp_flags_valid;
   logic [12:0] resp_guard_bins;
+  logic [6:0]  resp_lobe_bins;
   logic [9:0]  resp_split;
   logic [3:0]  resp_thresh;
   logic [7:0]  resp_groups;
@@ -559,6 +560,7 @@ module eia_top #(
     .app_groups         (app_groups),
     .app_guard_bins     (app_guard_bins),
     .app_flags_valid    (app_flags_valid),
+    .app_last           (app_last),
     .bin_valid          (bin_valid),
     .bin_ready          (bin_ready),
     .bin_index          (bin_index),
@@ -580,6 +582,7 @@ module eia_top #(
     .resp_main_power    (resp_main_power),
     .resp_flags_valid   (resp_flags_valid),
     .resp_guard_bins    (resp_guard_bins),
+    .resp_lobe_bins     (resp_lobe_bins),
     .resp_split         (resp_split),
     .resp_thresh        (resp_thresh),
     .resp_groups        (resp_groups),
@@ -619,6 +622,7 @@ module eia_top #(
     .resp_main_power    (resp_main_power),
     .resp_flags_valid   (resp_flags_valid),
     .resp_guard_bins    (resp_guard_bins),
+    .resp_lobe_bins     (resp_lobe_bins),
     .resp_split         (resp_split),
     .resp_thresh        (resp_thresh),
     .resp_groups        (resp_groups),
