@@ -645,8 +645,9 @@ module eia_recon
     end
 
     // Drop a symbol that is skipped from this cell on
+    // The start that cuts a symbol can also skip its own symbol, so keep the stop of the cut one.
     if (skip_pipe[LATENCY-1] && active_next) begin
-      stop = owned_next;
+      stop = stop || owned_next;
       active_next = 1'b0;
       owned_next = 1'b0;
       open_next = 1'b0;
