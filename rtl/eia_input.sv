@@ -302,7 +302,7 @@ module eia_input (
   assign new_settings = apply_config ? received_settings : settings;
   assign count_next = count + 16'd1;
   assign resync_distance = count_next - resync_held_tag;
-  assign resync_due = resync_held && resync_distance == 16'd0;
+  assign resync_due = !apb_in_reset && resync_held && resync_distance == 16'd0;
   assign resync_behind = resync_held && resync_distance != 16'd0 && !resync_distance[15];
   assign restart_now = (apply_config && new_settings.restart_fields != settings.restart_fields) || resync_due;
   assign config_seen_next = (config_seen && !apb_reset_begin) || apply_config;
@@ -357,12 +357,14 @@ module eia_input (
   end
 
   // Hold a resync and step its tag while it lies behind the next count
-  // A held resync survives an APB reset, because the register side never repeats it.
+  // An APB reset drops a held resync with the rest of the bundle, also one that arrives as the reset begins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync_held       <= 1'b0;
       resync_held_tag   <= 16'd0;
       resync_held_index <= 8'd0;
+    end else if (apb_in_reset) begin
+      resync_held <= 1'b0;
     end else if (resync_new) begin
       resync_held       <= 1'b1;
       resync_held_tag   <= resync_tag;
