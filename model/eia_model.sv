@@ -465,6 +465,7 @@ package eia_model_pkg;
         symbol_known = 0;
       end
       pending_valid = 0;
+      resync_held = 0;
       discarding = 1;
       config_seen = 0;
       resync_seen = 0;
