@@ -91,6 +91,7 @@ module eia_apb_regs (
   logic        errors_known;
   logic [7:0]  last_carrier_errors;
 
+  logic        apb_core_in_reset;
   logic        apb_discarding;
   logic        apb_history_ready;
   logic        apb_flags_valid;
@@ -212,7 +213,7 @@ module eia_apb_regs (
       ADDR_RESYNC:
         read_data = '0;
       ADDR_STATUS: begin
-        read_data    = {27'd0, error_flag, !core_running_seen, apb_history_ready, apb_flags_valid,
+        read_data    = {27'd0, error_flag, apb_core_in_reset, apb_history_ready, apb_flags_valid,
                         apb_discarding};
         access_error = apb_pwrite;
       end
@@ -473,6 +474,15 @@ module eia_apb_regs (
       apb_sets_averaged <= held_sets_averaged;
       apb_sets_skipped  <= held_sets_skipped;
     end
+  end
+
+  // Register core_in_reset on the edge on which the other fields load the reset state, so that STATUS
+  // never shows it beside the running fields.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn)
+      apb_core_in_reset <= 1'b0;
+    else
+      apb_core_in_reset <= !core_running_seen;
   end
 
   // Track carrier error count. After a core reset the count restarts from zero; after a reset of
