@@ -164,7 +164,8 @@ The error set of a symbol is averaged only when the symbol is complete: cells
 k = 0 to K_max, each with ``fft_carrier`` equal to its position. A symbol that
 the next start ends before its cell K_max, one with a carrier error before its
 end, and one during which an APB reset begins are skipped and counted in SETS
-(see the specification, section Error averages). Cells after K_max set the
+(see the specification, section Error averages). Cells between a symbol's end
+(its cell carrying K_max, wherever that comes) and the next start set the
 carrier error flag but do not skip the symbol before them.
 
 ``tu_symbol_strobe`` is counted in 16 bits from the core reset. A symbol's

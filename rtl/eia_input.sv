@@ -248,6 +248,7 @@ module eia_input (
   logic        open_now;
   logic        beyond;
   logic        sequence_error;
+  logic        carrier_error;
   logic [6:0]  pilot_offset;
   logic        pilot;
   logic        processed_symbol;
@@ -434,9 +435,11 @@ module eia_input (
   end
 
   // Carrier checks
+  // A cell between a symbol's end and the next start belongs to no symbol, so it counts as an error too.
   assign open_now = stage_start || symbol_open;
   assign beyond = stage_k > settings.kmax;
   assign sequence_error = {1'b0, stage_k} != stage_n;
+  assign carrier_error = sequence_error || beyond || !open_now;
 
   // Find the pilot carriers
   // A pilot has k mod (Dx Dy) equal to Dx times the phase. Dx Dy is 3 times a power of two, so k must be
@@ -514,7 +517,7 @@ module eia_input (
         end
         symbol_in_sequence <= in_sequence_now;
         symbol_open <= open_now && !end_cell;
-        if (sequence_error || beyond) begin
+        if (carrier_error) begin
           carrier_errors <= carrier_errors + 8'd1;
         end
       end
