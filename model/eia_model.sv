@@ -703,11 +703,11 @@ package eia_model_pkg;
       if (!started)
         return;
 
-      // Check the carrier sequence, also after the symbol's last carrier
+      // Check the carrier sequence, and count every cell after the symbol's end as an error
       n = cell_number;
       cell_number++;
       sign = prbs_table[n & 8191] ^ pn_bit;
-      if (carrier != n || carrier > derived.k_max) begin
+      if (carrier != n || carrier > derived.k_max || !in_symbol) begin
         carrier_error = 1;
         if (in_symbol)
           symbol_complete = 0;
