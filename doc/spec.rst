@@ -1030,7 +1030,10 @@ The averager writes a bin back only after the report has read that bin. The
 error sets alternate between the two ``err`` banks. While a report reads one
 bank, the averager writes the other bank only, updating it in place (read on
 port 1, write on port 0 a few cycles later, never in the same cycle), and it
-returns to alternating once the report has released its bank. If the symbol
+returns to alternating once the report has released its bank. One case is an
+exception. A set becomes the latest up to six cycles before its last groups are
+written, so a report that starts in that time holds a bank that is still being
+written, and those writes land before the report reads the words. If the symbol
 whose set is being written in place is skipped, that set is dropped and the
 older set becomes the latest again (see Error averages).
 

@@ -573,9 +573,51 @@ module eia_avg (
     group_valid && group_index == 8'd0 |-> !pipeline_busy;
   endproperty
 
+  // Mark the writes in flight as the last groups of a complete set, and a report that took that set
+  // before they landed. The report reads those groups later, so they may still land in its bank.
+  logic        set_opening;
+  logic        set_finished;
+  logic        held_finishing;
+  logic [7:0]  error_words_read;
+
+  assign set_opening = group_valid && group_index == 8'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_finished <= 1'b0;
+      held_finishing <= 1'b0;
+    end else begin
+      if (completing)
+        set_finished <= 1'b1;
+      else if (set_opening)
+        set_finished <= 1'b0;
+      if (set_opening)
+        held_finishing <= 1'b0;
+      else if (report_start)
+        held_finishing <= set_finished;
+    end
+  end
+
+  // Count the error words that the report has read from its bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      error_words_read <= 8'd0;
+    else if (report_start)
+      error_words_read <= 8'd0;
+    else if (report_error_read && report_read_grant)
+      error_words_read <= error_words_read + 8'd1;
+  end
+
+  // A write into the held bank must belong to the set that the report carries and reach the macro
+  // before the report's read of that word, which the count gives while the reads come in order
   property held_bank_kept;
     @(posedge clk) disable iff (!rst_n)
-    held_valid |-> err_select0_n[held_bank];
+    held_valid && !err_select0_n[held_bank] |-> held_finishing && err_address0 >= error_words_read;
+  endproperty
+
+  property error_reads_in_order;
+    @(posedge clk) disable iff (!rst_n)
+    report_error_read && report_read_grant |-> report_read_index[7:0] == error_words_read;
   endproperty
 
   property known_error_write;
@@ -586,6 +628,7 @@ module eia_avg (
   assert property (groups_in_order);
   assert property (set_starts_alone);
   assert property (held_bank_kept);
+  assert property (error_reads_in_order);
   assert property (known_error_write);
 
 endmodule
