@@ -474,6 +474,7 @@ package eia_model_pkg;
         symbol_known = 0;
       end
       pending_valid = 0;
+      resync_held = 0;
       discarding = 1;
       config_seen = 0;
       resync_seen = 0;
@@ -710,11 +711,11 @@ package eia_model_pkg;
       if (!started)
         return;
 
-      // Check the carrier sequence, also after the symbol's last carrier
+      // Check the carrier sequence, and count every cell after the symbol's end as an error
       n = cell_number;
       cell_number++;
       sign = pilot_sign(n, index, derived);
-      if (carrier != n || carrier > derived.k_max) begin
+      if (carrier != n || carrier > derived.k_max || !in_symbol) begin
         carrier_error = 1;
         if (in_symbol)
           symbol_complete = 0;

@@ -248,6 +248,7 @@ module eia_input (
   logic        open_now;
   logic        beyond;
   logic        sequence_error;
+  logic        carrier_error;
   logic [6:0]  pilot_offset;
   logic        pilot;
   logic        processed_symbol;
@@ -302,7 +303,7 @@ module eia_input (
   assign new_settings = apply_config ? received_settings : settings;
   assign count_next = count + 16'd1;
   assign resync_distance = count_next - resync_held_tag;
-  assign resync_due = resync_held && resync_distance == 16'd0;
+  assign resync_due = !apb_in_reset && resync_held && resync_distance == 16'd0;
   assign resync_behind = resync_held && resync_distance != 16'd0 && !resync_distance[15];
   assign restart_now = (apply_config && new_settings.restart_fields != settings.restart_fields) || resync_due;
   assign config_seen_next = (config_seen && !apb_reset_begin) || apply_config;
@@ -357,12 +358,14 @@ module eia_input (
   end
 
   // Hold a resync and step its tag while it lies behind the next count
-  // A held resync survives an APB reset, because the register side never repeats it.
+  // An APB reset drops a held resync with the rest of the bundle, also one that arrives as the reset begins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       resync_held       <= 1'b0;
       resync_held_tag   <= 16'd0;
       resync_held_index <= 8'd0;
+    end else if (apb_in_reset) begin
+      resync_held <= 1'b0;
     end else if (resync_new) begin
       resync_held       <= 1'b1;
       resync_held_tag   <= resync_tag;
@@ -432,9 +435,11 @@ module eia_input (
   end
 
   // Carrier checks
+  // A cell between a symbol's end and the next start belongs to no symbol, so it counts as an error too.
   assign open_now = stage_start || symbol_open;
   assign beyond = stage_k > settings.kmax;
   assign sequence_error = {1'b0, stage_k} != stage_n;
+  assign carrier_error = sequence_error || beyond || !open_now;
 
   // Find the pilot carriers
   // A pilot has k mod (Dx Dy) equal to Dx times the phase. Dx Dy is 3 times a power of two, so k must be
@@ -512,7 +517,7 @@ module eia_input (
         end
         symbol_in_sequence <= in_sequence_now;
         symbol_open <= open_now && !end_cell;
-        if (sequence_error || beyond) begin
+        if (carrier_error) begin
           carrier_errors <= carrier_errors + 8'd1;
         end
       end
