@@ -306,7 +306,7 @@ module eia_tb;
             (carrier % (symbol_derived.dx * symbol_derived.dy) ==
              symbol_derived.dx * (symbol_index % symbol_derived.dy));
     if (pilot) begin
-      sign = prbs_table[n & 8191] ^ pn_table[symbol_index & 255];
+      sign = pilot_sign(n, symbol_index, symbol_derived);
       stimulus.pilot_cell(carrier, sign, value_i, value_q);
     end else begin
       stimulus.data_cell((carrier <= symbol_derived.k_max) ? carrier : 0, symbol_config.qam, value_i, value_q);
