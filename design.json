@@ -64,8 +64,8 @@
       "+test=backpressure",
       "+test=apb,resync",
       "+test=frames",
-      "+test=restart",
-      "+test=echo",
+      "+test=restart,single_path",
+      "+test=echo,standard_pilots",
       "+test=resets",
       "+test=cut_symbol,cut_few,skips,short_symbols",
       "+test=bank_hold,in_place_cut,cutoff,restart_end,reset_set"

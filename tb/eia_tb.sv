@@ -306,7 +306,10 @@ module eia_tb;
             (carrier % (symbol_derived.dx * symbol_derived.dy) ==
              symbol_derived.dx * (symbol_index % symbol_derived.dy));
     if (pilot) begin
-      sign = prbs_table[n & 8191] ^ pn_table[symbol_index & 255];
+      if (standard_signs)
+        sign = standard_sign(carrier, symbol_index, symbol_config);
+      else
+        sign = prbs_table[n & 8191] ^ pn_table[symbol_index & 255];
       stimulus.pilot_cell(carrier, sign, value_i, value_q);
     end else begin
       stimulus.data_cell((carrier <= symbol_derived.k_max) ? carrier : 0, symbol_config.qam, value_i, value_q);
@@ -620,6 +623,8 @@ module eia_tb;
   eia_report_expect last_chosen;
   logic [63:0] last_summary;
   logic [63:0] last_trailer;
+  logic [63:0] last_words[$];
+  bit port_only;
 
   function automatic void collector_reset();
     words.delete();
@@ -666,7 +671,11 @@ module eia_tb;
         if (words.size() == 2)
           report_total = 2 + int'(sampled_res_data[31:24]) + BINS + 1;
         if (words.size() > 2 && words.size() == report_total) begin
-          check_report();
+          if (port_only)
+            check_report_ports();
+          else
+            check_report();
+          last_words = words;
           previous_word_cycle = word_cycle;
           words.delete();
           word_cycle.delete();
@@ -886,6 +895,94 @@ module eia_tb;
     end
     fail($sformatf("report %0d, W0 first valid at cycle %0d, carries the set of symbol %0d where the latest at its start is %s",
                    number, report_start, carried, names));
+  endfunction
+
+  // Check the framing of a report from the ports alone, for tests whose stimulus the model does not follow
+  function automatic void check_report_ports();
+    int number;
+    int groups;
+    int main_bin;
+    int pre_count;
+    int post_count;
+    logic [63:0] word;
+    logic [31:0] strongest;
+    number = int'(words[0][47:32]);
+    groups = int'(words[1][31:24]);
+    if (number != next_report_number)
+      fail($sformatf("report number %0d, expected %0d", number, next_report_number));
+    if (words[1][63:60] != 4'h1)
+      fail($sformatf("report %0d word 1 is %h, not a summary", number, words[1]));
+    if (!words[1][58] && words[0][31:0] != 0)
+      fail($sformatf("report %0d has no valid errors but names symbol %0d", number, words[0][31:16]));
+    for (int g = 0; g < groups; g++) begin
+      word = words[2 + g];
+      if (word[63:60] != 4'h2 || word[47:40] != g[7:0] || (!words[1][58] && word[31:0] != 0))
+        fail($sformatf("report %0d word %0d is %h, not the error word of group %0d", number, 2 + g, word, g));
+    end
+
+    // Bins, main path and flag counts
+    main_bin = 0;
+    strongest = 0;
+    pre_count = 0;
+    post_count = 0;
+    for (int b = 0; b < BINS; b++) begin
+      word = words[2 + groups + b];
+      if (word[63:60] != 4'h3 || word[41:32] != b[9:0])
+        fail($sformatf("report %0d word %0d is %h, not the word of bin %0d", number, 2 + groups + b, word, b));
+      if (b == 0 || word[31:0] > strongest) begin
+        strongest = word[31:0];
+        main_bin = b;
+      end
+      pre_count += int'(word[49]);
+      post_count += int'(word[48]);
+    end
+    word = words[words.size() - 1];
+    if (int'(words[1][57:48]) != main_bin)
+      fail($sformatf("report %0d names main path %0d, but bin %0d holds the largest average", number,
+                     words[1][57:48], main_bin));
+    if (word[63:60] != 4'hF || int'(word[53:43]) != pre_count || int'(word[42:32]) != post_count ||
+        word[31:0] != strongest)
+      fail($sformatf("report %0d trailer %h, expected %0d pre and %0d post flags and A_m %0d", number, word,
+                     pre_count, post_count, strongest));
+    if (failed)
+      return;
+
+    last_summary = words[1];
+    last_trailer = word;
+    next_report_number++;
+    reports_checked++;
+    report_starts.push_back(report_start);
+    report_ends.push_back(cycle);
+    report_contexts.push_back(-1);
+    report_sets.push_back(words[1][58] ? int'(words[0][31:16]) : 0);
+    note($sformatf("report %0d framed correctly: main bin %0d, %0d pre and %0d post flags, errors of symbol %0d",
+                   number, main_bin, pre_count, post_count, report_sets[report_sets.size() - 1]));
+  endfunction
+
+  // Flags of the last report as seen at the ports
+  function automatic int port_flags(output string flag_list);
+    int flagged;
+    int groups;
+    string kind;
+    logic [63:0] word;
+    flagged = 0;
+    flag_list = "";
+    groups = int'(last_words[1][31:24]);
+    for (int b = 0; b < BINS; b++) begin
+      word = last_words[2 + groups + b];
+      if (!word[49] && !word[48])
+        continue;
+      flagged++;
+      if (word[49])
+        kind = "pre";
+      else
+        kind = "post";
+      if (flagged == 1)
+        flag_list = $sformatf("bin %0d %s", b, kind);
+      else if (flagged <= 12)
+        flag_list = $sformatf("%s, bin %0d %s", flag_list, b, kind);
+    end
+    return flagged;
   endfunction
 
   function automatic void check_report();
@@ -1822,8 +1919,9 @@ module eia_tb;
       fail("the report after the restart is not from the new pattern");
   endtask
 
-  // Bound on error averages with no noise, from the interpolation error of an ideal channel
-  function automatic real interpolation_bound(int group, eia_derived_t d, int qam);
+  // Bound on a group's error sum from the interpolation error of an ideal channel, with the largest noise
+  // that the stimulus can add to an axis of a cell
+  function automatic real interpolation_bound(int group, eia_derived_t d, int qam, real noise_peak);
     real bound;
     real est_re;
     real est_im;
@@ -1860,7 +1958,8 @@ module eia_tb;
       end
       rotate(est_re, est_im, k, d.half_guard, -1);
       stimulus.channel.at(k, d.dx, h_re, h_im);
-      largest = stimulus.amplitude * level * $sqrt(2.0) * $sqrt((h_re - est_re) ** 2 + (h_im - est_im) ** 2) + 3.0;
+      largest = stimulus.amplitude * level * $sqrt(2.0) * $sqrt((h_re - est_re) ** 2 + (h_im - est_im) ** 2) + 3.0 +
+                $sqrt(2.0) * noise_peak;
       bound += largest * largest;
     end
     return bound;
@@ -1935,7 +2034,7 @@ module eia_tb;
     stream_until_context_report(200);
     set = model.average_sets[report_sets[report_sets.size() - 1]];
     for (int g = 0; g < model.derived.groups; g++) begin
-      bound = interpolation_bound(g, model.derived, 3);
+      bound = interpolation_bound(g, model.derived, 3, 0.0);
       if (real'(set.value[g]) > bound)
         fail($sformatf("error average of group %0d is %0d, above the bound %0.0f", g, set.value[g], bound));
       if (g % 8 == 0)
@@ -2873,6 +2972,168 @@ module eia_tb;
   endtask
 
 
+  // Pilots signed as the standard gives them
+
+  bit standard_signs;
+  bit standard_pn[256];
+  bit standard_prbs[6961];
+
+  // Type in the first 256 chips of the frame PN sequence (DVB-T2 standard, clause 9.2.2, table 56), first
+  // chip in the most significant bit, and run the carrier PRBS X^11 + X^2 + 1 from all ones
+  function automatic void build_standard_sequences();
+    logic [255:0] chips;
+    logic [10:0] prbs;
+    chips = 256'h4DC2AF7B_D8C3C9A1_E76C9A09_0AF1C311_4F07FCA2_808E9462_E9AD7B71_2D6F4AC8;
+    for (int l = 0; l < 256; l++)
+      standard_pn[l] = chips[255 - l];
+    prbs = 11'h7FF;
+    for (int n = 0; n < 6961; n++) begin
+      standard_prbs[n] = prbs[0];
+      prbs = {prbs[0] ^ prbs[2], prbs[10:1]};
+    end
+  endfunction
+
+  // The PRBS starts on the first carrier of the extended mode, which lies 48 carriers below carrier 0 at
+  // 8K with normal carriers
+  function automatic bit standard_sign(int carrier, int index, eia_config_t c);
+    int offset;
+    offset = (c.fft_size == 3 && c.extended == 0) ? 48 : 0;
+    return standard_prbs[carrier + offset] ^ standard_pn[index & 255];
+  endfunction
+
+  // Main path 0, no flag and error averages within the noise bound, all read from the ports
+  task automatic check_flat_report(eia_derived_t d, int qam, string what);
+    string flag_list;
+    string seen;
+    int flagged;
+    int main_bin;
+    int groups;
+    int over;
+    longint value;
+    longint values[$];
+    real bound;
+    real over_bound;
+    real largest_bound;
+    real noise_bound;
+    main_bin = int'(last_summary[57:48]);
+    flagged = port_flags(flag_list);
+    groups = int'(last_summary[31:24]);
+    if (!last_summary[58] || groups != d.groups) begin
+      fail($sformatf("%s: report %0d carries no error set of %0d groups (summary %h)", what, next_report_number - 1,
+                     d.groups, last_summary));
+      return;
+    end
+
+    // Bound each group by the largest noise on both axes of every cell, on top of the interpolation error,
+    // and the median by the noise alone
+    noise_bound = 32.0 * (3.0 + $sqrt(2.0) * 3.4641 * stimulus.noise) ** 2;
+    over = -1;
+    over_bound = 0.0;
+    largest_bound = 0.0;
+    for (int g = 0; g < groups; g++) begin
+      value = longint'(last_words[2 + g][31:0]);
+      values.push_back(value);
+      bound = interpolation_bound(g, d, qam, 3.4641 * stimulus.noise);
+      if (bound > largest_bound)
+        largest_bound = bound;
+      if (real'(value) > bound && over < 0) begin
+        over = g;
+        over_bound = bound;
+      end
+    end
+    values.sort();
+    seen = $sformatf("%s: report %0d has main path %0d, %0d flags (%s), median error average %0d and largest %0d", what,
+                     next_report_number - 1, main_bin, flagged, flag_list, values[groups / 2], values[groups - 1]);
+    if (main_bin != 0 || flagged != 0)
+      fail($sformatf("%s, expected main path 0 and no flag", seen));
+    else if (real'(values[groups / 2]) > noise_bound)
+      fail($sformatf("%s, and the median is above the noise bound %0.0f", seen, noise_bound));
+    else if (over >= 0)
+      fail($sformatf("%s, and group %0d is above its bound %0.0f", seen, over, over_bound));
+    else
+      note($sformatf("%s, within the noise bound %0.0f for the median and bounds of up to %0.0f with the interpolation error",
+                     seen, noise_bound, largest_bound));
+  endtask
+
+  task automatic run_standard_pilots();
+    eia_config_t c;
+    longint restart_cycle;
+    cycle_limit = 400000;
+    build_standard_sequences();
+    standard_signs = 1;
+    port_only = 1;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 1.0, 0.0);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 2.0;
+
+    // 2K PP1 1/4 16-QAM, L_F 40, averages loaded by every response and symbol
+    c = make_config(1, 0, 0, 6, 1, 40);
+    c.bin_shift = 0;
+    c.err_shift = 0;
+    c.split = 500;
+    c.threshold = 4;
+    bring_up(c, 8);
+    note("2K PP1 1/4 16-QAM over a flat channel, pilots signed with w_k xor pn_l of the standard");
+    stream_until_reports(1, 200);
+    check_flat_report(derive(c), c.qam, "2K PP1 1/4");
+
+    // 8K PP7 1/32, where carrier k takes PRBS output k + 48
+    wait_driver_idle();
+    c.fft_size = 3;
+    c.pattern = 6;
+    c.guard = 1;
+    reconfigure(c, 2);
+    restart_cycle = cycle;
+    note("8K PP7 1/32 16-QAM, the same flat channel and signs");
+    while (report_starts[report_starts.size() - 1] <= restart_cycle)
+      stream_until_reports(reports_checked + 1, 20);
+    check_flat_report(derive(c), c.qam, "8K PP7 1/32");
+  endtask
+
+  // A channel of one path
+
+  task automatic check_single_path(int path, string what);
+    string flag_list;
+    int flagged;
+    int main_bin;
+    main_bin = int'(last_words[1][57:48]);
+    flagged = port_flags(flag_list);
+    if (main_bin != path)
+      fail($sformatf("%s: main path at bin %0d, not %0d", what, main_bin, path));
+    else if (flagged != 0 || last_trailer[53:32] != 0)
+      fail($sformatf("%s: report %0d flags %0d bins around the single path at bin %0d (%s), trailer counts %0d pre and %0d post",
+                     what, next_report_number - 1, flagged, path, flag_list, last_trailer[53:43], last_trailer[42:32]));
+    else
+      note($sformatf("%s: main path %0d and no flag at the ports", what, main_bin));
+  endtask
+
+  task automatic run_single_path();
+    eia_config_t c;
+    cycle_limit = 300000;
+    stimulus.channel.clear();
+    stimulus.channel.add(18.0, 1.0, 0.0);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 2.0;
+
+    // CONFIG 0x00201400 is 1K PP1 1/8 16-QAM with L_F 32, so G = 384; ANALYSIS keeps its reset value
+    c = decode_config(32'h0020_1400, ANALYSIS_RESET);
+    bring_up(c, 16);
+    note("1K PP1 1/8 16-QAM, one path at bin 18 with gain 500");
+    stream_until_reports(1, 100);
+    check_single_path(18, "1K PP1 1/8");
+
+    wait_driver_idle();
+    stimulus.channel.clear();
+    stimulus.channel.add(36.0, 1.0, 0.0);
+    c.fft_size = 1;
+    reconfigure(c, 8);
+    note("2K PP1 1/8 16-QAM, one path at bin 36");
+    stream_until_context_report(100);
+    check_single_path(36, "2K PP1 1/8");
+  endtask
+
+
   // Main
 
   initial begin
@@ -2953,6 +3214,8 @@ module eia_tb;
         "cutoff": run_cutoff();
         "restart_end": run_restart_end();
         "reset_set": run_reset_set();
+        "standard_pilots": run_standard_pilots();
+        "single_path": run_single_path();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (!failed)
@@ -3005,6 +3268,8 @@ module eia_tb;
     held_choices = 0;
     guard_waits = 0;
     bad_expect_done = 0;
+    port_only = 0;
+    standard_signs = 0;
     cached_expect = null;
     model = new();
     stimulus = new(32'h5EED_0001);
