@@ -63,12 +63,12 @@
       "+test=qam,latency",
       "+test=backpressure",
       "+test=apb,resync",
-      "+test=frames",
+      "+test=frames,early_end_error",
       "+test=restart,single_path",
       "+test=echo,standard_pilots",
       "+test=resets",
-      "+test=cut_symbol,cut_few,skips,short_symbols",
-      "+test=bank_hold,in_place_cut,cutoff,restart_end,reset_set"
+      "+test=cut_symbol,cut_few,skips,short_symbols,cut_wrong_start",
+      "+test=bank_hold,in_place_cut,cutoff,restart_end,reset_set,held_bank_timing"
     ]
   },
   "spec": "doc/spec.rst",

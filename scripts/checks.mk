@@ -233,7 +233,8 @@ signoff:
 # checked at the block's ports against the reference model
 REVIEW_DIR = $(CHECKS_DIR)/review
 REVIEW_LOG = $(REVIEW_DIR)/review_cases.log
-REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol cut_few skips in_place_cut cutoff reset_set
+REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol cut_few skips in_place_cut cutoff reset_set \
+  cut_wrong_start early_end_error held_bank_timing
 REVIEW_SOURCES = $(KIT_VERILOG) $(SRAM_MODELS) $(RTL_FILES) model/eia_model.sv tb/eia_tb_pkg.sv tb/eia_tb.sv
 REVIEW_TIMEOUT_S ?= 300
 
@@ -280,7 +281,9 @@ review_cases_bad: review_list
 
 # Run the review cases and hold their misses to the listed ones, so that this target passes only while
 # exactly the cases of REVIEW_MISSES fail and every other case passes
-REVIEW_MISSES ?=
+# The RTL fails these cases as it stands: a cut symbol ended by a start on a wrong carrier, cells after an
+# early end that set no carrier error, and a report that starts while its set's last groups are written.
+REVIEW_MISSES ?= cut_wrong_start early_end_error held_bank_timing
 
 .PHONY: review_listed
 review_listed:

@@ -182,6 +182,9 @@ module eia_tb;
     int error_value;
     int wrong_carrier_cell;
     bit skip_planned;
+    int start_carrier;
+    int early_end_cell;
+    longint start_cycle;
   } plan_entry_t;
 
   plan_entry_t plan[$];
@@ -220,6 +223,9 @@ module eia_tb;
     e.error_value = 0;
     e.wrong_carrier_cell = -1;
     e.skip_planned = 0;
+    e.start_carrier = 0;
+    e.early_end_cell = -1;
+    e.start_cycle = 0;
     return e;
   endfunction
 
@@ -267,11 +273,18 @@ module eia_tb;
         present_idle();
         return;
       end
+
+      // Hold a placed symbol until its first cell is accepted in its start cycle
+      if (current.start_cycle > 0 && cycle + 1 < current.start_cycle) begin
+        present_idle();
+        return;
+      end
       model.preview_start(symbol_index, symbol_config);
       symbol_derived = derive(symbol_config);
 
-      // Start a symbol that will be skipped past its choice point only where the report's bank is known
-      if (skip_may_drop(current, symbol_derived)) begin
+      // Start a symbol that will be skipped past its choice point only where the report's bank is known. A
+      // symbol whose start carrier is wrong is skipped at its first cell and writes nothing.
+      if (current.start_carrier == 0 && skip_may_drop(current, symbol_derived)) begin
         guard_wanted = 1;
         if (!bank_state_settled()) begin
           guard_waits++;
@@ -299,9 +312,11 @@ module eia_tb;
     // Make the next cell of the symbol
     n = next_cell;
     next_cell++;
-    carrier = n;
+    carrier = n + current.start_carrier;
     if (n == current.wrong_carrier_cell)
       carrier = n + 1;
+    if (n == current.early_end_cell)
+      carrier = symbol_derived.k_max;
     pilot = (carrier <= symbol_derived.k_max) &&
             (carrier % (symbol_derived.dx * symbol_derived.dy) ==
              symbol_derived.dx * (symbol_index % symbol_derived.dy));
@@ -3133,6 +3148,202 @@ module eia_tb;
     check_single_path(36, "2K PP1 1/8");
   endtask
 
+  // A cut symbol ended by a start cell whose carrier is not 0
+
+  // Send a full symbol, one of n0 cells, then a start on carrier n0 that runs on to K_max, then full symbols
+  task automatic cut_then_wrong_start(int n0);
+    plan_entry_t e;
+    logic [31:0] sets_before;
+    logic [31:0] sets_after;
+    settle_sets($sformatf("SETS before the cut of %0d cells", n0));
+    apb_read(ADDR_SETS, sets_before, 0);
+    note($sformatf("symbol %0d of %0d cells, then a start on carrier %0d that runs to K_max, then three full symbols",
+                   model.count + 2, n0, n0));
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(n0));
+    e = symbol_entry(model.derived.k_max + 1 - n0);
+    e.start_carrier = n0;
+    plan.push_back(e);
+    queue_symbols(3, -1);
+    settle_sets($sformatf("SETS after the cut of %0d cells", n0));
+    apb_read(ADDR_SETS, sets_after, 0);
+    if (sets_after[31:16] - sets_before[31:16] != 16'd2 || sets_after[15:0] - sets_before[15:0] != 16'd4)
+      fail($sformatf("SETS went from %h to %h, expected 2 more skipped and 4 more averaged", sets_before, sets_after));
+  endtask
+
+  task automatic run_cut_wrong_start();
+    eia_config_t c;
+    cycle_limit = 400000;
+    use_short_response_channel();
+
+    // 1K PP1
+    c = make_config(0, 0, 0, 1, 2, 62);
+    c.err_shift = 7;
+    c.split = 900;
+    bring_up(c, 16);
+    note("1K PP1, error shift 7");
+    while (!model.history_ready())
+      send_symbols(1, -1);
+    cut_then_wrong_start(100);
+    cut_then_wrong_start(2);
+    stream_until_reports(reports_checked + 1, 100);
+    note("the report after the cuts matched");
+
+    // 2K PP6
+    wait_driver_idle();
+    c = short_response_config(1, 7);
+    reconfigure(c, 8);
+    note("2K PP6, error shift 7");
+    send_symbols(1, -1);
+    while (!model.history_ready())
+      send_symbols(1, -1);
+    cut_then_wrong_start(100);
+    cut_then_wrong_start(2);
+    stream_until_context_report(100);
+    note("the report after the cuts matched");
+  endtask
+
+  // Cells after a symbol that ended early
+
+  task automatic run_early_end_error();
+    eia_config_t c;
+    plan_entry_t e;
+    logic [31:0] data;
+    int early;
+    int written_cell;
+    int read_cell;
+    cycle_limit = 100000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.1);
+    stimulus.channel.add(40.0, 0.3, 0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 5.0;
+    c = make_config(1, 0, 0, 6, 2, 40);
+    bring_up(c, 8);
+    send_symbols(1, -1);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_STATUS, 32'h0, 32'h9, "STATUS running");
+
+    // End a symbol at position 300 with carrier K_max, then 2,000 cells on their own positions
+    early = model.count + 1;
+    e = symbol_entry(301 + 2000);
+    e.early_end_cell = 300;
+    plan.push_back(e);
+    note($sformatf("2K PP1: symbol %0d ends at position 300 with carrier %0d, and 2,000 cells without a start follow on carriers 301 and up",
+                   early, derive(c).k_max));
+
+    // Clear ERROR in the tail and read it 3 us later, before the carriers pass K_max
+    while (!(symbol_active && model.count == early && next_cell >= 1100))
+      @(posedge bench_clk);
+    written_cell = next_cell;
+    apb_write(ADDR_ERROR, 32'h1, 0);
+    wait_ns(SETTLE_NS);
+    apb_read(ADDR_ERROR, data, 0);
+    read_cell = next_cell;
+    if (read_cell > derive(c).k_max)
+      fail($sformatf("bench error: ERROR was read at cell %0d, past K_max", read_cell));
+    else if (data[0] != 1'b1)
+      fail($sformatf("ERROR reads %h after a write of 1 at cell %0d and a read at cell %0d of the cells after the early end",
+                     data, written_cell, read_cell));
+    else
+      note($sformatf("ERROR reads 1 again after a write of 1 at cell %0d and a read at cell %0d", written_cell, read_cell));
+    wait_driver_idle();
+    send_symbols(1, -1);
+  endtask
+
+  // Reports that start as a set becomes the latest
+
+  task automatic run_held_bank_timing();
+    eia_config_t c;
+    plan_entry_t e;
+    longint period;
+    longint predicted;
+    longint start_at;
+    longint held_at;
+    int offsets[5] = '{29, 30, 31, 32, 33};
+    int placed;
+    int achieved;
+    int choices;
+    int in_place;
+    int waited;
+    cycle_limit = 500000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.0);
+    stimulus.channel.add(30.0, 0.3, -0.2);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 4.0;
+    c = make_config(0, 0, 0, 6, 2, 40);
+    c.err_shift = 1;
+    bring_up(c, 16);
+    note("1K PP1: complete symbols whose cell K_max is accepted 29 to 33 cycles before a report starts");
+    stream_until_reports(1, 200);
+
+    // A pass of 285 positions has no overhead, so responses follow each other every 86 passes
+    period = PASSES * (model.derived.last + 1);
+
+    // Place each symbol by its first cell's cycle, from the report start that the period predicts
+    foreach (offsets[i]) begin
+      predicted = report_starts[report_starts.size() - 1] + period;
+      while (predicted - 7 - offsets[i] - model.derived.k_max < cycle + 2000)
+        predicted += period;
+      start_at = predicted - 7 - offsets[i] - model.derived.k_max;
+      streaming = 0;
+      stream_until_cycle(start_at - 40, -1);
+      if (cycle + 2 >= start_at)
+        fail($sformatf("bench error: the symbol for cycle %0d could not be placed", start_at));
+      placed = model.count + 1;
+      e = symbol_entry(-1);
+      e.start_cycle = start_at;
+      plan.push_back(e);
+      streaming = 1;
+      while (report_starts[report_starts.size() - 1] < predicted - 16) begin
+        @(posedge bench_clk);
+        if (cycle > predicted + 20000)
+          fail("no report near the predicted start");
+      end
+      streaming = 0;
+      achieved = int'(report_starts[report_starts.size() - 1] - 7 - model.symbol_sets[placed].end_cycle);
+      note($sformatf("symbol %0d: cell K_max accepted %0d cycles before report %0d starts, which carries symbol %0d",
+                     placed, achieved, next_report_number - 1, report_sets[report_sets.size() - 1]));
+      if (achieved != offsets[i] || !model.average_sets.exists(placed))
+        fail($sformatf("bench error: symbol %0d placed %0d cycles before the report start, not %0d", placed, achieved,
+                       offsets[i]));
+    end
+
+    // Hold a report in its error words until the next symbol updates the latest set in place, then pause
+    // that symbol so that the next report falls due while it runs
+    wait_driver_idle();
+    c = short_response_config(0, 2);
+    reconfigure(c, 16);
+    note("1K PP6 1/32: a report held in its error words while a set finishes in the other bank");
+    stream_until_context_report(100);
+    streaming = 1;
+    hold_next_report();
+    held_at = cycle;
+    choices = held_choices;
+    while (held_choices == choices) begin
+      @(posedge bench_clk);
+      if (cycle - held_at > 6000)
+        fail("no set was written in place within 6,000 cycles of the hold");
+    end
+    in_place = last_held_symbol;
+    if (!(symbol_active && model.count == in_place && next_cell < 600))
+      fail($sformatf("bench error: symbol %0d, written in place, is no longer the one being sent", in_place));
+    pause_cell = next_cell + 20;
+    pause_cycles = 8000;
+    note($sformatf("report %0d released; symbol %0d paused at cell %0d for %0d cycles", next_report_number, in_place,
+                   pause_cell, pause_cycles));
+    release_report();
+    wait_reports(reports_checked + 1, 30000);
+    waited = int'(report_starts[report_starts.size() - 1] - 7 - model.symbol_sets[in_place].end_cycle);
+    note($sformatf("report %0d carries symbol %0d and starts %0d cycles after its cell K_max", next_report_number - 1,
+                   report_sets[report_sets.size() - 1], waited));
+    if (report_sets[report_sets.size() - 1] != in_place || waited > 40)
+      fail($sformatf("report %0d did not wait for the in-place update of symbol %0d", next_report_number - 1, in_place));
+    streaming = 0;
+    stream_until_reports(reports_checked + 1, 100);
+  endtask
+
 
   // Main
 
@@ -3216,6 +3427,9 @@ module eia_tb;
         "reset_set": run_reset_set();
         "standard_pilots": run_standard_pilots();
         "single_path": run_single_path();
+        "cut_wrong_start": run_cut_wrong_start();
+        "early_end_error": run_early_end_error();
+        "held_bank_timing": run_held_bank_timing();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (!failed)
