@@ -62,11 +62,11 @@
       "+test=patterns",
       "+test=qam,latency",
       "+test=backpressure",
-      "+test=apb,resync",
+      "+test=apb,resync,resync_apb_reset",
       "+test=frames,early_end_error",
       "+test=restart,single_path",
       "+test=echo,standard_pilots",
-      "+test=resets",
+      "+test=resets,status_reset",
       "+test=cut_symbol,cut_few,skips,short_symbols,cut_wrong_start",
       "+test=bank_hold,in_place_cut,cutoff,restart_end,reset_set,held_bank_timing"
     ]

@@ -3203,6 +3203,133 @@ module eia_tb;
     note("the report after the cuts matched");
   endtask
 
+  // A resync held across an APB reset
+
+  task automatic run_resync_apb_reset();
+    eia_config_t c;
+    logic [31:0] data;
+    int tag;
+    cycle_limit = 200000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.1);
+    stimulus.channel.add(33.0, 0.3, 0.0);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 5.0;
+    c = make_config(0, 0, 0, 6, 2, 40);
+    bring_up(c, 16);
+    send_symbols(2, 64);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_STATUS, 32'h0, 32'h9, "STATUS running before the resync");
+
+    // Post a resync 12 symbols ahead, so that the core holds it
+    tag = model.count + 12;
+    write_resync(tag, 20);
+    wait_ns(SETTLE_NS);
+    send_symbols(4, 64);
+    note($sformatf("resync for count %0d, L = 20, held at count %0d; presetn for 400 ns", tag, model.count));
+    assert_apb_reset();
+    wait_ns(400.0);
+    release_apb_reset();
+    write_config(c);
+    wait_ns(SETTLE_NS);
+
+    // No resync after the reset, so the core must go on discarding past the tag
+    send_symbols(tag + 4 - model.count, 64);
+    wait_ns(SETTLE_NS);
+    apb_read(ADDR_STATUS, data, 0);
+    if (data[0] != 1'b1)
+      fail($sformatf("STATUS reads %h at count %0d, past the tag %0d of a resync written before presetn, with no resync since",
+                     data, model.count, tag));
+    note($sformatf("STATUS reads %h at count %0d", data, model.count));
+
+    write_resync(model.count + 1, 20);
+    wait_ns(SETTLE_NS);
+    send_symbols(2, 64);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS after a resync written after presetn");
+    note("discarding cleared by the resync written after presetn");
+  endtask
+
+  // STATUS across short core resets
+
+  bit reset_reads_on;
+  bit reset_reader_done;
+  int reset_state_reads;
+  real core_reset_time;
+
+  task automatic read_status_across_reset();
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    while (reset_reads_on) begin
+      apb_read(ADDR_STATUS, data, 0);
+      reads++;
+      if (data[3] && data[3:0] != 4'hB)
+        fail($sformatf("STATUS read %0d, ended %0.1f ns after rst_n fell, reads %h: core_in_reset without the reset state 0xB",
+                       reads, $realtime - core_reset_time, data));
+      reset_state_reads += int'(data[3]);
+    end
+    reset_reader_done = 1;
+  endtask
+
+  task automatic run_status_reset();
+    eia_config_t c;
+    eia_random timing;
+    real width;
+    cycle_limit = 300000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, -0.1);
+    stimulus.channel.add(40.0, 0.3, 0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 6.0;
+    timing = new(32'h0005_7A75);
+
+    // 1K PP6 1/4 has G = 6,144, so STATUS runs at 0x0 or 0x4
+    c = make_config(0, 0, 5, 6, 2, 40);
+    bring_up(c, 16);
+    note("1K PP6 1/4: STATUS read back to back while rst_n is pulsed for 160 to 200 ns at random times");
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      streaming = 1;
+      wait_symbol_start(1);
+      wait_ns(SETTLE_NS);
+      read_expect(ADDR_STATUS, 32'h0, 32'h9, "STATUS running before the reset");
+
+      // Pulse rst_n while the reads run
+      reset_reads_on = 1;
+      reset_reader_done = 0;
+      reset_state_reads = 0;
+      fork
+        read_status_across_reset();
+      join_none
+      wait_ns(100.0 + 8000.0 * timing.uniform());
+      width = 160.0 + 40.0 * timing.uniform();
+      assert_core_reset();
+      core_reset_time = $realtime;
+      streaming = 0;
+      plan.delete();
+      symbol_active = 0;
+      wait_ns(width);
+      release_core_reset_async();
+      wait_ns(600.0);
+      reset_reads_on = 0;
+      while (!reset_reader_done)
+        @(posedge bench_pclk);
+      if (failed)
+        return;
+      if (reset_state_reads == 0)
+        fail($sformatf("no STATUS read showed the reset state across rst_n low for %0.1f ns", width));
+      note($sformatf("pulse %0d: rst_n low for %0.1f ns, %0d reads of the reset state", pulse, width, reset_state_reads));
+
+      // Bring the core back to discarding 0
+      wait_driver_idle();
+      wait_ns(SETTLE_NS);
+      model.post_config(reg_config, reg_analysis);
+      write_resync(1, 16);
+      wait_ns(SETTLE_NS);
+    end
+    streaming = 0;
+  endtask
+
   // Cells after a symbol that ended early
 
   task automatic run_early_end_error();
@@ -3428,6 +3555,8 @@ module eia_tb;
         "standard_pilots": run_standard_pilots();
         "single_path": run_single_path();
         "cut_wrong_start": run_cut_wrong_start();
+        "resync_apb_reset": run_resync_apb_reset();
+        "status_reset": run_status_reset();
         "early_end_error": run_early_end_error();
         "held_bank_timing": run_held_bank_timing();
         default: fail($sformatf("unknown test %s", test_name));
