@@ -182,6 +182,9 @@ module eia_tb;
     int error_value;
     int wrong_carrier_cell;
     bit skip_planned;
+    int start_carrier;
+    int early_end_cell;
+    longint start_cycle;
   } plan_entry_t;
 
   plan_entry_t plan[$];
@@ -220,6 +223,9 @@ module eia_tb;
     e.error_value = 0;
     e.wrong_carrier_cell = -1;
     e.skip_planned = 0;
+    e.start_carrier = 0;
+    e.early_end_cell = -1;
+    e.start_cycle = 0;
     return e;
   endfunction
 
@@ -267,11 +273,18 @@ module eia_tb;
         present_idle();
         return;
       end
+
+      // Hold a placed symbol until its first cell is accepted in its start cycle
+      if (current.start_cycle > 0 && cycle + 1 < current.start_cycle) begin
+        present_idle();
+        return;
+      end
       model.preview_start(symbol_index, symbol_config);
       symbol_derived = derive(symbol_config);
 
-      // Start a symbol that will be skipped past its choice point only where the report's bank is known
-      if (skip_may_drop(current, symbol_derived)) begin
+      // Start a symbol that will be skipped past its choice point only where the report's bank is known. A
+      // symbol whose start carrier is wrong is skipped at its first cell and writes nothing.
+      if (current.start_carrier == 0 && skip_may_drop(current, symbol_derived)) begin
         guard_wanted = 1;
         if (!bank_state_settled()) begin
           guard_waits++;
@@ -299,14 +312,19 @@ module eia_tb;
     // Make the next cell of the symbol
     n = next_cell;
     next_cell++;
-    carrier = n;
+    carrier = n + current.start_carrier;
     if (n == current.wrong_carrier_cell)
       carrier = n + 1;
+    if (n == current.early_end_cell)
+      carrier = symbol_derived.k_max;
     pilot = (carrier <= symbol_derived.k_max) &&
             (carrier % (symbol_derived.dx * symbol_derived.dy) ==
              symbol_derived.dx * (symbol_index % symbol_derived.dy));
     if (pilot) begin
-      sign = pilot_sign(n, symbol_index, symbol_derived);
+      if (standard_signs)
+        sign = standard_sign(carrier, symbol_index, symbol_config);
+      else
+        sign = pilot_sign(n, symbol_index, symbol_derived);
       stimulus.pilot_cell(carrier, sign, value_i, value_q);
     end else begin
       stimulus.data_cell((carrier <= symbol_derived.k_max) ? carrier : 0, symbol_config.qam, value_i, value_q);
@@ -620,6 +638,8 @@ module eia_tb;
   eia_report_expect last_chosen;
   logic [63:0] last_summary;
   logic [63:0] last_trailer;
+  logic [63:0] last_words[$];
+  bit port_only;
 
   function automatic void collector_reset();
     words.delete();
@@ -666,7 +686,11 @@ module eia_tb;
         if (words.size() == 2)
           report_total = 2 + int'(sampled_res_data[31:24]) + BINS + 1;
         if (words.size() > 2 && words.size() == report_total) begin
-          check_report();
+          if (port_only)
+            check_report_ports();
+          else
+            check_report();
+          last_words = words;
           previous_word_cycle = word_cycle;
           words.delete();
           word_cycle.delete();
@@ -886,6 +910,94 @@ module eia_tb;
     end
     fail($sformatf("report %0d, W0 first valid at cycle %0d, carries the set of symbol %0d where the latest at its start is %s",
                    number, report_start, carried, names));
+  endfunction
+
+  // Check the framing of a report from the ports alone, for tests whose stimulus the model does not follow
+  function automatic void check_report_ports();
+    int number;
+    int groups;
+    int main_bin;
+    int pre_count;
+    int post_count;
+    logic [63:0] word;
+    logic [31:0] strongest;
+    number = int'(words[0][47:32]);
+    groups = int'(words[1][31:24]);
+    if (number != next_report_number)
+      fail($sformatf("report number %0d, expected %0d", number, next_report_number));
+    if (words[1][63:60] != 4'h1)
+      fail($sformatf("report %0d word 1 is %h, not a summary", number, words[1]));
+    if (!words[1][58] && words[0][31:0] != 0)
+      fail($sformatf("report %0d has no valid errors but names symbol %0d", number, words[0][31:16]));
+    for (int g = 0; g < groups; g++) begin
+      word = words[2 + g];
+      if (word[63:60] != 4'h2 || word[47:40] != g[7:0] || (!words[1][58] && word[31:0] != 0))
+        fail($sformatf("report %0d word %0d is %h, not the error word of group %0d", number, 2 + g, word, g));
+    end
+
+    // Bins, main path and flag counts
+    main_bin = 0;
+    strongest = 0;
+    pre_count = 0;
+    post_count = 0;
+    for (int b = 0; b < BINS; b++) begin
+      word = words[2 + groups + b];
+      if (word[63:60] != 4'h3 || word[41:32] != b[9:0])
+        fail($sformatf("report %0d word %0d is %h, not the word of bin %0d", number, 2 + groups + b, word, b));
+      if (b == 0 || word[31:0] > strongest) begin
+        strongest = word[31:0];
+        main_bin = b;
+      end
+      pre_count += int'(word[49]);
+      post_count += int'(word[48]);
+    end
+    word = words[words.size() - 1];
+    if (int'(words[1][57:48]) != main_bin)
+      fail($sformatf("report %0d names main path %0d, but bin %0d holds the largest average", number,
+                     words[1][57:48], main_bin));
+    if (word[63:60] != 4'hF || int'(word[53:43]) != pre_count || int'(word[42:32]) != post_count ||
+        word[31:0] != strongest)
+      fail($sformatf("report %0d trailer %h, expected %0d pre and %0d post flags and A_m %0d", number, word,
+                     pre_count, post_count, strongest));
+    if (failed)
+      return;
+
+    last_summary = words[1];
+    last_trailer = word;
+    next_report_number++;
+    reports_checked++;
+    report_starts.push_back(report_start);
+    report_ends.push_back(cycle);
+    report_contexts.push_back(-1);
+    report_sets.push_back(words[1][58] ? int'(words[0][31:16]) : 0);
+    note($sformatf("report %0d framed correctly: main bin %0d, %0d pre and %0d post flags, errors of symbol %0d",
+                   number, main_bin, pre_count, post_count, report_sets[report_sets.size() - 1]));
+  endfunction
+
+  // Flags of the last report as seen at the ports
+  function automatic int port_flags(output string flag_list);
+    int flagged;
+    int groups;
+    string kind;
+    logic [63:0] word;
+    flagged = 0;
+    flag_list = "";
+    groups = int'(last_words[1][31:24]);
+    for (int b = 0; b < BINS; b++) begin
+      word = last_words[2 + groups + b];
+      if (!word[49] && !word[48])
+        continue;
+      flagged++;
+      if (word[49])
+        kind = "pre";
+      else
+        kind = "post";
+      if (flagged == 1)
+        flag_list = $sformatf("bin %0d %s", b, kind);
+      else if (flagged <= 12)
+        flag_list = $sformatf("%s, bin %0d %s", flag_list, b, kind);
+    end
+    return flagged;
   endfunction
 
   function automatic void check_report();
@@ -1822,8 +1934,9 @@ module eia_tb;
       fail("the report after the restart is not from the new pattern");
   endtask
 
-  // Bound on error averages with no noise, from the interpolation error of an ideal channel
-  function automatic real interpolation_bound(int group, eia_derived_t d, int qam);
+  // Bound on a group's error sum from the interpolation error of an ideal channel, with the largest noise
+  // that the stimulus can add to an axis of a cell
+  function automatic real interpolation_bound(int group, eia_derived_t d, int qam, real noise_peak);
     real bound;
     real est_re;
     real est_im;
@@ -1860,7 +1973,8 @@ module eia_tb;
       end
       rotate(est_re, est_im, k, d.half_guard, -1);
       stimulus.channel.at(k, d.dx, h_re, h_im);
-      largest = stimulus.amplitude * level * $sqrt(2.0) * $sqrt((h_re - est_re) ** 2 + (h_im - est_im) ** 2) + 3.0;
+      largest = stimulus.amplitude * level * $sqrt(2.0) * $sqrt((h_re - est_re) ** 2 + (h_im - est_im) ** 2) + 3.0 +
+                $sqrt(2.0) * noise_peak;
       bound += largest * largest;
     end
     return bound;
@@ -1935,7 +2049,7 @@ module eia_tb;
     stream_until_context_report(200);
     set = model.average_sets[report_sets[report_sets.size() - 1]];
     for (int g = 0; g < model.derived.groups; g++) begin
-      bound = interpolation_bound(g, model.derived, 3);
+      bound = interpolation_bound(g, model.derived, 3, 0.0);
       if (real'(set.value[g]) > bound)
         fail($sformatf("error average of group %0d is %0d, above the bound %0.0f", g, set.value[g], bound));
       if (g % 8 == 0)
@@ -2873,6 +2987,491 @@ module eia_tb;
   endtask
 
 
+  // Pilots signed as the standard gives them
+
+  bit standard_signs;
+  bit standard_pn[256];
+  bit standard_prbs[6961];
+
+  // Type in the first 256 chips of the frame PN sequence (DVB-T2 standard, clause 9.2.2, table 56), first
+  // chip in the most significant bit, and run the carrier PRBS X^11 + X^2 + 1 from all ones
+  function automatic void build_standard_sequences();
+    logic [255:0] chips;
+    logic [10:0] prbs;
+    chips = 256'h4DC2AF7B_D8C3C9A1_E76C9A09_0AF1C311_4F07FCA2_808E9462_E9AD7B71_2D6F4AC8;
+    for (int l = 0; l < 256; l++)
+      standard_pn[l] = chips[255 - l];
+    prbs = 11'h7FF;
+    for (int n = 0; n < 6961; n++) begin
+      standard_prbs[n] = prbs[0];
+      prbs = {prbs[0] ^ prbs[2], prbs[10:1]};
+    end
+  endfunction
+
+  // The PRBS starts on the first carrier of the extended mode, which lies 48 carriers below carrier 0 at
+  // 8K with normal carriers
+  function automatic bit standard_sign(int carrier, int index, eia_config_t c);
+    int offset;
+    offset = (c.fft_size == 3 && c.extended == 0) ? 48 : 0;
+    return standard_prbs[carrier + offset] ^ standard_pn[index & 255];
+  endfunction
+
+  // Main path 0, no flag and error averages within the noise bound, all read from the ports
+  task automatic check_flat_report(eia_derived_t d, int qam, string what);
+    string flag_list;
+    string seen;
+    int flagged;
+    int main_bin;
+    int groups;
+    int over;
+    longint value;
+    longint values[$];
+    real bound;
+    real over_bound;
+    real largest_bound;
+    real noise_bound;
+    main_bin = int'(last_summary[57:48]);
+    flagged = port_flags(flag_list);
+    groups = int'(last_summary[31:24]);
+    if (!last_summary[58] || groups != d.groups) begin
+      fail($sformatf("%s: report %0d carries no error set of %0d groups (summary %h)", what, next_report_number - 1,
+                     d.groups, last_summary));
+      return;
+    end
+
+    // Bound each group by the largest noise on both axes of every cell, on top of the interpolation error,
+    // and the median by the noise alone
+    noise_bound = 32.0 * (3.0 + $sqrt(2.0) * 3.4641 * stimulus.noise) ** 2;
+    over = -1;
+    over_bound = 0.0;
+    largest_bound = 0.0;
+    for (int g = 0; g < groups; g++) begin
+      value = longint'(last_words[2 + g][31:0]);
+      values.push_back(value);
+      bound = interpolation_bound(g, d, qam, 3.4641 * stimulus.noise);
+      if (bound > largest_bound)
+        largest_bound = bound;
+      if (real'(value) > bound && over < 0) begin
+        over = g;
+        over_bound = bound;
+      end
+    end
+    values.sort();
+    seen = $sformatf("%s: report %0d has main path %0d, %0d flags (%s), median error average %0d and largest %0d", what,
+                     next_report_number - 1, main_bin, flagged, flag_list, values[groups / 2], values[groups - 1]);
+    if (main_bin != 0 || flagged != 0)
+      fail($sformatf("%s, expected main path 0 and no flag", seen));
+    else if (real'(values[groups / 2]) > noise_bound)
+      fail($sformatf("%s, and the median is above the noise bound %0.0f", seen, noise_bound));
+    else if (over >= 0)
+      fail($sformatf("%s, and group %0d is above its bound %0.0f", seen, over, over_bound));
+    else
+      note($sformatf("%s, within the noise bound %0.0f for the median and bounds of up to %0.0f with the interpolation error",
+                     seen, noise_bound, largest_bound));
+  endtask
+
+  task automatic run_standard_pilots();
+    eia_config_t c;
+    longint restart_cycle;
+    cycle_limit = 400000;
+    build_standard_sequences();
+    standard_signs = 1;
+    port_only = 1;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 1.0, 0.0);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 2.0;
+
+    // 2K PP1 1/4 16-QAM, L_F 40, averages loaded by every response and symbol
+    c = make_config(1, 0, 0, 6, 1, 40);
+    c.bin_shift = 0;
+    c.err_shift = 0;
+    c.split = 500;
+    c.threshold = 4;
+    bring_up(c, 8);
+    note("2K PP1 1/4 16-QAM over a flat channel, pilots signed with w_k xor pn_l of the standard");
+    stream_until_reports(1, 200);
+    check_flat_report(derive(c), c.qam, "2K PP1 1/4");
+
+    // 8K PP7 1/32, where carrier k takes PRBS output k + 48
+    wait_driver_idle();
+    c.fft_size = 3;
+    c.pattern = 6;
+    c.guard = 1;
+    reconfigure(c, 2);
+    restart_cycle = cycle;
+    note("8K PP7 1/32 16-QAM, the same flat channel and signs");
+    while (report_starts[report_starts.size() - 1] <= restart_cycle)
+      stream_until_reports(reports_checked + 1, 20);
+    check_flat_report(derive(c), c.qam, "8K PP7 1/32");
+  endtask
+
+  // A channel of one path
+
+  task automatic check_single_path(int path, string what);
+    string flag_list;
+    int flagged;
+    int main_bin;
+    main_bin = int'(last_words[1][57:48]);
+    flagged = port_flags(flag_list);
+    if (main_bin != path)
+      fail($sformatf("%s: main path at bin %0d, not %0d", what, main_bin, path));
+    else if (flagged != 0 || last_trailer[53:32] != 0)
+      fail($sformatf("%s: report %0d flags %0d bins around the single path at bin %0d (%s), trailer counts %0d pre and %0d post",
+                     what, next_report_number - 1, flagged, path, flag_list, last_trailer[53:43], last_trailer[42:32]));
+    else
+      note($sformatf("%s: main path %0d and no flag at the ports", what, main_bin));
+  endtask
+
+  task automatic run_single_path();
+    eia_config_t c;
+    cycle_limit = 300000;
+    stimulus.channel.clear();
+    stimulus.channel.add(18.0, 1.0, 0.0);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 2.0;
+
+    // CONFIG 0x00201400 is 1K PP1 1/8 16-QAM with L_F 32, so G = 384; ANALYSIS keeps its reset value
+    c = decode_config(32'h0020_1400, ANALYSIS_RESET);
+    bring_up(c, 16);
+    note("1K PP1 1/8 16-QAM, one path at bin 18 with gain 500");
+    stream_until_reports(1, 100);
+    check_single_path(18, "1K PP1 1/8");
+
+    wait_driver_idle();
+    stimulus.channel.clear();
+    stimulus.channel.add(36.0, 1.0, 0.0);
+    c.fft_size = 1;
+    reconfigure(c, 8);
+    note("2K PP1 1/8 16-QAM, one path at bin 36");
+    stream_until_context_report(100);
+    check_single_path(36, "2K PP1 1/8");
+  endtask
+
+  // A cut symbol ended by a start cell whose carrier is not 0
+
+  // Send a full symbol, one of n0 cells, then a start on carrier n0 that runs on to K_max, then full symbols
+  task automatic cut_then_wrong_start(int n0);
+    plan_entry_t e;
+    logic [31:0] sets_before;
+    logic [31:0] sets_after;
+    settle_sets($sformatf("SETS before the cut of %0d cells", n0));
+    apb_read(ADDR_SETS, sets_before, 0);
+    note($sformatf("symbol %0d of %0d cells, then a start on carrier %0d that runs to K_max, then three full symbols",
+                   model.count + 2, n0, n0));
+    plan.push_back(symbol_entry(-1));
+    plan.push_back(symbol_entry(n0));
+    e = symbol_entry(model.derived.k_max + 1 - n0);
+    e.start_carrier = n0;
+    plan.push_back(e);
+    queue_symbols(3, -1);
+    settle_sets($sformatf("SETS after the cut of %0d cells", n0));
+    apb_read(ADDR_SETS, sets_after, 0);
+    if (sets_after[31:16] - sets_before[31:16] != 16'd2 || sets_after[15:0] - sets_before[15:0] != 16'd4)
+      fail($sformatf("SETS went from %h to %h, expected 2 more skipped and 4 more averaged", sets_before, sets_after));
+  endtask
+
+  task automatic run_cut_wrong_start();
+    eia_config_t c;
+    cycle_limit = 400000;
+    use_short_response_channel();
+
+    // 1K PP1
+    c = make_config(0, 0, 0, 1, 2, 62);
+    c.err_shift = 7;
+    c.split = 900;
+    bring_up(c, 16);
+    note("1K PP1, error shift 7");
+    while (!model.history_ready())
+      send_symbols(1, -1);
+    cut_then_wrong_start(100);
+    cut_then_wrong_start(2);
+    stream_until_reports(reports_checked + 1, 100);
+    note("the report after the cuts matched");
+
+    // 2K PP6
+    wait_driver_idle();
+    c = short_response_config(1, 7);
+    reconfigure(c, 8);
+    note("2K PP6, error shift 7");
+    send_symbols(1, -1);
+    while (!model.history_ready())
+      send_symbols(1, -1);
+    cut_then_wrong_start(100);
+    cut_then_wrong_start(2);
+    stream_until_context_report(100);
+    note("the report after the cuts matched");
+  endtask
+
+  // A resync held across an APB reset
+
+  task automatic run_resync_apb_reset();
+    eia_config_t c;
+    logic [31:0] data;
+    int tag;
+    cycle_limit = 200000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.1);
+    stimulus.channel.add(33.0, 0.3, 0.0);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 5.0;
+    c = make_config(0, 0, 0, 6, 2, 40);
+    bring_up(c, 16);
+    send_symbols(2, 64);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_STATUS, 32'h0, 32'h9, "STATUS running before the resync");
+
+    // Post a resync 12 symbols ahead, so that the core holds it
+    tag = model.count + 12;
+    write_resync(tag, 20);
+    wait_ns(SETTLE_NS);
+    send_symbols(4, 64);
+    note($sformatf("resync for count %0d, L = 20, held at count %0d; presetn for 400 ns", tag, model.count));
+    assert_apb_reset();
+    wait_ns(400.0);
+    release_apb_reset();
+    write_config(c);
+    wait_ns(SETTLE_NS);
+
+    // No resync after the reset, so the core must go on discarding past the tag
+    send_symbols(tag + 4 - model.count, 64);
+    wait_ns(SETTLE_NS);
+    apb_read(ADDR_STATUS, data, 0);
+    if (data[0] != 1'b1)
+      fail($sformatf("STATUS reads %h at count %0d, past the tag %0d of a resync written before presetn, with no resync since",
+                     data, model.count, tag));
+    note($sformatf("STATUS reads %h at count %0d", data, model.count));
+
+    write_resync(model.count + 1, 20);
+    wait_ns(SETTLE_NS);
+    send_symbols(2, 64);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_STATUS, 32'h0, 32'h1, "STATUS after a resync written after presetn");
+    note("discarding cleared by the resync written after presetn");
+  endtask
+
+  // STATUS across short core resets
+
+  bit reset_reads_on;
+  bit reset_reader_done;
+  int reset_state_reads;
+  real core_reset_time;
+
+  task automatic read_status_across_reset();
+    logic [31:0] data;
+    int reads;
+    reads = 0;
+    while (reset_reads_on) begin
+      apb_read(ADDR_STATUS, data, 0);
+      reads++;
+      if (data[3] && data[3:0] != 4'hB)
+        fail($sformatf("STATUS read %0d, ended %0.1f ns after rst_n fell, reads %h: core_in_reset without the reset state 0xB",
+                       reads, $realtime - core_reset_time, data));
+      reset_state_reads += int'(data[3]);
+    end
+    reset_reader_done = 1;
+  endtask
+
+  task automatic run_status_reset();
+    eia_config_t c;
+    eia_random timing;
+    real width;
+    cycle_limit = 300000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, -0.1);
+    stimulus.channel.add(40.0, 0.3, 0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 6.0;
+    timing = new(32'h0005_7A75);
+
+    // 1K PP6 1/4 has G = 6,144, so STATUS runs at 0x0 or 0x4
+    c = make_config(0, 0, 5, 6, 2, 40);
+    bring_up(c, 16);
+    note("1K PP6 1/4: STATUS read back to back while rst_n is pulsed for 160 to 200 ns at random times");
+    for (int pulse = 0; pulse < 12; pulse++) begin
+      streaming = 1;
+      wait_symbol_start(1);
+      wait_ns(SETTLE_NS);
+      read_expect(ADDR_STATUS, 32'h0, 32'h9, "STATUS running before the reset");
+
+      // Pulse rst_n while the reads run
+      reset_reads_on = 1;
+      reset_reader_done = 0;
+      reset_state_reads = 0;
+      fork
+        read_status_across_reset();
+      join_none
+      wait_ns(100.0 + 8000.0 * timing.uniform());
+      width = 160.0 + 40.0 * timing.uniform();
+      assert_core_reset();
+      core_reset_time = $realtime;
+      streaming = 0;
+      plan.delete();
+      symbol_active = 0;
+      wait_ns(width);
+      release_core_reset_async();
+      wait_ns(600.0);
+      reset_reads_on = 0;
+      while (!reset_reader_done)
+        @(posedge bench_pclk);
+      if (failed)
+        return;
+      if (reset_state_reads == 0)
+        fail($sformatf("no STATUS read showed the reset state across rst_n low for %0.1f ns", width));
+      note($sformatf("pulse %0d: rst_n low for %0.1f ns, %0d reads of the reset state", pulse, width, reset_state_reads));
+
+      // Bring the core back to discarding 0
+      wait_driver_idle();
+      wait_ns(SETTLE_NS);
+      model.post_config(reg_config, reg_analysis);
+      write_resync(1, 16);
+      wait_ns(SETTLE_NS);
+    end
+    streaming = 0;
+  endtask
+
+  // Cells after a symbol that ended early
+
+  task automatic run_early_end_error();
+    eia_config_t c;
+    plan_entry_t e;
+    logic [31:0] data;
+    int early;
+    int written_cell;
+    int read_cell;
+    cycle_limit = 100000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.1);
+    stimulus.channel.add(40.0, 0.3, 0.1);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 5.0;
+    c = make_config(1, 0, 0, 6, 2, 40);
+    bring_up(c, 8);
+    send_symbols(1, -1);
+    wait_ns(SETTLE_NS);
+    read_expect(ADDR_STATUS, 32'h0, 32'h9, "STATUS running");
+
+    // End a symbol at position 300 with carrier K_max, then 2,000 cells on their own positions
+    early = model.count + 1;
+    e = symbol_entry(301 + 2000);
+    e.early_end_cell = 300;
+    plan.push_back(e);
+    note($sformatf("2K PP1: symbol %0d ends at position 300 with carrier %0d, and 2,000 cells without a start follow on carriers 301 and up",
+                   early, derive(c).k_max));
+
+    // Clear ERROR in the tail and read it 3 us later, before the carriers pass K_max
+    while (!(symbol_active && model.count == early && next_cell >= 1100))
+      @(posedge bench_clk);
+    written_cell = next_cell;
+    apb_write(ADDR_ERROR, 32'h1, 0);
+    wait_ns(SETTLE_NS);
+    apb_read(ADDR_ERROR, data, 0);
+    read_cell = next_cell;
+    if (read_cell > derive(c).k_max)
+      fail($sformatf("bench error: ERROR was read at cell %0d, past K_max", read_cell));
+    else if (data[0] != 1'b1)
+      fail($sformatf("ERROR reads %h after a write of 1 at cell %0d and a read at cell %0d of the cells after the early end",
+                     data, written_cell, read_cell));
+    else
+      note($sformatf("ERROR reads 1 again after a write of 1 at cell %0d and a read at cell %0d", written_cell, read_cell));
+    wait_driver_idle();
+    send_symbols(1, -1);
+  endtask
+
+  // Reports that start as a set becomes the latest
+
+  task automatic run_held_bank_timing();
+    eia_config_t c;
+    plan_entry_t e;
+    longint period;
+    longint predicted;
+    longint start_at;
+    longint held_at;
+    int offsets[5] = '{29, 30, 31, 32, 33};
+    int placed;
+    int achieved;
+    int choices;
+    int in_place;
+    int waited;
+    cycle_limit = 500000;
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.0);
+    stimulus.channel.add(30.0, 0.3, -0.2);
+    stimulus.amplitude = 500.0;
+    stimulus.noise = 4.0;
+    c = make_config(0, 0, 0, 6, 2, 40);
+    c.err_shift = 1;
+    bring_up(c, 16);
+    note("1K PP1: complete symbols whose cell K_max is accepted 29 to 33 cycles before a report starts");
+    stream_until_reports(1, 200);
+
+    // A pass of 285 positions has no overhead, so responses follow each other every 86 passes
+    period = PASSES * (model.derived.last + 1);
+
+    // Place each symbol by its first cell's cycle, from the report start that the period predicts
+    foreach (offsets[i]) begin
+      predicted = report_starts[report_starts.size() - 1] + period;
+      while (predicted - 7 - offsets[i] - model.derived.k_max < cycle + 2000)
+        predicted += period;
+      start_at = predicted - 7 - offsets[i] - model.derived.k_max;
+      streaming = 0;
+      stream_until_cycle(start_at - 40, -1);
+      if (cycle + 2 >= start_at)
+        fail($sformatf("bench error: the symbol for cycle %0d could not be placed", start_at));
+      placed = model.count + 1;
+      e = symbol_entry(-1);
+      e.start_cycle = start_at;
+      plan.push_back(e);
+      streaming = 1;
+      while (report_starts[report_starts.size() - 1] < predicted - 16) begin
+        @(posedge bench_clk);
+        if (cycle > predicted + 20000)
+          fail("no report near the predicted start");
+      end
+      streaming = 0;
+      achieved = int'(report_starts[report_starts.size() - 1] - 7 - model.symbol_sets[placed].end_cycle);
+      note($sformatf("symbol %0d: cell K_max accepted %0d cycles before report %0d starts, which carries symbol %0d",
+                     placed, achieved, next_report_number - 1, report_sets[report_sets.size() - 1]));
+      if (achieved != offsets[i] || !model.average_sets.exists(placed))
+        fail($sformatf("bench error: symbol %0d placed %0d cycles before the report start, not %0d", placed, achieved,
+                       offsets[i]));
+    end
+
+    // Hold a report in its error words until the next symbol updates the latest set in place, then pause
+    // that symbol so that the next report falls due while it runs
+    wait_driver_idle();
+    c = short_response_config(0, 2);
+    reconfigure(c, 16);
+    note("1K PP6 1/32: a report held in its error words while a set finishes in the other bank");
+    stream_until_context_report(100);
+    streaming = 1;
+    hold_next_report();
+    held_at = cycle;
+    choices = held_choices;
+    while (held_choices == choices) begin
+      @(posedge bench_clk);
+      if (cycle - held_at > 6000)
+        fail("no set was written in place within 6,000 cycles of the hold");
+    end
+    in_place = last_held_symbol;
+    if (!(symbol_active && model.count == in_place && next_cell < 600))
+      fail($sformatf("bench error: symbol %0d, written in place, is no longer the one being sent", in_place));
+    pause_cell = next_cell + 20;
+    pause_cycles = 8000;
+    note($sformatf("report %0d released; symbol %0d paused at cell %0d for %0d cycles", next_report_number, in_place,
+                   pause_cell, pause_cycles));
+    release_report();
+    wait_reports(reports_checked + 1, 30000);
+    waited = int'(report_starts[report_starts.size() - 1] - 7 - model.symbol_sets[in_place].end_cycle);
+    note($sformatf("report %0d carries symbol %0d and starts %0d cycles after its cell K_max", next_report_number - 1,
+                   report_sets[report_sets.size() - 1], waited));
+    if (report_sets[report_sets.size() - 1] != in_place || waited > 40)
+      fail($sformatf("report %0d did not wait for the in-place update of symbol %0d", next_report_number - 1, in_place));
+    streaming = 0;
+    stream_until_reports(reports_checked + 1, 100);
+  endtask
+
+
   // Main
 
   initial begin
@@ -2953,6 +3552,13 @@ module eia_tb;
         "cutoff": run_cutoff();
         "restart_end": run_restart_end();
         "reset_set": run_reset_set();
+        "standard_pilots": run_standard_pilots();
+        "single_path": run_single_path();
+        "cut_wrong_start": run_cut_wrong_start();
+        "resync_apb_reset": run_resync_apb_reset();
+        "status_reset": run_status_reset();
+        "early_end_error": run_early_end_error();
+        "held_bank_timing": run_held_bank_timing();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (!failed)
@@ -3005,6 +3611,8 @@ module eia_tb;
     held_choices = 0;
     guard_waits = 0;
     bad_expect_done = 0;
+    port_only = 0;
+    standard_signs = 0;
     cached_expect = null;
     model = new();
     stimulus = new(32'h5EED_0001);
