@@ -549,7 +549,9 @@ Where requests meet
        correlator stalls at its next pass hand-off.
    * - Error average update and the report's read of an error set
      - The report carries one complete set. While it holds a bank, the
-       averager writes the other bank only, so the sets alternate until one
+       averager writes the other bank only, apart from the last groups of the
+       set that the report carries, which land before the report reads them.
+       The sets alternate until one
        set is finished while the report still holds the older bank. The next
        symbol then updates the latest set in place, and the next report waits
        until that set is complete. If that symbol is skipped, its set is

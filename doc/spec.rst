@@ -1019,8 +1019,9 @@ A report that ``res_ready`` holds back for longer than one pass stalls the
 correlator at its next pass hand-off. The bin averages of response n+1 are
 written only after report n has read them. The averager keeps the error sets
 in two banks. A report reads the latest complete set, and while a report holds
-a bank the averager updates the other bank only. A set finished meanwhile
-becomes the latest one for the next report.
+a bank the averager updates the other bank only, apart from the last group
+writes of the set that the report carries (see Memories). A set finished
+meanwhile becomes the latest one for the next report.
 
 Figures for the testbench
 -------------------------
