@@ -446,7 +446,9 @@ STATUS, SYMBOL, COUNTS, SETS and ERROR[0] follow snapshots that the core sends
 continuously, and a snapshot is at most 2 us old when you read it. While the
 core is in reset, and after an APB reset until the first snapshot arrives, they
 show the core's reset state: discarding = 1, flags_valid = 1,
-history_ready = 0, C = 0, l = 2 and the counts of COUNTS and SETS 0. ERROR[0] is set only by a
+history_ready = 0, C = 0, l = 2 and the counts of COUNTS and SETS 0. After
+the core leaves reset they keep that state, with core_in_reset = 0, until
+the first snapshot arrives. ERROR[0] is set only by a
 new carrier error that a snapshot reports. A core reset neither sets nor clears
 it, and when a new error and a write of 1 come in the same cycle, the error
 wins.
