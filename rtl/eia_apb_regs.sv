@@ -59,7 +59,7 @@ module eia_apb_regs (
   localparam logic [7:0]  CORE_RESET_INDEX       = 8'd2;
 
   // Revision in the low byte of the ID
-  localparam logic [3:0] ALL_LAYER_REVISION = 4'd3;
+  localparam logic [3:0] ALL_LAYER_REVISION = 4'd2;
   localparam logic [3:0] METAL_REVISION     = 4'd0;
   localparam logic [7:0] REVISION           = {ALL_LAYER_REVISION, METAL_REVISION};
 

@@ -17,7 +17,7 @@ module eia_tb;
   localparam int ADDR_ERROR = 12'h01C;
   localparam int ADDR_SETS = 12'h020;
   localparam logic [23:0] ID_BLOCK = 24'h454941;
-  localparam logic [3:0] ALL_LAYER_REVISION = 4'd3;
+  localparam logic [3:0] ALL_LAYER_REVISION = 4'd2;
   localparam logic [3:0] METAL_REVISION = 4'd0;
   localparam logic [31:0] ID_VALUE = {ID_BLOCK, ALL_LAYER_REVISION, METAL_REVISION};
 
