@@ -33,12 +33,12 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-layout of release 1.3 (run route-31), with the spare flops on the tree, the
-latest pin sees the clock 3.486 ns after the pin and the spread is 0.368 ns
-at ss (1.326 ns and 0.163 ns at ff), and the SRAM clock pins see it from
-3.270 to 3.443 ns at ss. On the ECO database (run eco-11), with the kit
-update's wires, the figures are 3.646 ns and 0.430 ns at ss. The FFT and timing blocks hang off the same
-root and must be balanced to the same 4.0 ns.
+base layout (run route-34), the latest pin sees the clock 3.601 ns after the
+pin and the spread is 0.490 ns at ss (1.340 ns and 0.179 ns at ff), and the
+SRAM clock pins see it from 3.236 to 3.420 ns at ss. On the ECO database (run
+eco-13), with the kit update's wires, the figures are 3.750 ns and 0.527 ns
+at ss. The FFT and timing blocks hang off the same root and must be balanced
+to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
 synchronized handshake, so you need no relation between the two clocks.
 ``pclk`` may stop while the core runs. The core goes on with its applied
@@ -120,11 +120,11 @@ check_port_timing``). At ff the check scales the 4.0 ns by the ratio of the
 block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
-figures must stay as agreed for the check to hold. On the routed layout of
-release 1.3 (run route-31) the ratio is 1.326 ns over 3.486 ns, which gives
-1.521 ns, and every slack in the table below is positive. The smallest is the
-hold of ``fft_ready`` at ff, +0.196 ns on the base and +0.264 ns on the ECO
-database (run eco-11).
+figures must stay as agreed for the check to hold. On the routed base layout
+(run route-34) the ratio is 1.340 ns over 3.601 ns, which gives 1.489 ns, and
+every slack in the table below is positive. The smallest is the hold of
+``fft_ready`` at ff, +0.333 ns on the base and +0.393 ns on the ECO database
+(run eco-13).
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +132,19 @@ database (run eco-11).
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.521 ns latency
+     - ff, 1.489 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +1.929 ns, +1.764 ns
-     - +4.445 ns, +0.575 ns
+     - +1.365 ns, +1.787 ns
+     - +4.283 ns, +0.561 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +1.934 ns, +1.871 ns
-     - +3.731 ns, +0.608 ns
+     - +1.924 ns, +1.916 ns
+     - +3.763 ns, +0.589 ns
    * - ``fft_ready``
      - Setup, hold
-     - +4.194 ns, +0.819 ns
-     - +5.207 ns, +0.196 ns
+     - +3.966 ns, +1.072 ns
+     - +5.022 ns, +0.333 ns
 
 Pins and power
 ==============
@@ -213,8 +213,8 @@ this release.
 A change that puts a spare flop to use leaves it out of scan unless the
 change also threads it into a chain.
 
-The ID register reads 0x45494120 in this release: all-layer revision 2 in
-bits [7:4] and metal revision 0 in bits [3:0]. The base and the kit-update
+The ID register reads 0x45494120: all-layer revision 2 in bits [7:4] and
+metal revision 0 in bits [3:0]. The base and the kit-update
 ECO database are one revision built for two kits, and only one of them is
 taped out, so both read the same ID. Each revision bit comes from a
 tie cell of its own beside the register file, so a metal-only change can step
@@ -236,11 +236,10 @@ no banned cell and reports the number of changed instances. Use the ECO views
 once the chip moves to the updated kit.
 
 The ECO database keeps the base's ports, pin places, outline, macro places,
-met5 grid and clock tree. In release 1.3 it replaces the base's 213 ``xnor3`` and 46
-``xor3`` cells by two-input cells beside them and repairs slew, setup and hold
-on the updated wires: 728 cells are added, 259 removed and 6 resized, and
-1,856 nets are routed again (run record Release 1.3 run from a clean
-checkout). It keeps every spare cell and revision tie. The netlist, and with it the scan chains, keeps
+met5 grid and clock tree. On the base of run route-34 it replaces 249
+``xnor3`` and 39 ``xor3`` cells by two-input cells beside them and repairs
+slew, setup and hold on the updated wires: 751 cells are added, 288 removed
+and 5 resized, and 1,769 nets are routed again (run eco-13). It keeps every spare cell and revision tie. The netlist, and with it the scan chains, keeps
 every register, so the chain lengths and order are the base's. ``make
 eco_views`` writes the same set of views as the base's into
 ``build/eia/eco/views``, extracted with the updated rules, and the

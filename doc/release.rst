@@ -6,6 +6,26 @@ Each release of the EIA hands off two databases: the base, built on the kit as i
 which takes the late kit update on the base's routed layout. Each is rebuilt by one command from a clean
 checkout of its release commit.
 
+Faults found after release 1.3
+------------------------------
+
+Releases 1.0 to 1.3 carry seven faults of function that were found after release 1.3. The RTL after it
+mends them, and no release carries the mends yet (run record *Faults of function after release 1.3*):
+
+- The pilots are stripped with a reference sequence that is not the standard's, so a standard signal
+  gives a wrong main path and large error averages.
+- A channel of a single path gets pre-echo flags in the main path's own window lobe.
+- A cut symbol followed by a start cell whose carrier is not 0 corrupts the next error sets.
+- A held RESYNC survives an APB reset alone, so discarding ends without a resynchronization sent after
+  the reset.
+- A STATUS read as the core enters reset can return core_in_reset = 1 beside the running fields.
+- Cells after a symbol that ended early set no carrier error.
+- The averager's assertion ``held_bank_kept`` fires on legal input. The report's words are right.
+
+The layout of the mended RTL still reads the ID of release 1.3, 0x45494120. Stepping the all-layer
+revision moved the placement, and that layout missed setup (run route-33), so the revision steps with the
+next release.
+
 Release 1.3
 -----------
 

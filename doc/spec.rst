@@ -2010,7 +2010,9 @@ The netlist that averages only complete symbols reads 3.331 ns and 0.285 ns
 (run route-21), and 3.466 ns and 0.306 ns after the ECO (run eco-4). With the spare
 flops on the tree and three rounds of balance on the routes, the base reads
 3.486 ns and 0.368 ns (run route-31), and the ECO 3.646 ns and 0.430 ns (run
-eco-11). Hold buffers must stay under 2% of the standard-cell area.
+eco-11). The RTL with the mends of the faults of function after release 1.3
+reads 3.601 ns and 0.490 ns (run route-34), and 3.750 ns and 0.527 ns after the
+ECO (run eco-13). Hold buffers must stay under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.

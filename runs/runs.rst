@@ -648,3 +648,53 @@ means the run did not reach the stage that gives the figure.
      - 
      - 
      - `rtl_check.rst <rtl_check.rst>`_
+   * - route-32
+     - 8c9ddbd (RTL with the mends of the seven faults, ID 0x45494120)
+     - GDS; insertion 3.601 ns, skew 0.490 ns at ss; own checks pass; replaced by route-33 for the ID
+     - +0.286
+     - 0
+     - +0.115
+     - 0
+     - 0 router
+     - 1,866,728 with spares
+     - `faults_of_function.rst <faults_of_function.rst>`_
+   * - eco-12
+     - ECO of route-32
+     - GDS; insertion 3.750 ns, skew 0.527 ns at ss; 751 added, 288 removed, 5 resized; own checks and equivalence pass
+     - +0.091
+     - 0
+     - +0.118
+     - 
+     - 0 router
+     - 
+     - `faults_of_function.rst <faults_of_function.rst>`_
+   * - route-33
+     - 5995cc0 (route-32 with the all-layer revision stepped to 3)
+     - GDS; insertion 3.621 ns, skew 0.570 ns at ss; setup missed, ECO stopped after its edit (its reading of the base -0.202 ns); the ID went back to 2
+     - -0.073
+     - -0.113
+     - +0.108
+     - 0
+     - 0 router, 0 DRC markers
+     - 
+     - `faults_of_function.rst <faults_of_function.rst>`_
+   * - route-34
+     - 3026969 (the RTL of route-32 again)
+     - GDS; every figure of route-32, own checks and equivalence pass; whole sign-off run signoff-1
+     - +0.286
+     - 0
+     - +0.115
+     - 0
+     - 0 router, 0 DRC markers
+     - 1,866,728 with spares
+     - `faults_of_function.rst <faults_of_function.rst>`_
+   * - eco-13
+     - ECO of route-34
+     - GDS; every figure of eco-12; own checks, spare report and equivalence pass; whole sign-off run signoff-2
+     - +0.091
+     - 0
+     - +0.118
+     - 
+     - 0 router
+     - 
+     - `faults_of_function.rst <faults_of_function.rst>`_

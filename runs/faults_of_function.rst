@@ -1,0 +1,113 @@
+Faults of function after release 1.3
+====================================
+
+Seven faults of function were found at the block's ports after release 1.3. Each got a test in the
+testbench that failed on the RTL of release 1.3, then a mend of the RTL (and of the reference model where
+it shared the fault), and the design was laid out again. The rule of the specification changed for the
+first two: the pilots' reference sequence and the echo flags.
+
+Tests on the RTL of release 1.3
+-------------------------------
+
+Each test was run alone on the RTL of release 1.3 (the simulator's build of the design's bench). These are
+their first failures:
+
+.. code-block:: text
+
+   standard_pilots   2K PP1 1/4: report 1 has main path 767, 6 flags (bin 512 pre, ...), median error
+                     average 1363083 and largest 1902388, expected main path 0 and no flag
+   single_path       1K PP1 1/8: report 1 flags 6 bins around the single path at bin 18 (bin 12 pre ...
+                     bin 17 pre), trailer counts 6 pre and 0 post
+   cut_wrong_start   assertion close_finds_room (eia_recon) in the first complete symbol after a cut of
+                     100 cells at 1K
+   resync_apb_reset  STATUS reads 00000002 at count 18, past the tag 14 of a resync written before
+                     presetn, with no resync since
+   status_reset      STATUS read 119, ended 73.3 ns after rst_n fell, reads 00000008: core_in_reset
+                     without the reset state 0xB
+   early_end_error   ERROR reads 00000000 after a write of 1 at cell 1100 and a read at cell 1412 of the
+                     cells after the early end
+   held_bank_timing  assertion held_bank_kept (eia_avg) at offset 30 of the set's cell K_max before a
+                     report start
+
+The held-report case of the averager's assertion cannot arise at one cell per cycle, because the held
+report stalls the correlator for longer than the in-place symbol lasts. ``held_bank_timing`` therefore
+pauses the in-place symbol for 8,000 cycles, so that the next report waits for it. ``standard_pilots``
+signs its pilots with the 256 chips of the standard's table and a PRBS of its own, so it does not depend on
+the model, and it needs the flag rule mended as well, because the flat channel's own lobe was flagged.
+
+Causes and mends
+----------------
+
+- Reference sequence. The frame PN bit came from an 8-bit register started at 0xFF, and the carrier PRBS
+  started at output 0 for every size. The pilot unit and the model now take the chips of the standard's
+  table and start the PRBS at 0x37F (48 outputs on) at 8K with normal carriers.
+- Echo flags. A bin was outside when d_b exceeded G, so the bins just ahead of the main path inside its
+  window lobe carried pre flags. Bins with d_b >= 1024 - L are now inside, with L = ceil(3584 / P). The
+  report compares guard, lobe and split one stage ahead of the strength test.
+- Cut symbol. In stage 22 of the reconstruction the skip of the cutting start overwrote the cut symbol's
+  stop, so the emitter stayed on the dropped symbol. The stop now holds.
+- Held resynchronization. It survived an APB reset alone. It is now dropped with the rest of the bundle,
+  in the RTL and in the model.
+- STATUS core_in_reset. It came straight from the synchronizer while the other fields followed one pclk
+  edge later. It now loads on the same edge.
+- Carrier error after an early end. Cells behind an early end matched the running position. Every cell
+  between a symbol's end and the next start now sets the flag, in the RTL and in the model.
+- Held-bank assertion. It forbade the last group writes of the set that a report holds. It now allows
+  those writes and only while the report has not read them, and a second assertion holds the report's
+  reads in order.
+
+With the mends, all 12 runs of the bench pass (16 of 16 items of ``signoff run --only design,bench``; the
+runs take 75 s together, against 64 s before the new tests), and the 12 review cases pass in the event
+simulator one at a time (``make review_listed``, no listed miss).
+
+Layout
+------
+
+The mended RTL synthesizes to 130,380 cells (1,188,557 um2), 298 more than release 1.3, with 249 ``xnor3``
+and 39 ``xor3`` cells for the ECO to replace. The flow and its settings are those of release 1.3, and
+every layout run used 8 threads. Run route-32 took it to GDS, and its ECO eco-12 followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-31 (release 1.3)
+     - route-32
+     - eco-11 (release 1.3)
+     - eco-12
+   * - Setup at ss (flow)
+     - +0.232 ns
+     - +0.286 ns
+     - +0.032 ns
+     - +0.091 ns
+   * - Hold at ff (flow)
+     - +0.111 ns
+     - +0.115 ns
+     - +0.115 ns
+     - +0.118 ns
+   * - Insertion, skew at ss (own)
+     - 3.486 ns, 0.368 ns
+     - 3.601 ns, 0.490 ns
+     - 3.646 ns, 0.430 ns
+     - 3.750 ns, 0.527 ns
+   * - Hold buffers (own)
+     - 1.617%
+     - 1.249%
+     - 1.618%
+     - 1.250%
+   * - Routed utilization
+     - 71.1%
+     - 71.4%
+     -
+     -
+
+The skew grew because the latest pins are now a few registers of the reconstruction and the averager
+(``u_recon.symbol_tag[12]`` at 3.601 ns), while most pins meet 3.4 to 3.5 ns. Both stay within the 0.6 ns
+limit, and the aim of 0.45 ns is missed on both databases.
+
+Run route-33 stepped the all-layer revision of the ID to 3, which changes the load of one tie cell. The
+placement moved, the tree came out with 0.570 ns of skew, and the base missed setup (-0.073 ns, TNS
+-0.113 ns at ss), with the ECO's reading of it at -0.202 ns before its repair. The ID went back to 2, and
+run route-34 rebuilt the layout of route-32 from the same RTL and flow. Its figures equal those of
+route-32 to the last digit, and its ECO is eco-13. The whole sign-off runs below are on route-34 and
+eco-13.
