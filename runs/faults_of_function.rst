@@ -111,3 +111,21 @@ placement moved, the tree came out with 0.570 ns of skew, and the base missed se
 run route-34 rebuilt the layout of route-32 from the same RTL and flow. Its figures equal those of
 route-32 to the last digit, and its ECO is eco-13. The whole sign-off runs below are on route-34 and
 eco-13.
+
+Found and left open
+-------------------
+
+The work on these faults showed four more weaknesses, which no change here mends:
+
+- The next report can start in the cycle after a report issues its trailer, and the start reloads the main
+  path's power, which the trailer is built from four stages later. A trailer that ``res_ready`` holds
+  while the next response completes can then carry the next response's A_m. A monitor on a copy of the
+  bench saw the next report start one cycle after a trailer's issue twice. No word differed, because A_m
+  was the same in that static channel, so no test shows it yet.
+- When A_m >> t is 0, every bin is strong and every bin outside the guard and the lobe is flagged (all 155
+  outside bins at 1K PP6 with t = 15 and a gain of 500).
+- If an APB reset begins in the cycle after a configuration is applied, the input stage does not load its
+  ``app_*`` outputs. The pilot unit's carrier start then follows the old size for that symbol, whose
+  pilots are written again before the history is ready.
+- In the echo test at 1K PP6 with a 1/16 guard, where G >= 1024 and the flags are not valid, the main path
+  of a path at bin 0 is reported at bin 1022. Release 1.3 gives the same.
