@@ -698,3 +698,23 @@ means the run did not reach the stage that gives the figure.
      - 0 router
      - 
      - `faults_of_function.rst <faults_of_function.rst>`_
+   * - signoff-1
+     - 3026969 on route-34
+     - whole sign-off run with ``--record``, 105 min: SIGNOFF OPEN, 27 passed, open rtl (tool row) and goals (die area), both listed; mutants 27 of 30 and 17 of 20; IR 2.46%; power 447.5 mW
+     - +0.340
+     - 0
+     - +0.111
+     - 0
+     - 0 router, 0 DRC
+     - 1,866,940
+     - `faults_of_function.rst <faults_of_function.rst>`_
+   * - signoff-2
+     - 3697721 on eco-13
+     - whole sign-off run with ``--record``, 76 min: SIGNOFF OPEN, 28 passed, open rtl (tool row) and goals (die area), both listed; frozen 5 of 5; IR 2.52%; power 456.7 mW
+     - +0.151
+     - 0
+     - +0.108
+     - 
+     - 0 router, 0 DRC
+     - 1,866,116
+     - `faults_of_function.rst <faults_of_function.rst>`_
