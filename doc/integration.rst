@@ -164,10 +164,10 @@ grid is sized for feeds at the two ends only. With such feeds the grid
 analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
 Placement on the first netlists). The sign-off drop check is fed at the same
-points, both ends of every strap. In the sign-off runs of release 1.3 (run
-release-4), with the simulated workload at tt, it reads 2.38% (42.8 mV) on
-VPWR and 2.32% (41.8 mV) on VGND on the base, and 2.44% (43.9 mV) and 2.38%
-(42.8 mV) on the ECO database. Your own grid's drop adds to the block's.
+points, both ends of every strap. In the whole sign-off runs of the base
+(run route-34) and the ECO database (run eco-13), with the simulated workload
+at tt, it reads 2.46% (44.2 mV) on VPWR and 2.39% (43.0 mV) on VGND on the
+base, and 2.52% (45.3 mV) and 2.45% (44.1 mV) on the ECO database. Your own grid's drop adds to the block's.
 
 Memories
 ========
