@@ -151,7 +151,9 @@ module eia_report (
   assign report_read_error = (state == ERRORS);
   assign report_read_index = word_index;
   assign issue = (state != IDLE) && (4'(in_flight) + queue_count < 4'(DEPTH)) && (!issue_read || report_read_grant);
-  assign report_start = (state == IDLE) && resp_pending;
+  // Start a report only once the last one's words have been built, because the start reloads the
+  // fields that those words still read
+  assign report_start = (state == IDLE) && resp_pending && in_flight == 3'd0;
   assign report_err_release = issue && ((state == ERRORS && word_index == 10'(groups) - 10'd1)
                                         || (state == HEADER && word_index == 10'd1 && groups == 8'd0));
 
@@ -164,7 +166,7 @@ module eia_report (
       case (state)
         IDLE: begin
           word_index <= '0;
-          if (resp_pending)
+          if (report_start)
             state <= HEADER;
         end
         HEADER: begin
