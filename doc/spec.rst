@@ -1483,11 +1483,13 @@ these drain ends, counted from the last issue of the drained pass:
      - 76 cycles
      - 60 cycles
 
-Passes of 36 positions (1K with PP6 or PP7) therefore wait in every response.
-Passes of 72 positions (1K with PP4 or PP5, 2K with PP6 or PP7) wait in some
-responses, for 2 cycles over the whole run at 12 lanes and 22 cycles at 16
-lanes. Passes of 143 positions or more never waited. At 8K and 8K extended
-the overhead stays zero.
+A pass waits only where the drain before it ends later than the pass's own
+length. At 12 lanes that is true of passes of 36 positions (1K with PP6 or
+PP7) alone, which wait in every response. At 16 lanes passes of 36 positions
+wait in every response too, and a pass of 72 positions (1K with PP4 or PP5, 2K
+with PP6 or PP7) can wait when it is the first pass of a response. Passes of
+143 positions or more never wait at either number of lanes, so at 8K and 8K
+extended the overhead stays zero.
 
 A report has at most 2 + 217 + 1024 + 1 = 1,244 words, so without
 back-pressure a report ends long before the next response completes.
