@@ -860,10 +860,10 @@ Reports
 
 Report n is sent for response n. Responses are numbered from 1 after a core
 reset, and a dropped response gets no number. Report n starts once response n
-has completed, report n-1 has issued its last word and no set is being updated
-in place. A report that is due while the latest set is updated in place waits
-until that set is complete or dropped, which takes at most one symbol. A
-report starts at least 7 cycles before its W0 is first valid on ``res_data``,
+has completed, the last word of report n-1 has been queued and no set is
+being updated in place. A report that is due while the latest set is
+updated in place waits until that set is complete or dropped, which takes at
+most one symbol. A report starts at least 7 cycles before its W0 is first valid on ``res_data``,
 and exactly 7 when every word of the report before it has been transferred.
 It carries the latest complete error-average set at its start (or none), then
 the bins of response n. NG in a report is that of its error set, which can
