@@ -863,24 +863,16 @@ package eia_model_pkg;
       group_sum[carrier >> 5] += error_i * error_i + error_q * error_q;
     endfunction
 
-    // Bin power of a response over the current history
-    function void response_power(ref longint power[BINS]);
+    // Windowed samples x of every position of the current history
+    function void window_history(output int windowed_i[], output int windowed_q[]);
       longint step;
       longint window_index;
       int weight;
-      int windowed_i[MAX_POSITIONS];
-      int windowed_q[MAX_POSITIONS];
-      int sigma;
-      int phi;
-      longint acc_i;
-      longint acc_q;
-      longint x_i;
-      longint x_q;
-      longint cos_value;
-      longint sin_value;
       int last;
 
       last = derived.last;
+      windowed_i = new[last + 1];
+      windowed_q = new[last + 1];
       step = (last == 0) ? 0 : ((64'sd1 << 26) / last);
       for (int j = 0; j <= last; j++) begin
         window_index = (longint'(j) * step) >> 16;
@@ -890,23 +882,42 @@ package eia_model_pkg;
         windowed_i[j] = int'((longint'(history_i[j]) * weight + 16384) >>> 15);
         windowed_q[j] = int'((longint'(history_q[j]) * weight + 16384) >>> 15);
       end
+    endfunction
 
-      for (int b = 0; b < BINS; b++) begin
-        sigma = (b - derived.offset) & 1023;
-        phi = 0;
-        acc_i = 0;
-        acc_q = 0;
-        for (int j = 0; j <= last; j++) begin
-          x_i = windowed_i[j];
-          x_q = windowed_q[j];
-          cos_value = cos_table[phi];
-          sin_value = sin_table[phi];
-          acc_i += round14(x_i * cos_value - x_q * sin_value);
-          acc_q += round14(x_i * sin_value + x_q * cos_value);
-          phi = (phi + sigma) & 1023;
-        end
-        power[b] = sat32u((acc_i * acc_i + acc_q * acc_q) >> 22);
+    // Power of one bin over windowed samples
+    function longint bin_power(int b, ref int windowed_i[], ref int windowed_q[]);
+      int sigma;
+      int phi;
+      longint acc_i;
+      longint acc_q;
+      longint x_i;
+      longint x_q;
+      longint cos_value;
+      longint sin_value;
+
+      sigma = (b - derived.offset) & 1023;
+      phi = 0;
+      acc_i = 0;
+      acc_q = 0;
+      foreach (windowed_i[j]) begin
+        x_i = windowed_i[j];
+        x_q = windowed_q[j];
+        cos_value = cos_table[phi];
+        sin_value = sin_table[phi];
+        acc_i += round14(x_i * cos_value - x_q * sin_value);
+        acc_q += round14(x_i * sin_value + x_q * cos_value);
+        phi = (phi + sigma) & 1023;
       end
+      return sat32u((acc_i * acc_i + acc_q * acc_q) >> 22);
+    endfunction
+
+    // Bin power of a response over the current history
+    function void response_power(ref longint power[BINS]);
+      int windowed_i[];
+      int windowed_q[];
+      window_history(windowed_i, windowed_q);
+      for (int b = 0; b < BINS; b++)
+        power[b] = bin_power(b, windowed_i, windowed_q);
     endfunction
 
     // Expected report bins of the current context
