@@ -1011,10 +1011,20 @@ module eia_tb;
     int best_difference;
     logic [63:0] best_expected;
     logic [63:0] best_got;
+    int groups;
+    int main_bin;
 
     number = int'(words[0][47:32]);
     if (number != next_report_number)
       fail($sformatf("report number %0d, expected %0d", number, next_report_number));
+
+    // The trailer carries the average that the report's own bin word of its main path carries
+    groups = int'(words[1][31:24]);
+    main_bin = int'(words[1][57:48]);
+    if (words[words.size() - 1][31:0] !== words[2 + groups + main_bin][31:0])
+      fail($sformatf("report %0d (started cycle %0d) trailer at cycle %0d carries A_m %0d, but bin word %0d of its main path holds %0d",
+                     number, report_start, word_cycle[words.size() - 1], words[words.size() - 1][31:0], main_bin,
+                     words[2 + groups + main_bin][31:0]));
     set = report_set(number);
     if (failed)
       return;
