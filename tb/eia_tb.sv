@@ -213,6 +213,9 @@ module eia_tb;
   bit streaming;
   int pause_cell;
   int pause_cycles;
+  bit level_draw;
+  real level_nominal;
+  eia_random level_random;
 
   function automatic plan_entry_t symbol_entry(int cells);
     plan_entry_t e;
@@ -295,6 +298,12 @@ module eia_tb;
         guard_until = cycle + 80;
       end
       void'(plan.pop_front());
+
+      // Draw the level of the symbol's path
+      if (level_draw) begin
+        stimulus.amplitude = level_nominal * ((level_random.below(2) == 0) ? 0.5 : 1.4);
+        stimulus.prepared_version = -1;
+      end
       stimulus.prepare(symbol_derived);
       symbol_cells = (current.cells < 0) ? symbol_derived.k_max + 1 : current.cells;
       next_cell = 0;
@@ -419,6 +428,8 @@ module eia_tb;
     // Accept the presented cell, unless a reset has struck since the edge
     if (presenting && fft_valid && sampled_fft_ready && !core_in_reset) begin
       model.accept_cell(presented_carrier, presented_i, presented_q, presented_start, cycle, strobe_count);
+      if (history_trace && model.last_change_cycle == cycle)
+        trace_history();
       if (presented_start) begin
         first_start_seen = 1;
         index_log[model.count] = model.index;
@@ -623,6 +634,7 @@ module eia_tb;
   bit hold_before_next;
   bit ready_random;
   eia_random ready_random_source;
+  int ready_period;
   bit reports_forbidden;
   bit allow_symbol_sets;
   int stale_slack;
@@ -719,6 +731,8 @@ module eia_tb;
       hold_cycles = second_hold_cycles;
       second_hold_word = -1;
       res_ready <= 1'b0;
+    end else if (ready_period > 0) begin
+      res_ready <= (cycle % ready_period == 0);
     end else if (ready_random) begin
       res_ready <= (ready_random_source.below(4) != 0);
     end else begin
@@ -1037,6 +1051,8 @@ module eia_tb;
       e = mixed_expect();
       if (e != null)
         candidates.push_back(e);
+    end else if (history_trace) begin
+      candidates.push_back(traced_expect());
     end else begin
       e = current_expect();
       if (e != null && !model.changed_after_ready)
@@ -1128,6 +1144,77 @@ module eia_tb;
     model.context_loaded = 1;
     for (int b = 0; b < BINS; b++)
       model.context_average[b] = e.average[b];
+    return e;
+  endfunction
+
+  // Responses that read a history changing under them
+
+  bit history_trace;
+  eia_history_state history_states[$];
+  int traced_state;
+
+  function automatic void trace_history();
+    eia_history_state state;
+    state = new();
+    state.cycle = cycle;
+    model.window_history(state.windowed_i, state.windowed_q);
+    history_states.push_back(state);
+  endfunction
+
+  // Take each bin from the first traced state that gives its average, no older than the state of the bin
+  // before it and written before its word was taken. A pass reads its positions in consecutive cycles,
+  // so its bins all come from one state, and a later pass reads a later one. Where no state fits, the
+  // last one stands, so that the word check names the bin.
+  function automatic eia_report_expect traced_expect();
+    eia_report_expect e;
+    int groups;
+    int word;
+    int state;
+    int misses;
+    bit found;
+    longint got;
+    longint power;
+    e = new();
+    e.context_id = model.context_id;
+    e.config_used = model.applied;
+    e.derived = model.derived;
+    if (model.applied.bin_shift != 0)
+      fail("bench error: a traced history needs alpha_b 0");
+    if (history_states.size() == 0)
+      fail("bench error: no history state was traced");
+    if (failed)
+      return e;
+    groups = int'(words[1][31:24]);
+    misses = 0;
+    for (int b = 0; b < BINS; b++) begin
+      word = 2 + groups + b;
+      got = longint'(words[word][31:0]);
+      found = 0;
+      for (state = traced_state; state < history_states.size() && history_states[state].cycle <= word_cycle[word];
+           state++) begin
+        power = model.bin_power(b, history_states[state].windowed_i, history_states[state].windowed_q);
+        if (power == got) begin
+          found = 1;
+          break;
+        end
+      end
+      if (found) begin
+        traced_state = state;
+      end else begin
+        power = model.bin_power(b, history_states[traced_state].windowed_i, history_states[traced_state].windowed_q);
+        misses++;
+      end
+      e.power[b] = power;
+      e.average[b] = power;
+    end
+    e.finish_flags();
+    if (misses > 0)
+      note($sformatf("%0d bins of report %0d fit no traced history state", misses, int'(words[0][47:32])));
+
+    // Drop the states that no later bin can take
+    repeat (traced_state)
+      void'(history_states.pop_front());
+    traced_state = 0;
     return e;
   endfunction
 
@@ -3482,6 +3569,65 @@ module eia_tb;
   endtask
 
 
+  // Reports on a slow result stream
+
+  // The path's level is drawn for every symbol, so that responses differ in their main path's average. After
+  // the first report res_ready is high one cycle in every N, so that the correlator follows the report and
+  // the next response completes while the report's last words are still being sent.
+  task automatic run_slow_stream();
+    eia_config_t c;
+    int seed;
+    int period;
+    longint first_word;
+    longint gap;
+    logic [63:0] trailer;
+    cycle_limit = 220000;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+
+    // Spread small seeds over the generator's state, whose first draws follow the seed closely
+    level_random = new(seed * 32'h9E37_79B9);
+    period = 12 + level_random.below(29);
+
+    // Keep every de-rotated pilot under 8,192 at the high level, so that the first and last positions of a
+    // pass, whose window weight is 2, add nothing. The last position is read only after the drain.
+    stimulus.channel.clear();
+    stimulus.channel.add(0.0, 0.9, 0.3);
+    stimulus.noise = 0.0;
+    level_nominal = 300.0;
+    level_draw = 1;
+    history_trace = 1;
+
+    c = make_config(0, 0, 5, 2, 1, 30);
+    c.bin_shift = 0;
+    c.err_shift = 0;
+    c.split = 500;
+    c.threshold = 4;
+    bring_up(c, 16);
+    note($sformatf("1K PP6 1/16 16-QAM, path level 0.5 or 1.4 of %0.0f drawn for each symbol, seed %0d, N = %0d",
+                   level_nominal, seed, period));
+    stream_until_reports(1, 100);
+
+    // Send the next reports one word in N cycles
+    ready_period = period;
+    note($sformatf("res_ready high one cycle in %0d from here", period));
+    for (int r = 0; r < 3; r++) begin
+      stream_until_reports(reports_checked + 1, 120);
+      first_word = previous_word_cycle[0];
+      trailer = last_trailer;
+      gap = report_starts[reports_checked - 1] - report_ends[reports_checked - 2];
+      note($sformatf("report %0d took %0d cycles, main path %0d, trailer A_m %0d, W0 offered %0d cycles after the trailer before it",
+                     next_report_number - 1, cycle - first_word, last_summary[57:48], trailer[31:0], gap));
+
+      // Check that the response completed while the report before it was sent, so that only a set updated in
+      // place could hold its report back
+      if (r > 0 && gap > model.derived.k_max + 1 + 64)
+        fail($sformatf("bench error: report %0d came %0d cycles after the one before it, so its response did not follow that report",
+                       next_report_number - 1, gap));
+    end
+    ready_period = 0;
+  endtask
+
   // Main
 
   initial begin
@@ -3569,6 +3715,7 @@ module eia_tb;
         "status_reset": run_status_reset();
         "early_end_error": run_early_end_error();
         "held_bank_timing": run_held_bank_timing();
+        "slow_stream": run_slow_stream();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       if (!failed)
@@ -3608,6 +3755,11 @@ module eia_tb;
     hold_before_next = 0;
     hold_at_error = 0;
     ready_random = 0;
+    ready_period = 0;
+    level_draw = 0;
+    history_trace = 0;
+    history_states.delete();
+    traced_state = 0;
     reports_forbidden = 0;
     allow_symbol_sets = 0;
     stale_slack = 0;

@@ -73,6 +73,13 @@ package eia_tb_pkg;
     endfunction
   endclass
 
+  // Windowed history from the cycle of the pilot write that made it
+  class eia_history_state;
+    longint cycle;
+    int windowed_i[];
+    int windowed_q[];
+  endclass
+
   // Cell values for a configuration and channel
   class eia_stimulus;
     eia_channel channel;
