@@ -61,7 +61,7 @@
       "+test=extended",
       "+test=patterns",
       "+test=qam,latency",
-      "+test=backpressure",
+      "+test=backpressure,slow_stream",
       "+test=apb,resync,resync_apb_reset",
       "+test=frames,early_end_error",
       "+test=restart,single_path",

@@ -231,12 +231,12 @@ signoff:
 	$(MAKE) eco_equivalence || status=1; \
 	exit $$status
 
-# Directed runs of the testbench on symbols that end early, one test a call through the simulator, each
-# checked at the block's ports against the reference model
+# Directed runs of the testbench on symbols that end early and on a slow result stream, one test a call
+# through the simulator, each checked at the block's ports against the reference model
 REVIEW_DIR = $(CHECKS_DIR)/review
 REVIEW_LOG = $(REVIEW_DIR)/review_cases.log
 REVIEW_CASES = bank_hold restart_end short_symbols cut_symbol cut_few skips in_place_cut cutoff reset_set \
-  cut_wrong_start early_end_error held_bank_timing
+  cut_wrong_start early_end_error held_bank_timing slow_stream
 REVIEW_SOURCES = $(KIT_VERILOG) $(SRAM_MODELS) $(RTL_FILES) model/eia_model.sv tb/eia_tb_pkg.sv tb/eia_tb.sv
 REVIEW_TIMEOUT_S ?= 300
 
