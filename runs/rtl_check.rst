@@ -31,3 +31,14 @@ The equivalence checker's proofs stand in for it: the placed netlist against the
 netlist against the placed one (``make equivalence_routed``), and the ECO's netlist against the base's
 placed netlist (``make eco_equivalence``). CI runs the first pair, and ``make signoff`` now runs all of
 them.
+
+Version 1.6d of the command
+---------------------------
+
+The check was tried again with version 1.6d of the sign-off command. Run rtl-2 ran it alone on the layout
+of route-34 (``--only rtl``, 444 s) and gave the figures of signoff-1: 8,197 of 17,144 next states and the
+same 8 chip selects, with ``sdlclkp_1`` again a black box among the check's own read files. The RTL was
+being edited while that run read it, so its RTL side may already have held the report unit's later mend;
+the counts are those of signoff-1 either way. The whole run signoff-3 on the layout of route-35 then gave 4
+of 6 items, 8,363 of 17,144 next states and the same 8 chip selects. The row in ``signoff/pending`` stays,
+with these figures.
