@@ -225,69 +225,6 @@ foreach corner {ss ff} {
 }
 puts "eco: $dropped nets of the replaced cells estimated from the placement"
 
-# Cells of the clock tree below a clock port: buffers, inverters and gates, with the clock pins below each
-proc tree_cells {clock} {
-  set block [ord::get_db_block]
-  set cells {}
-  set front [list [[$block findBTerm $clock] getNet]]
-  while {[llength $front]} {
-    set next {}
-    foreach net $front {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[regexp {__(clkinv|clkbuf|clkdlybuf\w+|buf|inv)_\d+$} $master_name]} {
-          set output [$inst findITerm [expr {[string match *inv* $master_name] ? "Y" : "X"}]]
-        } elseif {[string match *dlclkp* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
-          set output [$inst findITerm GCLK]
-        } else {
-          continue
-        }
-        if {[$output getNet] ne "NULL"} {
-          lappend cells $inst
-          lappend next [$output getNet]
-        }
-      }
-    }
-    set front $next
-  }
-  return $cells
-}
-
-# Register and SRAM clock pins below a tree cell
-proc sinks_below {inst} {
-  set name [$inst getName]
-  if {[dict exists $::sinks $name]} {
-    return [dict get $::sinks $name]
-  }
-  set pins {}
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$output getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[dict exists $::tree_names [$load getName]]} {
-        lappend pins {*}[sinks_below $load]
-      } else {
-        lappend pins [sta::find_pin [$iterm getName]]
-      }
-    }
-  }
-  dict set ::sinks $name $pins
-  return $pins
-}
-
-proc latest_of {pins} {
-  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-}
-
 # Faster size of each tree cell's kind, and the delay cells that pad the early branches back to a buffer
 set faster {
   sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
@@ -306,17 +243,7 @@ set faster {
 # The tree is dont_touch from the flow, so each cell is freed only while it is resized. A tree cell above late pins takes its next faster size, from the cells above the most late pins down,
 # and keeps it only while the latest pin of the whole clock comes earlier. Early branches are left as
 # they are, so that skew does not grow.
-set insertion_target 3.95
-set tree_names {}
-set tree [tree_cells clk]
-foreach inst $tree {
-  dict set tree_names [$inst getName] 1
-}
-set sinks {}
-foreach inst $tree {
-  sinks_below $inst
-}
-set clock_pins [lsort -unique [concat {*}[dict values $sinks]]]
+set tree [find_clock_tree clk]
 set latest [latest_of $clock_pins]
 puts [format "eco: clk insertion %.3f ns at ss before rebalancing, %d tree cells, %d clock pins" $latest [llength $tree] [llength $clock_pins]]
 set resized_tree 0
@@ -368,8 +295,11 @@ set report [open $report_file a]
 puts $report $line
 close $report
 
-# Repair slew and load, then setup at ss and hold at both corners, with the middle row's gaps closed to new
-# cells as in the flow. Pins, logic and the places of cells
+# Strengthen the leaves whose clock pins come out slow on the derived wires, within their own width
+strengthen_slow_leaves edit $report_file 0
+
+# Repair setup at ss and hold at both corners, with the middle row's gaps closed to new cells as in the
+# flow. Pins, logic and the places of cells
 # stay as they are, no buffer is taken out and no cell is made smaller, so that every change shows as a
 # new or resized cell on a failing path.
 # A hold margin just under 0 pads only the ends that miss, where 0 pads some hundreds that meet narrowly.
@@ -431,8 +361,14 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $held_in_gaps] base cells in the middle row's gaps are held in place"
 
+# Slew and load are mended on the routed wires, not here. Near the west edge the placement estimate leads
+# the replacements' nets round closed layers, and repair_design buffered them from sites up to 200 um
+# away, which cost 2.3 ns of setup once routed. Kept off the replacements alone, it gave base nets chains
+# of three buffers (0.9 ns), and the routed layout missed setup by 0.36 ns.
 set repair_options $::eco_repair_args
-repair_design
+# Let repair spend area where it buys slack, as its report advises when cell area counts for little: the
+# ECO has 30% of the cell area free
+set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 0 {*}$repair_options
 set before [cell_masters]
 repair_timing -hold -hold_margin -0.001 {*}$repair_options
@@ -448,6 +384,11 @@ close $report
 foreach net $crossing {
   $net setDoNotTouch 0
 }
+
+# Delay the clock of the registers that still miss setup, on the placement's estimates, at their leaves
+# alone. Changes above the leaves there moved many clock pins on estimated wires, and the routed layout
+# came out 0.08 ns worse.
+delay_failing_leaves edit $report_file 1 $leaf_slew_limit
 
 # Legalize the new and resized cells around the others, which are locked for it. The middle row's gaps
 # stay closed to them, since their mouths are the first to overflow.

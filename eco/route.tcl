@@ -61,6 +61,84 @@ set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "eco: $violations router violations and $antennas antenna violations after the repair on routed wires"
 
+# On the extracted wires, strengthen the leaves that are still slow and delay the clock of the registers
+# and clock gates that still miss setup, then route the nets of the cells that changed. The enables of the
+# history's clock gates cross the die and meet gates clocked 1.5 ns before the registers, which the
+# placement's estimates did not show. These changes come after the repair, which rerouted nets all round
+# a leaf that grew in the edit and came out 0.09 ns worse.
+extract_update $eco_dir/repaired
+find_clock_tree clk
+set leaves [strengthen_slow_leaves route $report_file 1]
+# Inside the tree a slew up to 0.45 ns is taken, within the 0.5 ns of the constraints, since no register or
+# clock gate sees it
+lappend leaves {*}[delay_failing_leaves route $report_file 3 0.45]
+
+# Drive harder the nets whose slew the repair left over the limit, where the row has room beside the driver
+proc next_size {master_name} {
+  if {![regexp {^(.*_)(\d+)$} $master_name -> stem size]} {
+    return {}
+  }
+  foreach larger {2 3 4 6 8 12 16} {
+    set master [[ord::get_db] findMaster $stem$larger]
+    if {$larger > $size && $master ne "NULL" && ![is_banned $stem$larger]} {
+      return $master
+    }
+  }
+  return {}
+}
+set slew_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$driver ne {} && $worst > 0.5} {
+    set inst [$driver getInst]
+    set next [next_size [[$inst getMaster] getName]]
+    if {$next eq {} || [$inst isDoNotTouch]} {
+      continue
+    }
+    set shift [room_beside $inst [$next getWidth]]
+    if {$shift eq "none"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst swapMaster $next
+    $inst setLocation [expr {$x + $shift}] $y
+    lappend slew_drivers [$inst getName]
+  }
+}
+puts "eco: [llength $slew_drivers] drivers of nets over the slew limit made larger where their rows had room"
+set leaves [concat $leaves $slew_drivers]
+if {[llength $leaves]} {
+  global_route -start_incremental -allow_congestion
+  foreach name $leaves {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set violations [route_open route_skew]
+  set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+}
+foreach corner {ss ff} {
+  file delete $eco_dir/repaired_$corner.spef
+}
+
 # Fill the rows again
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
@@ -87,7 +165,7 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
-set report [open $report_file w]
+set report [open $report_file a]
 foreach line [list \
   "eco: $violations router violations" \
   "eco: $antennas antenna violations" \
