@@ -296,7 +296,7 @@ puts $report $line
 close $report
 
 # Strengthen the leaves whose clock pins come out slow on the derived wires, within their own width
-strengthen_slow_leaves edit $report_file 0
+strengthen_slow_leaves edit $report_file 0 $leaf_slew_limit
 
 # Repair setup at ss and hold at both corners, with the middle row's gaps closed to new cells as in the
 # flow. Pins, logic and the places of cells
@@ -387,8 +387,10 @@ foreach net $crossing {
 
 # Delay the clock of the registers that still miss setup, on the placement's estimates, at their leaves
 # alone. Changes above the leaves there moved many clock pins on estimated wires, and the routed layout
-# came out 0.08 ns worse.
-delay_failing_leaves edit $report_file 1 $leaf_slew_limit
+# came out 0.08 ns worse. A leaf made weaker keeps its clock pins within 0.225 ns at ss, since behind a
+# weakened leaf a pin at 0.243 ns read 153 ps at tt.
+set delayed_pin_limit 0.225
+delay_failing_leaves edit $report_file 1 $delayed_pin_limit $delayed_pin_limit
 
 # Legalize the new and resized cells around the others, which are locked for it. The middle row's gaps
 # stay closed to them, since their mouths are the first to overflow.

@@ -68,10 +68,13 @@ puts "eco: $violations router violations and $antennas antenna violations after 
 # a leaf that grew in the edit and came out 0.09 ns worse.
 extract_update $eco_dir/repaired
 find_clock_tree clk
-set leaves [strengthen_slow_leaves route $report_file 1]
-# Inside the tree a slew up to 0.45 ns is taken, within the 0.5 ns of the constraints, since no register or
-# clock gate sees it
-lappend leaves {*}[delay_failing_leaves route $report_file 3 0.45]
+
+# Behind a weak leaf a clock pin at 0.243 ns at ss on these wires read 153 ps at tt, so this round holds the
+# clock pins to 0.225 ns. A stronger leaf must keep setup and hold as they were. Inside the tree a slew up
+# to 0.45 ns is taken, within the 0.5 ns of the constraints, since no register or clock gate sees it.
+set routed_pin_limit 0.225
+set leaves [strengthen_slow_leaves route $report_file 1 $routed_pin_limit]
+lappend leaves {*}[delay_failing_leaves route $report_file 3 $routed_pin_limit 0.45]
 
 # Drive harder the nets whose slew the repair left over the limit, where the row has room beside the driver
 proc next_size {master_name} {

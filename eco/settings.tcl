@@ -348,7 +348,7 @@ set stronger {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
 }
-proc strengthen_slow_leaves {stage report_file use_room} {
+proc strengthen_slow_leaves {stage report_file use_room limit} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set latest [latest_of $::clock_pins]
@@ -358,14 +358,14 @@ proc strengthen_slow_leaves {stage report_file use_room} {
   foreach name [dict keys $::tree_names] {
     set inst [$block findInst $name]
     set slew [leaf_slew $inst]
-    if {$slew <= $::leaf_slew_limit} {
+    if {$slew <= $limit} {
       continue
     }
     incr slow_leaves
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set width [[$inst getMaster] getWidth]
-    while {$slew > $::leaf_slew_limit && [dict exists $::stronger [[$inst getMaster] getName]]} {
+    while {$slew > $limit && [dict exists $::stronger [[$inst getMaster] getName]]} {
       set master_name [[$inst getMaster] getName]
       set next [$db findMaster [dict get $::stronger $master_name]]
       if {$use_room} {
@@ -377,12 +377,16 @@ proc strengthen_slow_leaves {stage report_file use_room} {
         break
       }
       lassign [$inst getLocation] x y
+      set setup_before [worst_slack -max -scene ss]
+      set hold_before [worst_slack -min -scene ff]
       $inst swapMaster $next
       $inst setLocation [expr {$x + $shift}] $y
       set now_slew [leaf_slew $inst]
       set now_latest [latest_of $::clock_pins]
       set now_earliest [earliest_of $::clock_pins]
-      if {$now_slew < $slew && $now_latest <= $latest + 0.001 && $now_earliest >= $earliest - 0.001} {
+      set timing_holds [expr {!$use_room || ([worst_slack -max -scene ss] >= $setup_before
+                                             && [worst_slack -min -scene ff] >= min($hold_before, 0.03))}]
+      if {$now_slew < $slew && $now_latest <= $latest + 0.001 && $now_earliest >= $earliest - 0.001 && $timing_holds} {
         set slew $now_slew
         set latest $now_latest
         dict set changed $name 1
@@ -395,7 +399,7 @@ proc strengthen_slow_leaves {stage report_file use_room} {
     $inst setDoNotTouch $held
   }
   set line [format "eco: %s, %d leaves over %.3f ns of clock-pin slew at ss, %d made stronger, clk insertion %.3f ns" \
-    $stage $slow_leaves $::leaf_slew_limit [dict size $changed] $latest]
+    $stage $slow_leaves $limit [dict size $changed] $latest]
   puts $line
   set report [open $report_file a]
   puts $report $line
@@ -407,9 +411,8 @@ proc strengthen_slow_leaves {stage report_file use_room} {
 set skew_target 0.58
 
 # Whether the slews that a tree cell gives stay within their limits, down to a depth of the tree: at a
-# register's or clock gate's clock pin the leaf limit, and at the input of a tree buffer or inverter the
-# limit given
-proc clock_slews_hold {inst depth tree_limit} {
+# register's or clock gate's clock pin and at the input of a tree buffer or inverter the limits given
+proc clock_slews_hold {inst depth pin_limit tree_limit} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -423,10 +426,10 @@ proc clock_slews_hold {inst depth tree_limit} {
       set load_inst [$load getInst]
       set master_name [[$load_inst getMaster] getName]
       if {[dict exists $::tree_names [$load_inst getName]] && ![string match *dlclkp* $master_name]} {
-        if {$slew > $tree_limit || ($depth > 1 && ![clock_slews_hold $load_inst [expr {$depth - 1}] $tree_limit])} {
+        if {$slew > $tree_limit || ($depth > 1 && ![clock_slews_hold $load_inst [expr {$depth - 1}] $pin_limit $tree_limit])} {
           return 0
         }
-      } elseif {$slew > $::leaf_slew_limit} {
+      } elseif {$slew > $pin_limit} {
         return 0
       }
     }
@@ -456,7 +459,7 @@ proc tree_parent {inst} {
   return NULL
 }
 
-proc delay_failing_leaves {stage report_file levels tree_limit} {
+proc delay_failing_leaves {stage report_file levels pin_limit tree_limit} {
   set changed {}
   set skew_tried {}
   set skew_kept 0
@@ -491,7 +494,7 @@ proc delay_failing_leaves {stage report_file levels tree_limit} {
           set total_now [total_negative_slack -max -scene ss]
           set hold_now [worst_slack -min -scene ff]
           if {$setup_now >= $setup_before && $total_now > $total_before + 0.001 && $hold_now >= min($hold_before, 0.03)
-              && [clock_slews_hold $leaf 2 $tree_limit] && [latest_of $::clock_pins] <= $::insertion_target
+              && [clock_slews_hold $leaf 2 $pin_limit $tree_limit] && [latest_of $::clock_pins] <= $::insertion_target
               && [latest_of $::clock_pins] - [earliest_of $::clock_pins] <= $::skew_target} {
             incr skew_kept
             dict set changed [$leaf getName] 1
