@@ -9,8 +9,9 @@ checkout of its release commit.
 Faults found after release 1.3
 ------------------------------
 
-Releases 1.0 to 1.3 carry seven faults of function that were found after release 1.3. The RTL after it
-mends them, and no release carries the mends yet (run record *Faults of function after release 1.3*):
+Releases 1.0 to 1.3 carry eight faults of function that were found after release 1.3. The RTL after it
+mends them, and no release carries the mends yet (run records *Faults of function after release 1.3* and
+*The trailer under a slow result stream*):
 
 - The pilots are stripped with a reference sequence that is not the standard's, so a standard signal
   gives a wrong main path and large error averages.
@@ -21,6 +22,8 @@ mends them, and no release carries the mends yet (run record *Faults of function
 - A STATUS read as the core enters reset can return core_in_reset = 1 beside the running fields.
 - Cells after a symbol that ended early set no carrier error.
 - The averager's assertion ``held_bank_kept`` fires on legal input. The report's words are right.
+- A report's trailer can carry the next response's main-path average when ``res_ready`` holds the result
+  stream back for longer than a response.
 
 The layout of the mended RTL still reads the ID of release 1.3, 0x45494120. Stepping the all-layer
 revision moved the placement, and that layout missed setup (run route-33), so the revision steps with the

@@ -121,7 +121,8 @@ The work on these faults showed four more weaknesses, which no change here mends
   path's power, which the trailer is built from four stages later. A trailer that ``res_ready`` holds
   while the next response completes can then carry the next response's A_m. A monitor on a copy of the
   bench saw the next report start one cycle after a trailer's issue twice. No word differed, because A_m
-  was the same in that static channel, so no test shows it yet.
+  was the same in that static channel, so no test shows it yet. It was mended later (run record *The
+  trailer under a slow result stream*).
 - When A_m >> t is 0, every bin is strong and every bin outside the guard and the lobe is flagged (all 155
   outside bins at 1K PP6 with t = 15 and a gain of 500).
 - If an APB reset begins in the cycle after a configuration is applied, the input stage does not load its

@@ -718,3 +718,243 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,866,116
      - `faults_of_function.rst <faults_of_function.rst>`_
+   * - rtl-2
+     - f0f1937 on route-34
+     - sign-off rtl check alone with version 1.6d: OPEN (tool row), 4 of 6 items, 8,197 of 17,144 next states and 8 chip selects differ
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `rtl_check.rst <rtl_check.rst>`_
+   * - route-35
+     - 3e41ed7 (report start held until no word is in flight)
+     - GDS; insertion 3.567 ns, skew 0.401 ns at ss; own checks, spare report, floorplan check and equivalence pass
+     - +0.117
+     - 0
+     - +0.075
+     - 0
+     - 0 router, 0 DRC markers
+     - 1,876,405 with spares
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-14
+     - ECO of route-35, scripts of route-34
+     - GDS; replacements and buffers legalized up to 197 um away; 9 clock pins over 150 ps at tt
+     - -2.267
+     - -58.909
+     - +0.073
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-15
+     - eco-14, neighbours free in legalization
+     - GDS; no cell moved; far moves were the repair's
+     - -2.279
+     - -60.225
+     - +0.071
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-16
+     - repairs kept off the replacements' nets, leaves strengthened
+     - GDS; a grown leaf moved 100 um, skew 0.657 ns; 21 slew misses
+     - -0.730
+     - -5.667
+     - +0.067
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-17
+     - replacements kept from repair_design alone
+     - trial to GDS; buffer chains of 0.9 ns on base nets
+     - -0.360
+     - -4.682
+     - +0.068
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-18
+     - second stages at the banned drive
+     - trial to GDS; 594 slew misses
+     - -3.419
+     - -143.493
+     - +0.071
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-19
+     - no repair_design in the edit
+     - trial to GDS; 11 slew misses, skew 0.461 ns
+     - -0.198
+     - -2.223
+     - +0.065
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-20
+     - eco-19, six rounds and more area in the routed repair
+     - trial to GDS; 3 slew misses
+     - -0.198
+     - -2.227
+     - +0.065
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-21
+     - eco-19, clock of failing registers delayed at leaves
+     - trial to GDS; taps at 0.59 ns of slew, 33 slew misses
+     - -0.185
+     - -1.357
+     - +0.057
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-22
+     - slew held at every load of a changed leaf, area for setup repair
+     - trial to GDS; 11 slew misses; sign-off timing -0.028 ns at 3 clock-gate enables
+     - -0.082
+     - -0.417
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-23
+     - eco-22, six rounds in the routed repair
+     - trial to GDS; no change
+     - -0.082
+     - -0.417
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-24
+     - eco-22, moves, cloning and remap in the routed repair
+     - trial to GDS; no change
+     - -0.082
+     - -0.417
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-25
+     - eco-22 with low-power inverters as slower taps
+     - trial to GDS; 23 slew misses
+     - -0.101
+     - -0.745
+     - +0.062
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-26
+     - eco-22 without the area setting, second leaf round after the routed repair
+     - GDS; the round made no change; 23 slew misses
+     - -0.101
+     - -0.745
+     - +0.062
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-27
+     - cells above the leaves also in the edit
+     - GDS; 8 slew misses
+     - -0.165
+     - -1.287
+     - +0.068
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-28
+     - eco-22 with the round after the routed repair
+     - GDS; 5 changes in that round; sign-off timing: setup -0.028 ns, 2 slew pins, 7 clock pins at up to 155.9 ps at tt
+     - -0.082
+     - -0.344
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-29
+     - a leaf may grow into free sites in the edit
+     - GDS; the routed repair came out worse
+     - -0.145
+     - -1.221
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-30
+     - leaf growth moved after the routed repair
+     - stopped in the edit on a fault of the script
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-31
+     - eco-30 mended
+     - GDS; one leaf grown; 9 clock pins at up to 153.2 ps at tt
+     - -0.082
+     - -0.344
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-32
+     - skew bound of the routed round at 0.58 ns
+     - GDS; as eco-31
+     - -0.082
+     - -0.344
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-33
+     - clock pins of the routed round held to 0.225 ns at ss
+     - GDS; 4 leaves grown, 6 delayed; 9 clock pins at up to 153.2 ps at tt, behind a leaf that the edit weakened
+     - -0.082
+     - -0.422
+     - +0.069
+     - 
+     - 0 router
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - signoff-3
+     - b93c84b on route-35
+     - whole sign-off run with ``--record``, 95 min at -j 10: SIGNOFF OPEN, 27 passed, open rtl (tool row) and goals (die area), both listed; mutants 27 of 30 and 17 of 20; IR 2.51%; power 448.1 mW; clock-pin slew 147.5 ps at tt
+     - +0.163
+     - 0
+     - +0.064
+     - 0
+     - 0 router, 0 DRC
+     - 1,876,562
+     - `slow_stream.rst <slow_stream.rst>`_
+   * - eco-34
+     - a44131b, ECO of route-35
+     - GDS; insertion 3.745 ns, skew 0.488 ns at ss, 146.6 ps at tt; 789 added, 291 removed, 75 resized, 1,780 moved; own checks pass
+     - -0.130
+     - -1.206
+     - +0.066
+     - 
+     - 0 router, 0 DRC markers
+     - 
+     - `slow_stream.rst <slow_stream.rst>`_
