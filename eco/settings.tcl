@@ -267,7 +267,8 @@ proc room_beside {inst width} {
   return none
 }
 
-# Clock-pin slew that a leaf keeps at ss on the derived wires, which holds the pins within 150 ps at tt
+# Clock-pin slew that a leaf keeps at ss on the derived wires, which holds the pins of a full-strength leaf
+# within 150 ps at tt
 set leaf_slew_limit 0.245
 
 proc earliest_of {pins} {
@@ -292,10 +293,10 @@ proc leaf_slew {inst {tree_loads 0}} {
 
 # Delay the clock of the registers and clock gates that still miss setup, by a weaker or slower leaf of no
 # greater width, or on the extracted wires the one or two above it where the leaf's own slew leaves no
-# room. Setup repair leaves them, and
-# in the dense rows a cell that grows is legalized far from its place. Their leaves come up to 0.4 ns
-# before the clock's mean, and the paths that they launch keep 0.16 ns or more. A change is kept only while
-# the worst setup slack, the total, hold at ff, the slew at the cell's loads and the insertion cap all hold.
+# room. Setup repair leaves them, and in the dense rows a cell that grows is legalized far from its place.
+# Their leaves come up to 0.4 ns before the clock's mean, and the paths that they launch keep 0.16 ns or
+# more. A change is kept only while the worst setup slack, the total, hold at ff, the slews below the cell,
+# the insertion cap and the skew bound all hold.
 set slower {
   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
@@ -328,8 +329,9 @@ proc clock_driver {pin_name} {
   }
   return NULL
 }
-# Strengthen the leaves whose clock pins come out slow. Sign-off holds the clock pins to 150 ps at tt, which
-# is about 0.245 ns at ss on the derived wires: a pin that read 0.276 ns at ss read 160 ps at tt. A leaf
+# Strengthen the leaves whose clock pins come out slow. Sign-off holds the clock pins to 150 ps at tt, about
+# 0.245 ns at ss on the derived wires behind a full-strength leaf: a pin that read 0.276 ns at ss read
+# 160 ps at tt. A leaf
 # takes the stronger cell of its delay first, then the next faster kind, and keeps a change only while the
 # clock's earliest and latest pins come no earlier and no later than before. On estimates a leaf keeps its
 # width. On the extracted wires it grows where its row has free sites beside it, and moves over them if
