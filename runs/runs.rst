@@ -958,3 +958,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC markers
      - 
      - `slow_stream.rst <slow_stream.rst>`_
+   * - signoff-4
+     - a44131b on eco-34
+     - whole sign-off run with ``--record``, 88 min at -j 12: SIGNOFF OPEN, 27 passed, open rtl (tool row), slack (ECO setup) and goals (die area), all listed; frozen 5 of 5; IR 2.58%; power 457.4 mW; clock-pin slew 145.4 ps at tt
+     - -0.071
+     - -0.247
+     - +0.053
+     - 
+     - 0 router, 0 DRC
+     - 1,876,008
+     - `slow_stream.rst <slow_stream.rst>`_

@@ -20,16 +20,16 @@ eia-eco,bench_error_set_latency_cycles,46
 eia-eco,bench_extended_response_cycles,198230
 eia-eco,bench_input_stall_cycles,0
 eia-eco,bench_response_cycles,195478
-eia-eco,cell_area_um2,1.86612e+06
+eia-eco,cell_area_um2,1.87601e+06
 eia-eco,core_area_um2,5.98238e+06
 eia-eco,die_area_um2,6.4e+06
 eia-eco,excepted_endpoints,3650
 eia-eco,exceptions,20
-eia-eco,hold_slack_ns,0.107715
+eia-eco,hold_slack_ns,0.052704
 eia-eco,max_delays_ns,69.943
 eia-eco,period_ns,9.943
-eia-eco,power_mw,456.716
-eia-eco,setup_slack_ns,0.15136
-eia-eco,synth_cells,130380
-eia-eco,timed_endpoints,81794
-eia-eco,wire_length_um,7.6133e+06
+eia-eco,power_mw,457.422
+eia-eco,setup_slack_ns,-0.070693
+eia-eco,synth_cells,130060
+eia-eco,timed_endpoints,81770
+eia-eco,wire_length_um,7.67491e+06

@@ -206,3 +206,55 @@ insertion 3.745 ns and skew 0.488 ns at ss, and 146.6 ps of clock-pin slew at tt
 and 50 ``xor3`` cells, and adds 789 cells, removes 291, resizes 75 and moves 1,780 (the repair on routed
 wires moves cells), with 9,777 nets routed again. Its own checks pass (hold buffers 1.455%, port timing
 +1.441 ns of setup at ss and +0.230 ns of hold at ff, all 2,764 spares and 8 revision ties in place).
+
+Sign-off
+--------
+
+Run signoff-3 is the whole sign-off run on the base of route-35 and signoff-4 the one on the ECO of
+eco-34, each with ``--record``, which wrote their figures to ``runs/signoff.csv``::
+
+   signoff run signoff/eia.toml --record -j 10
+   signoff run signoff/eia_eco.toml --record -j 12
+
+.. code-block:: text
+
+   SIGNOFF OPEN eia (not signed off): 27 passed; open: rtl, goals; not applicable: frozen, rebuilt, levels,
+   faults, record
+   SIGNOFF OPEN eia-eco (not signed off): 27 passed; open: rtl, slack, goals; not applicable: rebuilt,
+   levels, faults, record
+   OPEN  slack        44 of 45 items passed
+         fail setup/func/ss_100C_1v60: -0.070693 ns (at least 0), u_seq.position[0]$_DFFE_PP0P_/Q to
+              u_gate_hist.u_cell_copy29/GATE; 6 of 39357 endpoints miss, by 0.2466 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-3 (base)
+     - signoff-4 (ECO)
+   * - Setup, hold
+     - +0.163 ns, +0.064 ns
+     - -0.071 ns (listed), +0.053 ns
+   * - Clock-pin slew at tt
+     - 147.5 ps
+     - 145.4 ps
+   * - IR drop VPWR, VGND
+     - 2.51%, 2.42%
+     - 2.58%, 2.47%
+   * - Power on the workload at tt
+     - 448.1 mW
+     - 457.4 mW
+   * - Mutants, control mutants
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - Time
+     - 95 min at -j 10
+     - 88 min at -j 12
+
+Every other check passes on both, the ECO's ``frozen`` (5 of 5) and ``electrical`` included. The open
+items are listed in ``signoff/pending``: the rtl check (a fault of the command), the die area of the freeze
+outline, and the ECO's setup. The six failing endpoints of the ECO are three enables of the pilot history's
+clock-gate copies, the report unit's clock-gate enable and a lane's carry register. The ECO's own checks,
+the spare report and ``make eco_equivalence`` pass, and ``make eco_views`` wrote its views.
+
+Not done: the ECO's setup is not closed, no release was cut from this layout, and the ID was not stepped.
