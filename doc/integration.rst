@@ -33,10 +33,10 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-base layout (run route-34), the latest pin sees the clock 3.601 ns after the
-pin and the spread is 0.490 ns at ss (1.340 ns and 0.179 ns at ff), and the
-SRAM clock pins see it from 3.236 to 3.420 ns at ss. On the ECO database (run
-eco-13), with the kit update's wires, the figures are 3.750 ns and 0.527 ns
+base layout (run route-35), the latest pin sees the clock 3.567 ns after the
+pin and the spread is 0.401 ns at ss (1.345 ns and 0.170 ns at ff), and the
+SRAM clock pins see it from 3.309 to 3.443 ns at ss. On the ECO database (run
+eco-34), with the kit update's wires, the figures are 3.745 ns and 0.488 ns
 at ss. The FFT and timing blocks hang off the same root and must be balanced
 to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
@@ -121,10 +121,10 @@ block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
 figures must stay as agreed for the check to hold. On the routed base layout
-(run route-34) the ratio is 1.340 ns over 3.601 ns, which gives 1.489 ns, and
+(run route-35) the ratio is 1.345 ns over 3.567 ns, which gives 1.509 ns, and
 every slack in the table below is positive. The smallest is the hold of
-``fft_ready`` at ff, +0.333 ns on the base and +0.393 ns on the ECO database
-(run eco-13).
+``fft_ready`` at ff, +0.144 ns on the base and +0.230 ns on the ECO database
+(run eco-34).
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +132,19 @@ every slack in the table below is positive. The smallest is the hold of
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.489 ns latency
+     - ff, 1.509 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +1.365 ns, +1.787 ns
-     - +4.283 ns, +0.561 ns
+     - +1.501 ns, +1.611 ns
+     - +4.233 ns, +0.535 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +1.924 ns, +1.916 ns
-     - +3.763 ns, +0.589 ns
+     - +1.699 ns, +1.932 ns
+     - +3.658 ns, +0.615 ns
    * - ``fft_ready``
      - Setup, hold
-     - +3.966 ns, +1.072 ns
-     - +5.022 ns, +0.333 ns
+     - +4.358 ns, +0.683 ns
+     - +5.258 ns, +0.144 ns
 
 Pins and power
 ==============
@@ -165,9 +165,9 @@ analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
 Placement on the first netlists). The sign-off drop check is fed at the same
 points, both ends of every strap. In the whole sign-off runs of the base
-(run route-34) and the ECO database (run eco-13), with the simulated workload
-at tt, it reads 2.46% (44.2 mV) on VPWR and 2.39% (43.0 mV) on VGND on the
-base, and 2.52% (45.3 mV) and 2.45% (44.1 mV) on the ECO database. Your own grid's drop adds to the block's.
+(run route-35) and the ECO database (run eco-34), with the simulated workload
+at tt, it reads 2.51% (45.3 mV) on VPWR and 2.42% (43.5 mV) on VGND on the
+base, and 2.58% (46.4 mV) and 2.47% (44.5 mV) on the ECO database. Your own grid's drop adds to the block's.
 
 Memories
 ========
@@ -236,10 +236,13 @@ no banned cell and reports the number of changed instances. Use the ECO views
 once the chip moves to the updated kit.
 
 The ECO database keeps the base's ports, pin places, outline, macro places,
-met5 grid and clock tree. On the base of run route-34 it replaces 249
-``xnor3`` and 39 ``xor3`` cells by two-input cells beside them and repairs
-slew, setup and hold on the updated wires: 751 cells are added, 288 removed
-and 5 resized, and 1,769 nets are routed again (run eco-13). It keeps every spare cell and revision tie. The netlist, and with it the scan chains, keeps
+met5 grid and the structure of its clock tree, whose cells it may resize. On the base of run route-35 it replaces 241
+``xnor3`` and 50 ``xor3`` cells by two-input cells beside them and repairs
+slew, setup and hold on the updated wires: 789 cells are added, 291 removed,
+75 resized and 1,780 moved, and 9,777 nets are routed again (run eco-34). It
+misses setup at three clock-gate enables of the pilot history (-0.071 ns at
+ss in the sign-off run), which ``signoff/pending`` lists. It keeps every spare
+cell and revision tie. The netlist, and with it the scan chains, keeps
 every register, so the chain lengths and order are the base's. ``make
 eco_views`` writes the same set of views as the base's into
 ``build/eia/eco/views``, extracted with the updated rules, and the

@@ -2014,7 +2014,9 @@ flops on the tree and three rounds of balance on the routes, the base reads
 3.486 ns and 0.368 ns (run route-31), and the ECO 3.646 ns and 0.430 ns (run
 eco-11). The RTL with the mends of the faults of function after release 1.3
 reads 3.601 ns and 0.490 ns (run route-34), and 3.750 ns and 0.527 ns after the
-ECO (run eco-13). Hold buffers must stay under 2% of the standard-cell area.
+ECO (run eco-13). With the report unit's later mend it reads 3.567 ns and 0.401 ns
+(run route-35), and 3.745 ns and 0.488 ns after the ECO (run eco-34). Hold buffers
+must stay under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.
