@@ -1224,6 +1224,15 @@ and holds it while work is still in its pipeline. The few registers that wake
 a unit also run on the free clock, and so do the SRAM clock pins. The input
 stage and the register file are not gated.
 
+An enable must reach gate copies spread over a unit's area, and each copy's
+clock pin sees the clock about 1.5 ns before its registers at ss (see Clock
+tree). Every enable is therefore built from registers through a few gates. The
+sequencer keeps its last-position flag in a register beside the position count,
+so the history's enable holds no comparison. The report's output handshake and
+its report counter run on the free clock, so ``res_ready`` does not enter the
+report's enable. The averaging unit wakes on a waiting response and for the
+whole of a report, in place of the report's reads, which come late in the cycle.
+
 The clock tree copies each gate once for every group of nearby registers that
 it clocks (see Clock tree). The copies take the gate's own enable and test
 enable nets and are named after it (``u_gate_hist.u_cell_copy3``, say), so a
@@ -1977,7 +1986,8 @@ distance, so the tree is designed.
 - Each tap drives copies of the unit and lane clock gates (see Clock gating).
   A copy is the same ``sdlclkp`` on the original gate's enable and test
   enable, placed among the registers it drives, which the original drove too.
-  A gate's enable then meets a clock only a leaf earlier than its registers.
+  Its clock pin sees the clock earlier than its registers by the gate's own
+  delay, the leaf and any delay cell in front of the leaf, about 1.5 ns at ss.
 - Each copy drives leaves of ``clkbuf_8`` near their registers. Ungated
   registers and the SRAM clock pins take a ``clkbuf_4`` in the gate's place.
   Every sink sits under the same six inversions, the gate and the leaf.

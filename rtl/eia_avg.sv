@@ -48,6 +48,7 @@ module eia_avg (
   output logic [15:0] err_tag,
   output logic [7:0]  err_groups,
   input  logic        report_start,
+  input  logic        report_active,
   input  logic        report_err_release,
   input  logic        report_read,
   input  logic        report_read_error,
@@ -178,8 +179,9 @@ module eia_avg (
   logic        read_bank_pipe [1:3];
 
   // Wake for an input's trip through the bin pipeline, the longest one, and the memory write after it
-  assign event_seen = restart || bin_valid || group_valid || group_abort || report_start || report_err_release
-                      || report_read;
+  // A waiting response and a report in progress stand for the report's start, release and reads, which
+  // are too late in the cycle to reach the gate copies across the unit.
+  assign event_seen = restart || bin_valid || group_valid || group_abort || resp_pending || report_active;
 
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -194,6 +196,7 @@ module eia_avg (
   assign clock_enable = event_seen || settle_count != 4'd0;
 
   assert property (@(posedge free_clk) disable iff (!rst_n) event_seen |-> clock_enable);
+  assert property (@(posedge free_clk) disable iff (!rst_n) report_start || report_err_release || report_read |-> clock_enable);
 
   // Memories on the free clock, balanced with the flops
   for (genvar i = 0; i < 2; i++) begin : chan

@@ -74,6 +74,7 @@ module eia_corr_seq
   // Pass control
   logic        running;
   logic [11:0] position;
+  logic [11:0] position_next;
   logic [10:0] pass_base;
   logic [9:0]  pass_phase;
   logic [10:0] pass_remaining;
@@ -236,9 +237,34 @@ module eia_corr_seq
   assign next_base = pass_base + 11'(LANES);
 
   // Hold the last position of a pass until the previous pass has drained
-  assign final_position = position >= app_last;
   assign issue = running && !restart && !(final_position && (hold_pending || draining));
   assign response_end = final_position && next_base >= 11'd1024;
+
+  // Count positions, with the last-position flag registered beside the count. The flag leaves the
+  // comparison out of the issue path, which fans out across the die to the history's clock gates.
+  always_comb begin
+    position_next = position;
+    if (!restart && !running) begin
+      position_next = 12'd0;
+    end else if (issue && final_position) begin
+      position_next = 12'd0;
+    end else if (issue) begin
+      position_next = position + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position       <= 12'd0;
+      final_position <= 1'b0;
+    end else begin
+      position       <= position_next;
+      final_position <= position_next >= app_last;
+    end
+  end
+
+  // Flag equals the comparison whenever a position can issue
+  assert property (@(posedge clk) disable iff (!rst_n) running && !restart |-> final_position == (position >= app_last));
 
   // The position times the window scale follows the position as a sum and carry pair, so that the
   // window index needs no multiplier. The scale holds while a response runs, because the last
@@ -246,7 +272,6 @@ module eia_corr_seq
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running      <= 1'b0;
-      position     <= 12'd0;
       scaled_sum   <= 27'd0;
       scaled_carry <= 27'd0;
       pass_base    <= 11'd0;
@@ -255,19 +280,16 @@ module eia_corr_seq
       running <= 1'b0;
     end else if (!running || (issue && response_end)) begin
       running      <= history_ready && scale_ready;
-      position     <= 12'd0;
       scaled_sum   <= 27'd0;
       scaled_carry <= 27'd0;
       pass_base    <= 11'd0;
       pass_phase   <= 10'd0 - app_delay_shift;
     end else if (issue && final_position) begin
-      position     <= 12'd0;
       scaled_sum   <= 27'd0;
       scaled_carry <= 27'd0;
       pass_base    <= next_base;
       pass_phase   <= pass_phase + 10'(LANES);
     end else if (issue) begin
-      position     <= position + 12'd1;
       scaled_sum   <= scaled_sum ^ scaled_carry ^ window_scale;
       scaled_carry <= {26'((scaled_sum & scaled_carry) | (scaled_sum & window_scale) | (scaled_carry & window_scale)), 1'b0};
     end

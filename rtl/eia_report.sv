@@ -21,6 +21,7 @@ module eia_report (
   input  logic [15:0] err_tag,
   input  logic [7:0]  err_groups,
   output logic        report_start,
+  output logic        report_active,
   output logic        report_err_release,
   output logic        report_read,
   output logic        report_read_error,
@@ -104,8 +105,9 @@ module eia_report (
   // Clock enable
   logic        clock_wake;
 
-  // Wake from a pending response until the last word has left
-  // The state, the word valid bits and the queue fill run on the free clock, because they wake the unit.
+  // Wake from a pending response until the last word has left the queue
+  // The state, the word valid bits, the queue fill and the output handshake run on the free clock, because
+  // they wake the unit or follow res_ready, which then stays out of the clock gate's enable.
   always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       clock_wake <= 1'b1;
@@ -115,12 +117,13 @@ module eia_report (
   end
 
   always_comb begin
-    clock_enable = clock_wake || resp_pending || state != IDLE || queue_count != 4'd0 || (res_valid && res_ready);
+    clock_enable = clock_wake || resp_pending || state != IDLE || queue_count != 4'd0;
     for (int s = 1; s <= READ_DELAY; s++)
       clock_enable = clock_enable || word_valid[s];
   end
 
   assert property (@(posedge free_clk) disable iff (!rst_n) resp_pending |-> clock_enable);
+  assert property (@(posedge free_clk) disable iff (!rst_n) !clock_enable |-> !push && !output_load);
 
   // Issue one word per cycle while the queue has room for every word in flight
   always_comb begin
@@ -154,6 +157,7 @@ module eia_report (
   // Start a report only once the last one's words have been built, because the start reloads the
   // fields that those words still read
   assign report_start = (state == IDLE) && resp_pending && in_flight == 3'd0;
+  assign report_active = state != IDLE;
   assign report_err_release = issue && ((state == ERRORS && word_index == 10'(groups) - 10'd1)
                                         || (state == HEADER && word_index == 10'd1 && groups == 8'd0));
 
@@ -286,14 +290,11 @@ module eia_report (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      reports <= '0;
     end else begin
       if (push)
         write_pointer <= write_pointer + 3'd1;
       if (pop)
         read_pointer <= read_pointer + 3'd1;
-      if (res_valid && res_ready && res_data[63:60] == 4'hF)
-        reports <= reports + 16'd1;
     end
   end
 
@@ -301,12 +302,15 @@ module eia_report (
     if (!rst_n) begin
       queue_count <= '0;
       res_valid <= 1'b0;
+      reports <= '0;
     end else begin
       queue_count <= queue_count + 4'(push) - 4'(pop);
       if (output_load)
         res_valid <= 1'b1;
       else if (res_ready)
         res_valid <= 1'b0;
+      if (res_valid && res_ready && res_data[63:60] == 4'hF)
+        reports <= reports + 16'd1;
     end
   end
 

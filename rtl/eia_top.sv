@@ -540,6 +540,7 @@ module eia_top #(
   logic [15:0] err_tag;
   logic [7:0]  err_groups;
   logic        report_start;
+  logic        report_active;
   logic        report_err_release;
   logic        report_read;
   logic        report_read_error;
@@ -591,6 +592,7 @@ module eia_top #(
     .err_tag            (err_tag),
     .err_groups         (err_groups),
     .report_start       (report_start),
+    .report_active      (report_active),
     .report_err_release (report_err_release),
     .report_read        (report_read),
     .report_read_error  (report_read_error),
@@ -631,6 +633,7 @@ module eia_top #(
     .err_tag            (err_tag),
     .err_groups         (err_groups),
     .report_start       (report_start),
+    .report_active      (report_active),
     .report_err_release (report_err_release),
     .report_read        (report_read),
     .report_read_error  (report_read_error),
