@@ -53,19 +53,22 @@ if {$antennas > 0} {
   set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 }
 
+set routed_slew_limit 0.475
+
 # Mend on the extracted derived wires what the estimates of the edit hid: the slews behind the
 # replacements' drive-1 output stages read up to 0.54 ns at ss after the first route in a trial, against
-# the 0.5 ns limit. Each round routes only its changes, and cells keep their places.
-repair_on_routed_wires $::update_rules.max.calibre $::eco_repair_args
+# the 0.5 ns limit. Each round routes only its changes, and cells keep their places. Slews are held 5% under
+# the limit, as in the base, for the margin between these wires and sign-off's extraction, and setup aims
+# at 0.05 ns.
+set_max_transition $::routed_slew_limit [current_design]
+repair_on_routed_wires $::update_rules.max.calibre [concat $::eco_repair_args -setup_margin 0.05]
 set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
 puts "eco: $violations router violations and $antennas antenna violations after the repair on routed wires"
 
 # On the extracted wires, strengthen the leaves that are still slow and delay the clock of the registers
-# and clock gates that still miss setup, then route the nets of the cells that changed. The enables of the
-# history's clock gates cross the die and meet gates clocked 1.5 ns before the registers, which the
-# placement's estimates did not show. These changes come after the repair, which rerouted nets all round
-# a leaf that grew in the edit and came out 0.09 ns worse.
+# and clock gates that still miss setup, then route the nets of the cells that changed. These changes come
+# after the repair, which rerouted nets all round a leaf that grew in the edit and came out 0.09 ns worse.
 extract_update $eco_dir/repaired
 find_clock_tree clk
 
@@ -106,7 +109,7 @@ foreach net [$block getNets] {
     }
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
-  if {$driver ne {} && $worst > 0.5} {
+  if {$driver ne {} && $worst > $::routed_slew_limit} {
     set inst [$driver getInst]
     set next [next_size [[$inst getMaster] getName]]
     if {$next eq {} || [$inst isDoNotTouch]} {
@@ -184,7 +187,8 @@ write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
 write_verilog -remove_cells {sky130_fd_sc_hd__fill_*} $eco_dir/final.v
 
-# Time on the derived wires, extracted with the derived rules
+# Time on the derived wires, extracted with the derived rules, against the constraints' slew limit
+set_max_transition 0.5 [current_design]
 extract_update $eco_dir/final
 report_eco final $report_file
 report_clock_tree $report_dir/eco_final_clock.rpt

@@ -11,9 +11,14 @@ set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.
 
 # Mend the slews and setup that only extraction shows, and route each round's changes. Hold is left to
 # the repairs on the global routes, which keep a margin for it.
+# Slews are held 5% under the constraints' 0.5 ns, because sign-off's own extraction read 0.504 ns on a
+# net that read under 0.49 ns here.
+set_max_transition 0.475 [current_design]
 repair_on_routed_wires $rules
 
-# Count what the router's checker leaves, and time the result on the slow rules
+# Count what the router's checker leaves, and time the result on the slow rules against the constraints'
+# slew limit
+set_max_transition 0.5 [current_design]
 set violations [detailed_route_num_drvs]
 extract_parasitics -ext_model_file $rules
 write_spef $report_dir/route_repair_ss.spef
