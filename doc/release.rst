@@ -25,6 +25,10 @@ mends them, and no release carries the mends yet (run records *Faults of functio
 - A report's trailer can carry the next response's main-path average when ``res_ready`` holds the result
   stream back for longer than a response.
 
+The RTL after release 1.3 also builds every clock-gate enable from registers through a few gates, with
+no change at the ports, so that the kit update's wires leave the ECO's setup positive (run record
+*Clock-gate enables and the kit-update ECO*).
+
 The layout of the mended RTL still reads the ID of release 1.3, 0x45494120. Stepping the all-layer
 revision moved the placement, and that layout missed setup (run route-33), so the revision steps with the
 next release.

@@ -2014,19 +2014,9 @@ cannot rebuild a tree under a hard insertion cap. The design aims at 3.4 ns
 insertion and 0.45 ns skew, which leaves room for the update's extra wire
 capacitance. A trial of the tree alone with the update's wire capacitance adds
 0.16 to 0.17 ns of insertion (run record Clock tree with copied gates at the
-leaves). On the layout of the pipelined netlist the routed tree
-reads 3.435 ns of insertion and 0.349 ns of skew at ss (run route-17), and the
-ECO database reads 3.586 ns and 0.410 ns with the update's wires (run eco-3).
-Without the balance on the routes it read 3.483 ns and 0.590 ns (run route-14).
-The netlist that averages only complete symbols reads 3.331 ns and 0.285 ns
-(run route-21), and 3.466 ns and 0.306 ns after the ECO (run eco-4). With the spare
-flops on the tree and three rounds of balance on the routes, the base reads
-3.486 ns and 0.368 ns (run route-31), and the ECO 3.646 ns and 0.430 ns (run
-eco-11). The RTL with the mends of the faults of function after release 1.3
-reads 3.601 ns and 0.490 ns (run route-34), and 3.750 ns and 0.527 ns after the
-ECO (run eco-13). With the report unit's later mend it reads 3.567 ns and 0.401 ns
-(run route-35), and 3.745 ns and 0.488 ns after the ECO (run eco-34). Hold buffers
-must stay under 2% of the standard-cell area.
+leaves). The routed base reads 3.500 ns of insertion and 0.437 ns of skew at ss
+(run route-39), and the ECO database 3.655 ns and 0.488 ns with the update's
+wires (run eco-38). Hold buffers must stay under 2% of the standard-cell area.
 
 ``pclk`` has a small tree of its own from its pin over the north row's
 westmost gap to the register file.

@@ -968,3 +968,93 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,876,008
      - `slow_stream.rst <slow_stream.rst>`_
+   * - route-36
+     - 88b267e with the repairs after the tree on the kit update's wires, in a copy
+     - GDS; the routed repair diverged on the update's wires (-0.603 ns there), 21 slew misses, 3 wiring faults
+     - -0.302
+     - -0.747
+     - +0.100
+     - 0
+     - 0 router
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - route-37
+     - 6a6e962 without the averaging unit's change, uncommitted
+     - GDS; worst endpoints the averaging unit's gate copies
+     - +0.013
+     - 0
+     - +0.086
+     - 0
+     - 0 router, 0 DRC markers
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - eco-35
+     - ECO of route-37
+     - GDS; 5 failing endpoints, all the averaging unit's gate copies
+     - -0.176
+     - -0.359
+     - +0.095
+     - 
+     - 0 router, 0 DRC markers
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - route-38
+     - 6a6e962
+     - GDS; insertion 3.500 ns, skew 0.437 ns at ss; hold buffers 1.480%; +0.070 ns on the update's wires; own checks and equivalence pass
+     - +0.263
+     - 0
+     - +0.021
+     - 0
+     - 0 router, 0 DRC markers
+     - 1,849,984
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - eco-36
+     - 6a6e962, ECO of route-38
+     - GDS; insertion 3.655 ns, skew 0.488 ns at ss, 135.9 ps at tt; 991 added, 365 removed, 20 resized, 283 moved; own checks and equivalence pass
+     - +0.067
+     - 0
+     - +0.020
+     - 
+     - 0 router, 0 DRC markers
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - signoff-5
+     - 6a6e962 on route-38
+     - whole sign-off run with ``--record``, stopped after 92 min at -j 10 before mutants, gatesim, routing and goals, nothing recorded: electrical failed on 3 pins at up to 0.5037 ns of slew; the rest that ran passed, apart from the listed rtl check
+     - 
+     - 
+     - 
+     - 
+     - 0 DRC
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - route-39
+     - 3c8e9de
+     - GDS; slews held to 0.475 ns in the routed repair; insertion 3.500 ns, skew 0.437 ns at ss; hold buffers 1.480%; +0.071 ns on the update's wires; own checks and equivalence pass
+     - +0.264
+     - 0
+     - +0.021
+     - 0
+     - 0 router, 0 DRC markers
+     - 1,850,029
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - eco-37
+     - ECO of route-39, slew margin alone
+     - GDS; 1,010 added, 365 removed, 17 resized, 170 moved
+     - +0.016
+     - 0
+     - +0.020
+     - 
+     - 0 router, 0 DRC markers
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
+   * - eco-38
+     - 3c8e9de, ECO of route-39
+     - GDS; setup aim of 0.05 ns in the routed repair; insertion 3.655 ns, skew 0.488 ns at ss, 141.5 ps at tt (own); 1,020 added, 365 removed, 18 resized, 237 moved; own checks pass
+     - +0.035
+     - 0
+     - +0.020
+     - 
+     - 0 router, 0 DRC markers
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
