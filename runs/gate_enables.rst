@@ -132,6 +132,23 @@ eco-38), which is the ECO that this checkout builds.
      - 9,777
      - 4,606
 
-The flow's hold figure of +0.021 ns is the scan input ``scan_in[1]`` at a scan data pin at ff, which mode
-func times only in the flow, where the scan controls are left free. Sign-off holds ``scan_en`` by case
-analysis in mode func and times scan inputs against the 10 ns budget of mode shift.
+The hold figure of the flow, +0.021 ns, is the scan input ``scan_in[1]`` at the scan data pin of
+``u_recon.scale_energy[2]`` at ff, behind one hold buffer. Sign-off times that path in mode shift and
+reads +0.012 ns there, which is the smallest hold slack of the base. In mode func the smallest is +0.124 ns.
+
+Sign-off
+--------
+
+Run signoff-6 is the whole sign-off run on the base of route-39, with ``--record``, which wrote its figures
+to ``runs/signoff.csv``::
+
+   signoff run signoff/eia.toml --record -j 10
+
+.. code-block:: text
+
+   SIGNOFF OPEN eia (not signed off): 27 passed; open: rtl, goals; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+Both open items are listed in ``signoff/pending``: the rtl check, which does not follow the registers behind
+the clock gates (4 of 6 items, 6,904 of 17,145 next states), and the die area of the freeze outline. It took
+105 min, part of it beside the own checks on the same layout. The mutant survivors are the six of signoff-3.

@@ -40,5 +40,6 @@ of route-34 (``--only rtl``, 444 s) and gave the figures of signoff-1: 8,197 of 
 same 8 chip selects, with ``sdlclkp_1`` again a black box among the check's own read files. The RTL was
 being edited while that run read it, so its RTL side may already have held the report unit's later mend;
 the counts are those of signoff-1 either way. The whole run signoff-3 on the layout of route-35 then gave 4
-of 6 items, 8,363 of 17,144 next states and the same 8 chip selects. The row in ``signoff/pending`` stays,
-with these figures.
+of 6 items, 8,363 of 17,144 next states and the same 8 chip selects, and the whole run signoff-6 on the
+layout of route-39 gave 4 of 6 items, 6,904 of 17,145 next states and the same 8 chip selects. The row in
+``signoff/pending`` stays, with the figures of signoff-6.

@@ -1058,3 +1058,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC markers
      - 
      - `gate_enables.rst <gate_enables.rst>`_
+   * - signoff-6
+     - 3c8e9de on route-39
+     - whole sign-off run with ``--record``, 105 min at -j 10: SIGNOFF OPEN, 27 passed, open rtl (tool row) and goals (die area), both listed; mutants 27 of 30 and 17 of 20; IR 2.48%; power 441.8 mW; clock-pin slew 121.5 ps at tt
+     - +0.298
+     - 0
+     - +0.012
+     - 0
+     - 0 router, 0 DRC
+     - 1,850,240
+     - `gate_enables.rst <gate_enables.rst>`_

@@ -3,19 +3,19 @@ eia,bench_error_set_latency_cycles,46
 eia,bench_extended_response_cycles,198230
 eia,bench_input_stall_cycles,0
 eia,bench_response_cycles,195478
-eia,cell_area_um2,1.87656e+06
+eia,cell_area_um2,1.85024e+06
 eia,core_area_um2,5.98238e+06
 eia,die_area_um2,6.4e+06
-eia,excepted_endpoints,3650
+eia,excepted_endpoints,3652
 eia,exceptions,20
-eia,hold_slack_ns,0.063925
+eia,hold_slack_ns,0.012091
 eia,max_delays_ns,69.943
 eia,period_ns,9.943
-eia,power_mw,448.125
-eia,setup_slack_ns,0.162828
-eia,synth_cells,130060
-eia,timed_endpoints,81770
-eia,wire_length_um,7.66167e+06
+eia,power_mw,441.795
+eia,setup_slack_ns,0.298373
+eia,synth_cells,129692
+eia,timed_endpoints,81724
+eia,wire_length_um,7.43107e+06
 eia-eco,bench_error_set_latency_cycles,46
 eia-eco,bench_extended_response_cycles,198230
 eia-eco,bench_input_stall_cycles,0
