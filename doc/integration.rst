@@ -33,10 +33,10 @@ Clocks
 
 The block's own clock tree reaches every flop and macro clock pin within
 4.0 ns of the ``clk`` pin at ss, with at most 0.6 ns of skew. On the routed
-base layout (run route-35), the latest pin sees the clock 3.567 ns after the
-pin and the spread is 0.401 ns at ss (1.345 ns and 0.170 ns at ff), and the
-SRAM clock pins see it from 3.309 to 3.443 ns at ss. On the ECO database (run
-eco-34), with the kit update's wires, the figures are 3.745 ns and 0.488 ns
+base layout (run route-39), the latest pin sees the clock 3.500 ns after the
+pin and the spread is 0.437 ns at ss (1.314 ns and 0.167 ns at ff), and the
+SRAM clock pins see it from 3.205 to 3.412 ns at ss. On the ECO database (run
+eco-38), with the kit update's wires, the figures are 3.655 ns and 0.488 ns
 at ss. The FFT and timing blocks hang off the same root and must be balanced
 to the same 4.0 ns.
 Every path between ``clk`` and ``pclk`` inside the block goes through a
@@ -121,10 +121,10 @@ block's own insertion at ff and at ss, because the neighbours' trees are built
 of the same cells under the same cap. If your chip's tree gives the neighbours
 another ff latency, run the check with it (``PORT_LATENCY_FF``). The two
 figures must stay as agreed for the check to hold. On the routed base layout
-(run route-35) the ratio is 1.345 ns over 3.567 ns, which gives 1.509 ns, and
+(run route-39) the ratio is 1.314 ns over 3.500 ns, which gives 1.502 ns, and
 every slack in the table below is positive. The smallest is the hold of
-``fft_ready`` at ff, +0.144 ns on the base and +0.230 ns on the ECO database
-(run eco-34).
+``fft_ready`` at ff, +0.123 ns on the base and +0.180 ns on the ECO database
+(run eco-38).
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +132,19 @@ every slack in the table below is positive. The smallest is the hold of
    * - Ports
      - Check
      - ss, 4.0 ns latency
-     - ff, 1.509 ns latency
+     - ff, 1.502 ns latency
    * - ``fft_*`` inputs
      - Setup, hold
-     - +1.501 ns, +1.611 ns
-     - +4.233 ns, +0.535 ns
+     - +1.642 ns, +1.796 ns
+     - +4.300 ns, +0.529 ns
    * - ``tu_symbol_strobe``
      - Setup, hold
-     - +1.699 ns, +1.932 ns
-     - +3.658 ns, +0.615 ns
+     - +1.484 ns, +2.180 ns
+     - +3.577 ns, +0.723 ns
    * - ``fft_ready``
      - Setup, hold
-     - +4.358 ns, +0.683 ns
-     - +5.258 ns, +0.144 ns
+     - +4.363 ns, +0.659 ns
+     - +5.259 ns, +0.123 ns
 
 Pins and power
 ==============
@@ -164,10 +164,10 @@ grid is sized for feeds at the two ends only. With such feeds the grid
 analysis of the placed layout gave 1.76% on VPWR and 1.60% on VGND against
 the 3% limit, an estimate at 264 mW with an assumed activity (run record
 Placement on the first netlists). The sign-off drop check is fed at the same
-points, both ends of every strap. In the whole sign-off runs of the base
-(run route-35) and the ECO database (run eco-34), with the simulated workload
-at tt, it reads 2.51% (45.3 mV) on VPWR and 2.42% (43.5 mV) on VGND on the
-base, and 2.58% (46.4 mV) and 2.47% (44.5 mV) on the ECO database. Your own grid's drop adds to the block's.
+points, both ends of every strap. In the whole sign-off run of the base (run
+route-39), with the simulated workload at tt, it reads 2.48% (44.7 mV) on
+VPWR and 2.38% (42.9 mV) on VGND. The ECO database's run had not reached the
+drop check when this layout was committed. Your own grid's drop adds to the block's.
 
 Memories
 ========
@@ -201,8 +201,8 @@ after tape-out, spread over the bands, the strips beside the SRAM rows, the
 openings at the ends of the macro rows and the gaps between the macros. Each island holds two inverters, two
 NAND2, two NOR2, an AND2, an OR2, an A21OI, an O21AI, an XOR2, an XNOR2, a
 MUX2, a small and a large buffer, a flop with reset and a flop without, and a tie cell that holds their inputs. Their outputs are open. The spares take
-1.45% of the standard-cell area and add 6.5 mW on the workload, most of it
-the clock of their flops (run route-31). The specification gives the mix, the grid and the names.
+1.45% of the standard-cell area (run route-39), and most of their power is
+the clock of their flops. The specification gives the mix, the grid and the names.
 
 The spare flops hang on the block's clock tree, on ``clk``, and the five
 islands beside the register file hold two more flops on ``pclk``. They are in
@@ -236,13 +236,12 @@ no banned cell and reports the number of changed instances. Use the ECO views
 once the chip moves to the updated kit.
 
 The ECO database keeps the base's ports, pin places, outline, macro places,
-met5 grid and the structure of its clock tree, whose cells it may resize. On the base of run route-35 it replaces 241
-``xnor3`` and 50 ``xor3`` cells by two-input cells beside them and repairs
-slew, setup and hold on the updated wires: 789 cells are added, 291 removed,
-75 resized and 1,780 moved, and 9,777 nets are routed again (run eco-34). It
-misses setup at three clock-gate enables of the pilot history (-0.071 ns at
-ss in the sign-off run), which ``signoff/pending`` lists. It keeps every spare
-cell and revision tie. The netlist, and with it the scan chains, keeps
+met5 grid and the structure of its clock tree, whose cells it may resize. On
+the base of run route-39 it replaces 292 ``xnor3`` and 73 ``xor3`` cells by
+two-input cells beside them and repairs slew, setup and hold on the updated
+wires. It changes 1,640 instances (1,020 added, 365 removed, 18 resized and 237
+moved) and routes 4,606 nets again (run eco-38). It keeps every spare cell and
+revision tie. The netlist, and with it the scan chains, keeps
 every register, so the chain lengths and order are the base's. ``make
 eco_views`` writes the same set of views as the base's into
 ``build/eia/eco/views``, extracted with the updated rules, and the

@@ -1965,9 +1965,9 @@ the west and east edges only, gave a static drop of 1.76% on VPWR and 1.60% on
 VGND (placement record). It is an estimate. It assumed 264 mW at the typical
 corner, with every net toggling once in five cycles and the SRAMs at the
 figures above, because the workload's activity was not yet available. The
-sign-off IR check, fed at both ends of every met5 strap, reads 2.19% on VPWR
-and 2.12% on VGND on the routed layout of run route-12, with 416 mW from the
-workload at the typical corner, and 2.25% and 2.18% on the ECO database.
+sign-off IR check, fed at both ends of every met5 strap, reads 2.48% on VPWR
+and 2.38% on VGND on the routed base (run route-39), with 441.8 mW from the
+workload at the typical corner.
 
 Clock tree
 ==========

@@ -16,9 +16,9 @@ Cause
 
 Each gate copy sits among the registers that it clocks, and its clock pin sees the clock about 1.5 ns
 before them at ss: the gate's own delay, a delay cell in front of the leaf and the leaf (0.56, 0.45 and
-0.31 ns below the copy of the sequencer's gate that clocks the path's start). An enable must therefore reach every copy 1.5 ns before the end of the cycle,
-and the copies of one gate spread over the unit's whole area. Three enables were built from logic that sits
-late in the cycle:
+0.31 ns below the copy of the sequencer's gate that clocks the path's start). An enable must therefore
+reach every copy 1.5 ns before the end of the cycle, and the copies of one gate spread over the unit's
+whole area. Three enables were built from logic that sits late in the cycle:
 
 - The history's enable held the sequencer's issue, which compares the position count against the last
   position. On the path above the comparison and the issue logic took 3.7 ns, and a chain of ten repeaters
@@ -152,3 +152,28 @@ to ``runs/signoff.csv``::
 Both open items are listed in ``signoff/pending``: the rtl check, which does not follow the registers behind
 the clock gates (4 of 6 items, 6,904 of 17,145 next states), and the die area of the freeze outline. It took
 105 min, part of it beside the own checks on the same layout. The mutant survivors are the six of signoff-3.
+
+Run signoff-7 is the whole sign-off run on the ECO of eco-38, with ``--record``, started with the row
+``eia-eco:slack:setup/func/ss_100C_1v60`` of the old ECO still in ``signoff/pending``::
+
+   signoff run signoff/eia_eco.toml --record -j 12
+
+By the time this layout was committed, 80 min in, every check that had ended passed (lock, design, size,
+structure, equiv, bench, frozen 5 of 5, coverage, crossings, grid, electrical 19 of 19, parasitics,
+corners, placement, exceptions, clocks, constrained, sdc, lvs, antenna and macros), apart from slack. Its
+slack check failed on that row alone:
+
+.. code-block:: text
+
+   FAIL  slack        45 of 46 items passed
+         fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+              eia-eco:slack:setup/func/ss_100C_1v60: remove the row
+
+Its setup report reads +0.1665 ns at worst, at a copy of the sequencer's gate (from
+``g_lane[1].u_lane.result_done``), then +0.168 ns at the report counter and at ``u_recon.level_i[3]``. Hold
+reads +0.0077 ns at worst, the scan input ``scan_in[1]`` at the scan data pin of
+``u_recon.scale_energy[2]``. With the row taken out, the slack check run alone (``signoff run
+signoff/eia_eco.toml --only slack``, 758 s) passes 45 of 45 items with setup +0.16652 ns and hold
++0.00769 ns. The run's power, ir, drc, rtl, routing, gatesim and mutants checks had not ended and nothing
+was recorded, so ``runs/signoff.csv`` still holds signoff-4's figures for ``eia-eco``. The ECO's sign-off
+on this layout is not complete.

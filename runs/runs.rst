@@ -1068,3 +1068,13 @@ means the run did not reach the stage that gives the figure.
      - 0 router, 0 DRC
      - 1,850,240
      - `gate_enables.rst <gate_enables.rst>`_
+   * - signoff-7
+     - a5f4c48 on eco-38
+     - whole sign-off run with ``--record``, not complete when the layout was committed (80 min at -j 12, nothing recorded): every check that ended passed, electrical and frozen included, apart from slack, which failed on the old ECO setup row of ``signoff/pending`` alone; the slack check alone then passed (45 of 45)
+     - +0.167
+     - 0
+     - +0.008
+     - 
+     - 
+     - 
+     - `gate_enables.rst <gate_enables.rst>`_
