@@ -64,7 +64,7 @@
       "+test=backpressure,slow_stream",
       "+test=apb,resync,resync_apb_reset",
       "+test=frames,early_end_error",
-      "+test=restart,single_path",
+      "+test=restart,single_path,restart_held_bins",
       "+test=echo,standard_pilots",
       "+test=resets,status_reset",
       "+test=cut_symbol,cut_few,skips,short_symbols,cut_wrong_start",

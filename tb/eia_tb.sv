@@ -631,6 +631,7 @@ module eia_tb;
   int second_hold_word;
   int second_hold_cycles;
   int hold_left;
+  int open_hold_word;
   bit hold_before_next;
   bit ready_random;
   eia_random ready_random_source;
@@ -730,6 +731,8 @@ module eia_tb;
       hold_word = second_hold_word;
       hold_cycles = second_hold_cycles;
       second_hold_word = -1;
+      res_ready <= 1'b0;
+    end else if (open_hold_word >= 0 && words.size() == open_hold_word) begin
       res_ready <= 1'b0;
     end else if (ready_period > 0) begin
       res_ready <= (cycle % ready_period == 0);
@@ -2029,6 +2032,91 @@ module eia_tb;
     stream_until_reports(target, 400);
     if (report_contexts[report_contexts.size() - 1] != model.context_id)
       fail("the report after the restart is not from the new pattern");
+  endtask
+
+  // Restart while a report is held before its bins, long enough for the new response to run several passes
+  task automatic run_restart_held_bins();
+    eia_config_t c;
+    longint response;
+    longint held_at;
+    longint release_cycle;
+    int overhead;
+    int pass_cycles;
+    int held_passes;
+    int held_report;
+    int old_context;
+    int restart_symbol;
+    cycle_limit = 100000;
+    use_short_response_channel();
+
+    // Measure a response
+    c = short_response_config(0, 2);
+    bring_up(c, 16);
+    note("1K PP6 1/32, alpha_b 1, cells back to back");
+    stream_until_reports(1, 100);
+    response = report_starts[0] - model.ready_cycle;
+    overhead = int'(response / PASSES) - (model.derived.last + 1);
+    if (overhead < 0)
+      overhead = 0;
+    note($sformatf("first response after %0d cycles, about %0d cycles of overhead a pass", response, overhead));
+
+    // Hold the next report at its first bin word
+    open_hold_word = 2 + model.derived.groups;
+    while (words.size() != open_hold_word) begin
+      if (plan.size() < 2)
+        plan.push_back(symbol_entry(-1));
+      @(posedge bench_clk);
+    end
+    held_at = cycle;
+    held_report = next_report_number;
+    old_context = model.context_id;
+    note($sformatf("holding report %0d at word %0d, its first bin word", held_report, open_hold_word));
+
+    // Change the pattern while the report is held
+    wait_driver_idle();
+    c.pattern = 3;
+    note("PP6 to PP4 while the report is held");
+    write_config(c);
+    wait_ns(SETTLE_NS);
+    restart_symbol = model.count + 1;
+
+    // Send symbols until the history of the new pattern is ready
+    while (model.context_id == old_context || model.ready_cycle < 0) begin
+      if (plan.size() < 2)
+        plan.push_back(symbol_entry(-1));
+      @(posedge bench_clk);
+    end
+    note($sformatf("restart at cycle %0d, history ready again at cycle %0d", start_log[restart_symbol],
+                   model.ready_cycle));
+
+    // The held report belongs to the response that was done before the restart
+    forced_next = null;
+    foreach (model.previous_contexts[i]) begin
+      if (model.previous_contexts[i].context_id == old_context)
+        forced_next = model.previous_contexts[i];
+    end
+    if (forced_next == null)
+      fail("bench error: the model kept no bins of the context before the restart");
+
+    // Keep the hold while the new response could run several passes
+    held_passes = 6;
+    pass_cycles = model.derived.last + 1 + overhead;
+    release_cycle = model.ready_cycle + longint'(held_passes) * pass_cycles;
+    while (cycle < release_cycle) begin
+      if (plan.size() < 2)
+        plan.push_back(symbol_entry(-1));
+      @(posedge bench_clk);
+    end
+    note($sformatf("releasing report %0d after %0d cycles, %0d passes of %0d cycles after the history was ready",
+                   held_report, cycle - held_at, held_passes, pass_cycles));
+    open_hold_word = -1;
+
+    // Check the held report and the one after it
+    stream_until_reports(reports_checked + 2, 100);
+    if (report_contexts[report_contexts.size() - 2] != old_context)
+      fail($sformatf("held report %0d is not from the pattern before the restart", held_report));
+    if (report_contexts[report_contexts.size() - 1] != model.context_id)
+      fail("the report after the held one is not from the new pattern");
   endtask
 
   // Bound on a group's error sum from the interpolation error of an ideal channel, with the largest noise
@@ -3656,6 +3744,7 @@ module eia_tb;
     hold_word = -1;
     second_hold_word = -1;
     hold_left = 0;
+    open_hold_word = -1;
     default_strobe_cell = 0;
     pause_cell = -1;
     ready_period = 0;
@@ -3698,6 +3787,7 @@ module eia_tb;
         "apb": run_apb();
         "frames": run_frames();
         "restart": run_restart();
+        "restart_held_bins": run_restart_held_bins();
         "echo": run_echo();
         "resync": run_resync();
         "resets": run_resets();
@@ -3756,6 +3846,7 @@ module eia_tb;
     hold_word = -1;
     second_hold_word = -1;
     hold_left = 0;
+    open_hold_word = -1;
     hold_before_next = 0;
     hold_at_error = 0;
     ready_random = 0;
