@@ -70,6 +70,7 @@ ci: check_scripts
 	$(MAKE) review_cases_bad
 	$(MAKE) review_listed_bad
 	$(MAKE) bench_guard_bad
+	$(MAKE) bench_restart_hold_bad
 	$(MAKE) review_listed
 	signoff run signoff/eia.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/function
 	$(MAKE) synth

@@ -333,3 +333,30 @@ bench_guard_bad: review_list
 	  $(GUARD_DIR)/in_place_cut.log || { echo "check: no bench error on the skip past an unknown bank"; exit 1; }
 	@grep "^BENCH FAIL in_place_cut" $(GUARD_DIR)/in_place_cut.log
 	@echo "check: the bench's guard failed the skip past an unknown bank"
+
+# Hold the held-restart test to a copy of the averaging unit that keeps its pending lock after the response is
+# done, so that the restart lifts the hold on the bins that the held report has not read yet
+HOLD_DIR = $(REVIEW_DIR)/restart_hold
+HOLD_PATCH = tests/cases/avg_restart_lifts_hold.patch
+
+.PHONY: bench_restart_hold_bad
+bench_restart_hold_bad: review_list
+	@echo "check: restart_held_bins on a copy of the RTL whose restart lifts the hold on unread bins"
+	@rm -rf $(HOLD_DIR)
+	@mkdir -p $(HOLD_DIR)/rtl
+	@cp rtl/eia_avg.sv $(HOLD_DIR)/rtl/eia_avg.sv
+	@patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $(HOLD_DIR) < $(HOLD_PATCH) || \
+	  { echo "check: $(HOLD_PATCH) does not apply to rtl/eia_avg.sv"; exit 1; }
+	@sed 's|^rtl/eia_avg.sv$$|$(HOLD_DIR)/rtl/eia_avg.sv|' $(REVIEW_DIR)/files.f > $(HOLD_DIR)/files.f
+	@grep -qx "$(HOLD_DIR)/rtl/eia_avg.sv" $(HOLD_DIR)/files.f || { echo "check: the file list names no copy of the RTL"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(REVIEW_TIMEOUT_S) $(call REVIEW_SIMULATE,$(HOLD_DIR)/files.f) +test=restart_held_bins \
+	  > $(HOLD_DIR)/restart_held_bins.log 2>&1; \
+	status=$$?; \
+	echo "check: the run took $$(( $$(date +%s) - start )) s, exit code $$status, log $(HOLD_DIR)/restart_held_bins.log"; \
+	if [ $$status -eq 124 ]; then echo "check: the run passed $(REVIEW_TIMEOUT_S) s"; exit 1; fi; \
+	[ $$status -eq 1 ] || { echo "check: exit code $$status, expected 1"; exit 1; }
+	@grep -q "^BENCH FAIL restart_held_bins: report [0-9]* (started cycle [0-9]*) word [0-9]* at cycle [0-9]*: expected [0-9a-f]*, got [0-9a-f]*$$" \
+	  $(HOLD_DIR)/restart_held_bins.log || { echo "check: no report miss on the lifted hold"; exit 1; }
+	@grep "^BENCH FAIL restart_held_bins" $(HOLD_DIR)/restart_held_bins.log
+	@echo "check: the held-restart test failed the lifted hold"
