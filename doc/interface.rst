@@ -588,6 +588,9 @@ Where requests meet
        counts as behind.
    * - Restart and a report in progress
      - The report runs to its end. Only the response in progress is dropped.
+       The report still carries the averages of its own response, because
+       the first response after the restart writes a bin only after the
+       report has read it.
    * - Back-pressure on the result stream
      - ``res_data`` holds, no word is lost and the input never stalls.
        Responses slow down once a report waits for longer than one pass, and

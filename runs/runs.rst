@@ -1078,3 +1078,13 @@ means the run did not reach the stage that gives the figure.
      - 
      - 
      - `gate_enables.rst <gate_enables.rst>`_
+   * - ci-1
+     - f33e036 on a clean clone
+     - ``make ci`` with an empty HOME, 67 min: review cases, bad-input checks (``bench_restart_hold_bad`` included), function checks PASS (bench 12 runs in 106 s, mutants 27 of 30 and 17 of 20, coverage 99.65% of lines and 98.49% of branches), synthesis, early sign-off PASS, routing gate PASS, spare report PASS, equivalence of placed and routed netlists proved; setup, hold and cell area as route-39
+     - +0.264
+     - 0
+     - +0.021
+     - 
+     - 0 router markers, every net routed
+     - 1,850,029
+     - `testbench.rst <testbench.rst>`_

@@ -136,6 +136,42 @@ the run fails at the second read::
 
 The report numbers stay right, because they come from another adder.
 
+A restart while a report is held
+--------------------------------
+
+The averager writes bin b of the next response only after the report in progress has read bin b (*EIA
+interface*, section Where requests meet). The averaging unit sets this hold when it takes the last bin of a
+response, and a restart before that response is done lifts it again, because the dropped response gets no
+report. A restart after the response is done must leave the hold in place, because the report of that
+response runs to its end.
+
+The restart run already changes the pattern while a report is held, but it holds the report for 4,000
+cycles at word 2 + groups + 500. The first response after the restart needs the new history and then about
+42 passes before it reaches bin 508, so the report is released long before. With the averaging unit's
+pending lock left set after the response is done (``eia_avg``, line 363, ``restart || response_done``
+changed to ``restart && response_done``), so that a later restart lifts the hold on bins that the report
+has not read, every run of the bench passed.
+
+The test ``restart_held_bins`` runs 1K PP6 with a 1/32 guard (36 positions). It holds report 2 at word 29,
+its first bin word, and changes the pattern to PP4 while the report is held. It releases the report six
+passes of PP4 (74 cycles each) after the model's history is ready again, 4,372 cycles after the hold
+began. The bench then checks the held report against the bins from before the restart, and the next report
+against PP4. The test runs at the end of the restart entry of the bench, 20,430 cycles and 0.64 s in the
+bench check's build. With the fault the held report differs first at word 38, which is bin 9::
+
+   [restart_held_bins] cycle 13074: releasing report 2 after 4372 cycles, 6 passes of 74 cycles after the history was ready
+   BENCH FAIL restart_held_bins: report 2 (started cycle 8673) word 38 at cycle 13085: expected 300000090000049e, got 300000090000169f
+
+``make bench_restart_hold_bad`` applies the same fault to a copy of the RTL from
+``tests/cases/avg_restart_lifts_hold.patch`` and requires this miss. It runs in CI and takes about 1 s.
+
+``make ci`` on a clean clone of commit f33e036 (run ci-1) passed. Its function checks passed the 12 runs of
+the bench, which took 106 s together against the 40 s of ``design.json`` (the sign-off command notes this,
+and the new test adds 0.64 s of it). The mutant check caught 27 of 30 mutants and 17 of 20 in control logic,
+with survivors 9, 12, 23, 97, 101 and 105, the six of the table below (some of their line numbers have
+moved since that draw). Coverage reached 99.65% of lines and 98.49% of branches. The fault that this test
+catches is not in the check's draw, so the mutant figures do not move.
+
 Coverage
 --------
 
